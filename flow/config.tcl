@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# config.tcl
+# Layout flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Paths and libraries
+# ----------------------------------------------------------------------------
+set design_top   txe_top
+set build_dir    [expr {[info exists ::env(TXE_BUILD)] ? $::env(TXE_BUILD) : "build/txe"}]
+set netlist_file [expr {[info exists ::env(TXE_NETLIST)] ? $::env(TXE_NETLIST) : "$build_dir/synth.v"}]
+set sdc_file     [expr {[info exists ::env(TXE_SDC)] ? $::env(TXE_SDC) : "constraints/txe.sdc"}]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set ::env(SIGNOFF_MODE) flow
+}
+
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib     $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_names  {
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set macro_lefs   {}
+set macro_libs   {}
+foreach name $macro_names {
+    lappend macro_lefs $kit_dir/sg13g2_sram/lef/$name.lef
+    lappend macro_libs $kit_dir/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
+}
+
+# Runs repeat exactly only at a fixed thread count.
+set thread_count 8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization 0.62
+set core_aspect        1.6
+set core_margin        10.0
+set site_name          CoreSite
+set site_width         0.48
+set row_height         3.78
+set macro_halo         20.0
+set macro_channel      60.0
+set stage_channel      100.0
+set capture_density    0.5
+# Pins take two layers on each edge, so one pin needs about half a micron of edge.
+set pin_pitch          0.5
+set pin_layers_hor     {Metal3 Metal5}
+set pin_layers_ver     {Metal2 Metal4}
+
+# Tracks on the cell grid (0.48 by 0.42) on both axes of Metal1 to Metal5, since the LEF pitches miss it.
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+set track_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Flops and their scan twins
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.44
+set strap_layer        TopMetal1
+set strap_width        4.0
+set strap_pitch        100.0
+set strap_offset       30.0
+set macro_stripe_width 3.0
+set macro_stripe_pitch 30.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers      Metal2-Metal5
+set clock_layers       Metal2-TopMetal1
+set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+set place_density      0.70
+set place_seed         1
+set start_fanout       16
+set scan_chains_core   16
+set scan_chains_axil   1
+set dont_use_cells {
+    sg13g2_IOPad* sg13g2_lgcp_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# place_detail.tcl
+# Repair, timing repair and legal placement
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+set start [clock milliseconds]
+open_stage 5_scan_stitch
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+puts [format "PLACE cells           %10d" [llength [$block getInsts]]]
+puts [format "PLACE utilization     %10.3f" [expr {($cell_area + $macro_area) / ([$core dx] * [$core dy] / double($dbu * $dbu))}]]
+puts [format "PLACE worst_slack_ns  %10.3f" [sta::worst_slack -max]]
+puts [format "PLACE tns_ns          %10.3f" [sta::total_negative_slack -max]]
+
+write_db $build_dir/6_place_detail.odb
+write_def $build_dir/place.def
+stage_time place_detail $start
