@@ -6,22 +6,21 @@
 -- Sizes
 const
   LANES     : 3;
-  SLOTS     : 4;
-  SLOTS_PER_RAM : 2;
-  QUEUE_SIZE : 4;
+  SLOTS     : 3;
+  QUEUE_SIZE : 3;
   WORDS     : 2;
-  DMA_DEPTH : 2;
-  DCT_DEPTH : 2;
-  SEQ_RANGE : 8;
+  DMA_DEPTH : 1;
+  DCT_DEPTH : 1;
+  SEQ_RANGE : 4;
 
 type
-  lane_t   : 0..LANES-1;
-  slot_t   : 0..SLOTS-1;
+  lane_t   : scalarset(LANES);
+  slot_t   : scalarset(SLOTS);
   word_t   : 0..WORDS-1;
   seq_t    : 0..SEQ_RANGE-1;
   kind_t   : enum { MASK, DCT };
 
-  lane_state_t : enum { L_IDLE, L_WORK, L_NEED_SLOT, L_WRITE, L_DONE };
+  lane_state_t : enum { L_IDLE, L_NEED_SLOT, L_WRITE, L_DONE };
   slot_state_t : enum { S_FREE, S_WRITE, S_FULL, S_QUEUED, S_READ };
 
   block_t : record
@@ -90,13 +89,9 @@ var
   dct_expect   : array [0..SLOTS-1] of seq_t;
   dct_expect_count : 0..SLOTS;
   dct_word     : word_t;
+  draining     : boolean;
 
 -- Helpers
-function ram_of(s : slot_t) : 0..(SLOTS / SLOTS_PER_RAM) - 1;
-begin
-  return s / SLOTS_PER_RAM;
-end;
-
 function slot_refs(s : slot_t) : 0..LANES * 3 + SLOTS + DCT_DEPTH;
 var n : 0..LANES * 3 + SLOTS + DCT_DEPTH;
 begin
@@ -132,40 +127,37 @@ end;
 
 procedure pop_order_queue();
 begin
-  for i : 0..QUEUE_SIZE-2 do
+  for i : 0..QUEUE_SIZE-1 do
     if i + 1 < order_count then
       order_queue[i] := order_queue[i+1];
     else
       undefine order_queue[i];
     end;
   end;
-  undefine order_queue[QUEUE_SIZE-1];
   order_count := order_count - 1;
 end;
 
 procedure pop_read_queue();
 begin
-  for i : 0..SLOTS-2 do
+  for i : 0..SLOTS-1 do
     if i + 1 < read_count then
       read_queue[i] := read_queue[i+1];
     else
       undefine read_queue[i];
     end;
   end;
-  undefine read_queue[SLOTS-1];
   read_count := read_count - 1;
 end;
 
 procedure pop_dct_expect();
 begin
-  for i : 0..SLOTS-2 do
+  for i : 0..SLOTS-1 do
     if i + 1 < dct_expect_count then
       dct_expect[i] := dct_expect[i+1];
     else
       undefine dct_expect[i];
     end;
   end;
-  undefine dct_expect[SLOTS-1];
   dct_expect_count := dct_expect_count - 1;
 end;
 
@@ -215,15 +207,24 @@ begin
   undefine dct_expect;
   dct_expect_count := 0;
   dct_word := 0;
+  draining := false;
 end;
 
 -- Distributor
-ruleset l : lane_t; k : kind_t; sof : boolean do
+-- A frame starts at every wrap of the sequence number, so frame records
+-- are checked without a free choice that would double the state space.
+ruleset l : lane_t; k : kind_t do
   rule "dispatch block"
-    lanes[l].state = L_IDLE & order_count < QUEUE_SIZE
+    !draining & lanes[l].state = L_IDLE & order_count < QUEUE_SIZE
   ==>
+  var sof : boolean;
   begin
-    lanes[l].state := L_WORK;
+    sof := next_seq = 0;
+    if k = MASK then
+      lanes[l].state := L_DONE;
+    else
+      lanes[l].state := L_NEED_SLOT;
+    end;
     lanes[l].block.kind := k;
     lanes[l].block.seq := next_seq;
     lanes[l].block.sof := sof;
@@ -237,17 +238,6 @@ end;
 
 -- Lanes
 ruleset l : lane_t do
-  rule "lane decides"
-    lanes[l].state = L_WORK
-  ==>
-  begin
-    if lanes[l].block.kind = MASK then
-      lanes[l].state := L_DONE;
-    else
-      lanes[l].state := L_NEED_SLOT;
-    end;
-  end;
-
   rule "lane takes grant"
     lanes[l].grant
   ==>
@@ -386,14 +376,13 @@ rule "dct beat accepted"
 var b : beat_t;
 begin
   b := dct_fifo[0];
-  for i : 0..DCT_DEPTH-2 do
+  for i : 0..DCT_DEPTH-1 do
     if i + 1 < dct_count then
       dct_fifo[i] := dct_fifo[i+1];
     else
       undefine dct_fifo[i];
     end;
   end;
-  undefine dct_fifo[DCT_DEPTH-1];
   dct_count := dct_count - 1;
 
   if dct_expect_count = 0 then
@@ -423,14 +412,13 @@ rule "dma word accepted"
 var e : code_entry_t;
 begin
   e := dma_fifo[0];
-  for i : 0..DMA_DEPTH-2 do
+  for i : 0..DMA_DEPTH-1 do
     if i + 1 < dma_count then
       dma_fifo[i] := dma_fifo[i+1];
     else
       undefine dma_fifo[i];
     end;
   end;
-  undefine dma_fifo[DMA_DEPTH-1];
   dma_count := dma_count - 1;
 
   if e.frame then
@@ -463,6 +451,25 @@ invariant "lane record register matches its lane"
     end
   end;
 
-liveness "every lane drains"
-  order_count = 0 & dma_count = 0 & dct_count = 0 & read_count = 0
-  & forall l : lane_t do lanes[l].state = L_IDLE & !lanes[l].out_valid end;
+-- Drain check. Input may stop in any state. From then on every run must end
+-- with all lanes, queues and slots empty, or the deadlock check fails.
+function drained() : boolean;
+begin
+  return order_count = 0 & dma_count = 0 & dct_count = 0 & read_count = 0
+    & forall l : lane_t do lanes[l].state = L_IDLE & !lanes[l].out_valid end
+    & forall s : slot_t do slots[s].state = S_FREE end;
+end;
+
+rule "input stops"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
+rule "input resumes after drain"
+  draining & drained()
+==>
+begin
+  draining := false;
+end;

@@ -1,0 +1,102 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+===============================================
+Sitgeso-TXE text-block encoder: design review
+===============================================
+
+1. Findings
+===========
+
+The plan was checked against the requirements by working concrete cases
+through it and recomputing its budgets. Only faults with a failing case are
+kept. Rows R1 to R9 come from the review of the first plan, and rows S1 and S2
+from the review of the corrected plan. The table gives each failing case, its
+severity, the change made and the run or check that covers it. Bench runs are
+named by their ``+test=`` value.
+
+====  ==============================  ====  ==============================  ======================
+ID    Failing case                    Sev.  Fix                             Covered by
+====  ==============================  ====  ==============================  ======================
+R1    Stripe of two block columns:    High  The stripe is one block column  ``workload`` run,
+      blocks 0 and 1 of a changed           and the lane is ``col mod       ``FIGURE
+      row both go to lane 0, block 1        LANES``. No stripe width is     mpixels_per_s``
+      waits 280 cycles with five            programmed.                     against 205.7
+      lanes idle, and a 1920-wide
+      update runs at 61.5 Mpixel/s
+      against 124.4.
+R2    Frame-number compare: a lane    High  One new-frame bit per lane,     ``cache`` run (lanes
+      that gets no block for exactly        set at every SOF and cleared    skipping one and two
+      2^k frames sees an equal              on dispatch. The block carries  frames),
+      number, keeps its cache and           it, and the lane clears on it.  ``cache_pipeline``
+      sends an index where the                                              model
+      decoder expects a color.
+R3    Block store read one pixel a    Med.  The store is read one pixel     Occupancy assertion
+      cycle, so a staging write of          pair a cycle. DCT-bound         (at most 280 cycles)
+      32 words took 64 cycles and           blocks decide at cycle 181 and  in the ``workload``
+      the lane table reached 311            finish by 215.                  run
+      cycles, over 280.
+R4    Threshold changed at the start  Med.  The distributor latches the     ``config`` run
+      of frame N+1 while frame N's          configuration at each SOF and
+      last block is between passes:         attaches it to every block of
+      that block is judged against          the frame. The order queue
+      the new value.                        entry carries the frame
+                                            record's fields.
+R5    After a core reset an SOF       Med.  ``s_pix_tready`` stays 0 after  ``core_reset`` run
+      block is accepted in the first        a core reset until the first    (SOF in the first
+      cycle, 8 to 11 core cycles            configuration transfer has      cycle after reset,
+      before the resent                     completed, and that             non-default
+      configuration arrives, so the         configuration applies at once.  threshold)
+      frame uses the defaults.
+R6    Control reset 2 ns before the   Med.  The held data registers of      Sign-off crossing
+      core captures an open                 both crossings have no reset    check,
+      transfer: some threshold bits         and are loaded before the       ``reset_length`` run
+      go to their defaults, so the          request opens. A reset drops
+      core holds a value nobody             only a request or an
+      wrote.                                acknowledge.
+R7    Insertion budget without the    Med.  Unit activity enables folded    Insertion-delay check
+      buffers that fanout 8 forces:         into the leaf gates, a buffer   at every corner on
+      two buffer levels and a buffer        after every gate, 2.2 ns        the routed layout
+      after every gate give 2.55 to         budget. A second gate level
+      2.7 ns against the 2.7 ns cap.        only with 0.2 ns in hand.
+R8    Clock trunk east to west on     Med.  Trunk east to west on Metal5    Floorplan check in
+      TopMetal1, which is vertical          with double width and           CI (routing layers)
+      and carries the supply straps:        spacing, north to south on
+      about 26 strap pairs crossed.         TopMetal1 between straps.
+R9    SRAM clock advance of 0.5 ns:   Med.  SRAM clock pins tapped about    Sign-off hold at the
+      input hold of 0.91 ns                 1.0 ns ahead of the register    slow and fast corners
+      (address) and 1.06 ns (data)          mean (0.5 ns at the fast        in ``func`` and
+      leaves -0.18 and -0.33 ns on          corner). Remaining pins get     ``shift``
+      about 424 pins at the slow            delay cells.
+      corner.
+S1    Core reset alone in mid-        High  ``rst_n`` resets the whole      ``core_reset`` run
+      traffic: a half block is taken        video pipeline, so the front
+      as a block, a DMA packet is           end, the DCT encoder and the
+      cut without ``tlast``, and DCT        DMA receiver are reset with
+      records remain whose pixels           it. The first beat after reset
+      are gone, so the three streams        starts a block, the
+      resume out of step.                   distributor drops blocks until
+                                            the first SOF block, and the
+                                            DMA stream restarts with a new
+                                            packet.
+S2    The first frame after a core    Med.  The request is held closed      ``core_reset`` and
+      reset uses a stale                    while the control side sees     ``reset_length`` runs
+      configuration, because the            ``CORE_READY`` = 0, which is
+      request opened with the               also its synchronizer's reset
+      defaults while the core was           value. An open request is
+      in reset.                             dropped. After ``CORE_READY``
+                                            rises the current registers
+                                            are loaded and a new request
+                                            opens.
+====  ==============================  ====  ==============================  ======================
+
+2. Protocol model findings
+==========================
+
+The Murphi models of the record order, the staging slots and the cache pipeline
+found no fault in the corrected plan. The rules that they settled are listed
+in the specification, section 18. Every counterexample of their deliberately
+broken variants is covered by a bench run, as the protocol models document
+describes.

@@ -1,0 +1,763 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst
+.. Sitgeso-TXE block specification
+.. ----------------------------------------------------------------------------
+
+=============================================
+Sitgeso-TXE text-block encoder: specification
+=============================================
+
+1. Design
+=========
+
+Sitgeso-TXE codes the changed 8x8 blocks of a server console screen for the
+video engine of a KVM-over-IP management controller. Blocks of YCbCr 4:4:4
+pixels arrive on a 48-bit AXI4-Stream at two pixels a cycle. Each block is
+dealt to one of ``LANES`` lanes by its screen column. A lane codes blocks of up
+to four colors exactly as 1-bit or 2-bit masks, tries up to two passes of
+four-color clustering on the others, and sends what no mask codes well as raw
+pixels to the DCT encoder. Palette colors that a lane has sent before in the
+same frame are replaced by 8-bit indices into a per-lane color cache, which the
+decoder mirrors. Code records leave in block order on a 64-bit AXI4-Stream to
+the DMA, and a 32-bit AXI4-Lite port holds the configuration and status.
+
+The block is hardened flat in IHP SG13G2 as one level named ``txe`` with top
+module ``txe_top``. It runs at 150 MHz on ``clk`` and contains about 100,000
+standard cells (estimate) and nine SRAM macros. ``LANES`` is 6, and any value
+from 4 to 8 is supported.
+
+The Python reference model (``model/txe_model.py``) defines the output. Every
+code record and every DCT beat must be bit-exact to it.
+
+2. Interfaces and clocks
+========================
+
+The table lists the interfaces. Each has one name prefix, one die edge and one
+timing budget. The budget is the delay outside the block, counted from the mean
+clock arrival at the port registers, and it applies to both directions of a
+link, so a ready that flows against the data takes the figure of its link. Port
+signals, handshakes and reset behaviour are specified in the interface
+specification.
+
+=====================  ===========  ======  =========  ================
+Interface              Prefix       Edge    Clock      Budget
+=====================  ===========  ======  =========  ================
+Front-end stream in    ``s_pix_``   west    clk        3.0 ns
+DCT link out           ``dct_``     east    clk        2.7 ns
+DMA stream out         ``m_dma_``   north   clk        3.5 ns
+Control, AXI4-Lite     ``s_axil_``  north   axil_clk   6.5 ns
+Core clock and reset   ``clk``      south
+Control clock, reset   ``axil_``    north
+Test                   ``scan_``    south   both       5.0 ns in shift
+=====================  ===========  ======  =========  ================
+
+The two functional clocks are asynchronous to each other. The table gives
+their periods in both timing modes.
+
+==========  ==============  ===========  ==================  ================
+Clock       Mode ``func``   Mode         Hold uncertainty    Setup
+                            ``shift``                        uncertainty
+==========  ==============  ===========  ==================  ================
+clk         6.667 ns        20 ns        0.05 ns             0.2 ns
+axil_clk    13.333 ns       20 ns        0.05 ns             0.2 ns
+==========  ==============  ===========  ==================  ================
+
+In mode ``func`` the inputs ``scan_en`` and ``test_mode`` are 0. In mode
+``shift`` both are 1 and every port takes a 5.0 ns budget. Timing is signed off
+at the slow corner (1.08 V, 125 C) for setup and hold and at the fast corner for
+hold, with extracted parasitics and a 5% on-chip variation derate.
+
+3. Data flow and units
+======================
+
+Data moves from west to east along a horizontal spine at mid-height of the
+die. The table lists the units. The floorplan and clock scripts find them by
+these instance names.
+
+================  ======================  =====================================
+Unit              Instance                Function
+================  ======================  =====================================
+Distributor       ``u_dist``              Input skid buffer, lane mapping,
+                                          new-frame bits, frame configuration,
+                                          order queue writes
+Lane              ``u_lane_0`` to         Block store, histogram, classify,
+                  ``u_lane_5``            cluster passes, cache lookups, record
+Color cache       ``u_lane_N/u_cache``    256 entries on one 256x32 SRAM,
+                                          valid bits in flops
+Staging           ``u_stage``             16-slot pool on two 256x48 SRAMs,
+                                          readout in record order
+DCT output        ``u_dct_out``           Registered valid/ready output stage
+Merger            ``u_merge``             Order queue, frame records, takes
+                                          lane records in dispatch order
+Packer            ``u_pack``              Byte-aligned records into 64-bit
+                                          words
+Output FIFO       ``u_fifo``              256x64 SRAM ring buffer, DMA output
+                                          stage
+Control           ``u_csr``               AXI4-Lite registers, configuration
+                                          and status crossings
+Reset sync        ``u_rst_sync_core``,    Two-stage release of each reset
+                  ``u_rst_sync_axil``
+================  ======================  =====================================
+
+3.1 Lane mapping
+----------------
+
+A block goes to lane ``col mod LANES``, where ``col`` is its block column
+(``s_pix_tuser[10:2]``). The decoder reads ``LANES`` from the frame record, so
+it can mirror each lane's cache. When the lane of the block at the head of the
+stream is busy, ``s_pix_tready`` falls and the stream waits.
+
+The stripe is one block column wide and is not programmable. With a stripe of
+two columns, blocks 0 and 1 of a fully changed row both go to lane 0, so block 1
+waits a full lane time while five lanes idle. A 1920-pixel row then codes at
+61.5 Mpixel/s, against the 124.4 Mpixel/s that 1920 x 1080 at 60 Hz needs.
+
+3.2 Order queue
+---------------
+
+The distributor writes one entry into the order queue for every block that it
+dispatches, with the lane number, the start-of-frame and end-of-frame flags,
+the block position and the frame's configuration. The merger reads the queue
+in order. A lane holds at most two unmerged blocks (one finished record and one
+block in work), so at most ``2 x LANES`` entries are in use. The queue has 16
+entries, which is enough for 8 lanes, so it never stops the stream in
+practice.
+
+4. Lane
+=======
+
+4.1 Block store and histogram
+-----------------------------
+
+A lane holds its block in 64 x 24 flops, written two pixels a cycle and read
+one pixel pair (48 bits) a cycle through a multiplexer. The store's clock is
+gated off except while loading. The cluster passes take one half of the pair a
+cycle, and the staging write takes the whole pair.
+
+While loading, the lane builds a histogram of up to eight entries in pixel
+order, with pixel ``2k`` before pixel ``2k+1`` of beat ``k``. A pixel equal to
+an entry's color increments that entry's count. Otherwise, if fewer than eight
+entries exist, it opens a new entry with count 1, and if eight exist the pixel
+is untracked. Entry numbers follow first appearance. The second pixel of a
+beat sees an entry that the first pixel of the same beat opened. Each pixel's
+entry number is stored with it.
+
+4.2 Classification
+------------------
+
+A block is classified at the end of loading, as shown in the table.
+
+======================================  ==============================  ======
+Condition                               Code                            Type
+======================================  ==============================  ======
+No untracked pixel, 1 or 2 entries      1-bit mask, palette = entries   0
+No untracked pixel, 3 or 4 entries      2-bit exact mask, palette =     1
+                                        entries
+Otherwise (5 or more colors)            Clustering, section 4.3
+======================================  ==============================  ======
+
+The mask value of a pixel in types 0 and 1 is its entry number. A clustered
+block always has at least five entries, so four seeds always exist.
+
+4.3 Clustering
+--------------
+
+The seeds are the four entries with the highest counts, ordered by count
+descending, with ties going to the lower entry number. Cluster ``i`` starts at
+seed ``i``.
+
+A pass visits pixels 0 to 63 in order, one a cycle. For each pixel the
+distance to cluster ``i`` is ``d_i = |Y - cY_i| + |Cb - cCb_i| + |Cr - cCr_i|``.
+The chosen cluster is the lowest ``i`` with the least ``d_i``, and the pixel's
+2-bit assignment is that ``i``. The chosen cluster's component sums and count
+are updated, and the chosen distance is added to the pass error. Distance and
+argmin are pipelined ahead of the single-cycle accumulate loop, and their
+outputs are held when no pixel is valid.
+
+Between passes each centroid component is refreshed as
+``floor((2 x sum + count) / (2 x count))``, which is the mean rounded half up.
+A cluster with count 0 keeps its centroid. The refresh takes at most 8 cycles.
+
+The table gives the width of every quantity. None of them can overflow.
+
+=====================  =======  ============================================
+Quantity               Width    Range
+=====================  =======  ============================================
+Histogram count        7 bits   1 to 64
+Entry number           3 bits   0 to 7, stored per pixel
+Distance ``d_i``       10 bits  0 to 765
+Component sum          14 bits  0 to 16,320 (64 x 255)
+Cluster count          7 bits   0 to 64
+Pass error             16 bits  0 to 48,960 (64 x 765)
+Refresh numerator      15 bits  at most 2 x 16,320 + 64 = 32,704
+Refresh denominator    8 bits   2 x count, 2 to 128
+Threshold ``THRESH``   16 bits  0 to 65,535
+=====================  =======  ============================================
+
+4.4 Decision
+------------
+
+The decision compares each pass error with ``THRESH``, with equality counting
+as a pass.
+
+#. If error 1 is at most ``THRESH``, the block is a 2-bit clustered mask
+   (type 2) with the seeds as palette and the pass-1 assignments as mask.
+#. Otherwise, if ``PASS2_EN`` is 1, the centroids are refreshed and pass 2
+   runs. If error 2 is at most ``THRESH``, the block is type 2 with the
+   refreshed centroids as palette and the pass-2 assignments as mask.
+#. Otherwise the block goes to the DCT encoder (type 3).
+
+A type 2 palette always has four entries, which may repeat a color.
+
+4.5 Cycle budget
+----------------
+
+A lane must finish any block within 280 cycles, counted from its first beat
+accepted to the lane being free again with the DCT link and DMA stream ready.
+The table gives the worst case.
+
+==========================================================  =========
+Step                                                        Cycles
+==========================================================  =========
+Load and histogram                                          32
+Classify and seed selection                                 4
+Pass 1, with pipeline fill                                  68
+Centroid refresh                                            8
+Pass 2, with pipeline fill                                  68
+Decision                                                    1
+Palette lookups (four, serial) or staging write (32 words)  16 or 32
+Record hand-off                                             2
+Worst case, DCT-bound block                                 215
+==========================================================  =========
+
+A DCT-bound block reaches its decision a fixed 181 cycles after its first beat.
+First beats are at least 32 cycles apart, so with the DCT link ready no staging
+write waits for another. The 65 cycles between 215 and 280 absorb read
+interleaving on the staging SRAMs.
+
+The lane keeps one finished record in an output register and starts the next
+block while the merger has not taken it. It posts no second record, and asks
+for no staging slot, until the first record is taken.
+
+4.6 Throughput
+--------------
+
+With every lane busy for 280 cycles per block, the block codes
+``LANES x 64 / 280 x 150`` Mpixel/s. This is 205.7 Mpixel/s at six lanes and
+137.1 Mpixel/s at four, against the 124.4 Mpixel/s that 1920 x 1080 at 60 Hz
+needs. The stream itself carries at most 300 Mpixel/s.
+
+5. Color cache
+==============
+
+5.1 Hash
+--------
+
+Each lane has a 256-entry direct-mapped cache of 24-bit colors on one 256x32
+SRAM (``{8 unused bits, color}``), with the 256 valid bits in flops. A color
+``{Y, Cb, Cr}`` is looked up at the index
+
+``h = Y ^ rotl8(Cb, 3) ^ rotl8(Cr, 5)``
+
+where ``rotl8(x, n) = ((x << n) | (x >> (8 - n))) & 0xFF``. The table gives two
+worked values.
+
+=========  ======  ======  ==============  ==============  =======
+Color      Cb      Cr      rotl8(Cb, 3)    rotl8(Cr, 5)    Y ^ ...
+=========  ======  ======  ==============  ==============  =======
+Y = 0xEB   0x80    0x80    0x04            0x10            0xFF
+Y = 0x51   0x5A    0xF0    0xD2            0x1E            0x9D
+=========  ======  ======  ==============  ==============  =======
+
+5.2 Lookups
+-----------
+
+When ``CACHE_EN`` is 1, a lane looks up every palette entry of a mask block
+(types 0, 1 and 2) in palette order. A hit (valid bit set and stored color
+equal) sends the entry as its index ``h``. A miss sends the 24-bit color,
+writes it at ``h`` and sets the valid bit. Each lookup takes four cycles, as
+listed in the table, and the next lookup reads only after the previous one
+has written, so two entries of one block with the same hash see each other's
+writes.
+
+=======  =========  ==========================================================
+Cycle    Step       Action
+=======  =========  ==========================================================
+1        Read       SRAM read at ``h``
+2        Capture    SRAM output taken into a register with no logic before it
+3        Compare    Captured color and valid bit ``h`` against the entry
+4        Write      On a miss, color written at ``h`` and valid bit ``h`` set
+=======  =========  ==========================================================
+
+When ``CACHE_EN`` is 0 every entry is sent as a color and the cache is neither
+read nor written. DCT-bound blocks never touch the cache.
+
+5.3 Frame clear
+---------------
+
+The distributor keeps one new-frame bit per lane. It sets all of them at each
+start-of-frame block, so that this block itself carries the bit, and clears a
+lane's bit when it dispatches a block to that lane. The block carries
+the bit, and a lane that receives a block with the bit set clears all 256 valid
+bits on the clock edge after the block's first beat. The lane takes a first
+beat only when the lookups of its previous block are complete, and the block's
+own first lookup comes at least 36 cycles later, so the clear always falls
+between two blocks' lookups. DCT-bound blocks and blocks of frames with
+``CACHE_EN`` = 0 clear the cache in the same way. There is no frame number, so
+nothing can wrap.
+
+The decoder clears every lane's mirror at each frame record and repeats the
+lookups of each block in the same order.
+
+6. Staging and DCT order
+========================
+
+Staging holds 16 slots of 32 words. Slot ``s`` lives in SRAM ``s[3]``
+(``u_stage/u_ram_0`` or ``u_ram_1``) at addresses ``{s[2:0], word}``. A
+DCT-bound lane asks for a slot, takes the granted one, writes its 32 words and
+posts the slot number in its record. When the merger takes a DCT record it
+queues the slot for readout, so slots are read in record order. A slot is
+freed when its last word is accepted on the DCT link, never earlier. On each
+SRAM a write has priority over a read.
+
+Only records not yet taken by the merger can hold a slot without draining, and
+each lane has at most one such record, so at most ``LANES`` slots are held that
+way. Every other slot drains whenever ``dct_ready`` is high. The pool therefore
+needs at least ``LANES`` slots for the oldest block always to get one, and a
+pool of ``LANES - 1`` deadlocks (section 18). Sixteen slots cover eight lanes
+with room for eight blocks waiting on the DCT link.
+
+The DCT encoder pairs DCT records in the code stream with blocks on the DCT
+link by position.
+
+7. Code records
+===============
+
+The code stream is a sequence of byte-aligned records. Their packing into
+words and packets is given in the interface specification. Records appear in
+dispatch order, which is the order in which blocks were accepted, with a frame
+record before the first block of each frame. The three top bits of a record's
+first byte give its kind (0 to 3 for blocks, 7 for a frame record).
+
+7.1 Frame record
+----------------
+
+The frame record has five bytes and carries the configuration that the
+distributor latched at the frame's start-of-frame block, as the table shows.
+
+======  ============================================
+Byte    Content
+======  ============================================
+0       0xE0
+1       ``LANES``
+2       ``THRESH[7:0]``
+3       ``THRESH[15:8]``
+4       ``{6'b0, PASS2_EN, CACHE_EN}``
+======  ============================================
+
+7.2 Block record
+----------------
+
+A block record has the fields shown in the table, in this order. A DCT record
+(type 3) ends after byte 2.
+
+==============  ===========================================================
+Bytes           Content
+==============  ===========================================================
+0               ``{type[2:0], ncolors-1 [1:0], 2'b00, col[8]}``
+1               ``col[7:0]``
+2               ``row[7:0]``
+3               ``{4'b0, hit[3:0]}``, ``hit[i]`` = entry ``i`` sent as index
+palette         per entry ``i`` in order: 1 byte ``h`` if ``hit[i]``, else
+                3 bytes ``Y``, ``Cb``, ``Cr``
+mask            type 0: 8 bytes, pixel ``p`` at bit ``p % 8`` of byte
+                ``p/8``. Types 1 and 2: 16 bytes, pixel ``p`` at bits
+                ``[2(p%4)+1 : 2(p%4)]`` of byte ``p/4``
+==============  ===========================================================
+
+The types and their sizes are given in the next table. ``hit[i]`` is 0 for
+``i`` at or beyond ``ncolors``, and ``ncolors-1`` is 0 in a DCT record.
+
+======  =========================  ========  ==============
+Type    Code                       ncolors   Length (bytes)
+======  =========================  ========  ==============
+0       1-bit mask                 1 or 2    13 to 18
+1       2-bit exact mask           3 or 4    23 to 32
+2       2-bit clustered mask       4         24 to 32
+3       DCT                        0         3
+======  =========================  ========  ==============
+
+8. Registers
+============
+
+The control port has a 12-bit byte address and 32-bit words. The table gives
+the register map. Offsets not listed read 0 and ignore writes.
+
+=======  ===============  ======  ============  =============================
+Offset   Name             Access  Reset         Fields
+=======  ===============  ======  ============  =============================
+0x000    ``ID``           RO      0x54584531    identification
+0x004    ``INFO``         RO      ``LANES``     3:0 lane count
+0x008    ``CTRL``         RW      0x00000003    0 ``CACHE_EN``, 1 ``PASS2_EN``
+0x00C    ``THRESH``       RW      0x00000100    15:0 error threshold
+0x010    ``STATUS``       RO      0x00000000    0 ``CORE_READY``,
+                                                1 ``CFG_BUSY``,
+                                                2 ``FRAMING_ERROR``
+0x014    ``FRAME_COUNT``  RO      0             start-of-frame blocks accepted
+0x018    ``BLOCK_COUNT``  RO      0             blocks dispatched to lanes
+0x01C    ``DCT_COUNT``    RO      0             DCT records merged
+=======  ===============  ======  ============  =============================
+
+Unlisted bits of ``CTRL``, ``THRESH`` and ``STATUS`` read 0. The counters are
+32 bits wide and wrap. They count in the core, are cleared there by a core
+reset, and reach the registers as snapshots (section 9), whose control-side
+copy a control reset clears. ``CORE_READY`` is 1 when the control side sees
+the core out of reset. ``CFG_BUSY`` is 1 while a configuration change has not
+been acknowledged by the core. ``FRAMING_ERROR`` is sticky in the core and is
+cleared only by a core reset.
+
+The distributor latches the core's current configuration at each
+start-of-frame block and attaches it to every block of that frame and to the
+frame record, so a block is always coded with the configuration in force at
+its frame's start.
+
+9. Clock-domain crossings
+=========================
+
+The configuration crosses from ``axil_clk`` to ``clk`` by a four-phase request
+and acknowledge handshake with two-stage synchronizers each way. The held data
+register has no reset, is loaded one cycle before the request rises, and stays
+stable while the request is high. The core captures it on the rising edge of
+its synchronized request, raises the acknowledge, and drops the acknowledge
+when the synchronized request falls.
+
+The control side opens a request only when all of these hold: ``CORE_READY``
+is 1, its request is 0, its synchronized acknowledge is 0, and the
+configuration is dirty. A write to ``CTRL`` or ``THRESH``, the end of a control
+reset and the rise of ``CORE_READY`` set dirty, and loading the held data
+clears it. While ``CORE_READY`` is 0 the request is held at 0, an open request
+is dropped, and dirty is set again.
+
+The status and the three counters cross back in one held snapshot by the same
+scheme, running continuously. The control side copies the snapshot on the
+rising edge of its synchronized request.
+
+Because neither held data register has a reset, a reset on either side drops
+only a request or an acknowledge and never changes data that the other side
+may be capturing. Every crossing path is constrained to at most 6.667 ns.
+
+10. Resets
+==========
+
+10.1 Each reset alone
+---------------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain, which ``test_mode`` bypasses. The table gives
+the effect of each reset alone.
+
+==============  ==============================================================
+Reset           Effect
+==============  ==============================================================
+``rst_n``       Clears the distributor, lanes, order queue, staging slots,
+                merger, packer, FIFO, counters, ``FRAMING_ERROR`` and the
+                core's configuration, which stays invalid until the next
+                transfer. ``s_pix_tready``, ``dct_valid`` and
+                ``m_dma_tvalid`` are 0 while it is asserted and in the first
+                cycle after release. The control side sees ``CORE_READY`` = 0,
+                closes the configuration request and resends the whole
+                configuration after ``CORE_READY`` rises.
+``axil_rst_n``  Returns the registers to their reset values. ``awready``,
+                ``wready`` and ``arready`` are 0 while it is asserted and in
+                the first cycle after release, ``bvalid`` and ``rvalid`` are
+                0. The core keeps its configuration and keeps coding, and the
+                reset values reach it by a new transfer after release.
+==============  ==============================================================
+
+10.2 Core reset in the video pipeline
+-------------------------------------
+
+``rst_n`` is the reset of the whole video pipeline. The front end, the DCT
+encoder and the DMA receiver must be reset with it, and the first beat that the
+front end offers after the reset must be the first beat of a block. After a
+core reset the distributor accepts and drops whole blocks of 32 beats until the
+first block with start of frame set. The DMA stream restarts with a new packet
+that begins with a frame record. A core reset of the block alone in mid-traffic
+would leave the three streams out of step, with a half block taken as a block,
+a packet cut without ``tlast`` and DCT records whose pixels are gone.
+
+After a core reset ``s_pix_tready`` stays 0 until the first configuration
+transfer after that reset has completed, and the transferred configuration
+applies at once. The request carries the registers' values at the time it
+opens, which is after ``CORE_READY`` has risen, so a value written while the
+core was in reset is the one the first frame uses.
+
+10.3 Minimum length
+-------------------
+
+Each reset must be held low for at least 8 cycles of ``axil_clk``
+(106.7 ns, which is 16 cycles of ``clk``). The length must let the far side
+of each crossing see the reset and answer before the reset ends, so that both
+sides restart from an idle handshake.
+
+For a core reset, the control side must see ``CORE_READY`` fall and close its
+request before the core's request synchronizer leaves reset. This takes one
+edge of ``axil_clk`` to sample, one more if the first stage goes metastable,
+one to reach the synchronizer's output and one to drop the request, at most
+4 cycles (53.3 ns). In the same time the control side sees the status request
+fall and drops its acknowledge. For a control reset, the core must see the
+configuration request fall and drop its acknowledge, and the status handshake
+must settle, which takes at most 4 cycles of ``clk`` (26.7 ns). The 8-cycle
+minimum therefore leaves 4 cycles of ``axil_clk`` of margin for a core reset
+and 12 cycles of ``clk`` for a control reset. The two-stage release of each
+reset comes after that and adds 2 cycles of its own clock.
+
+A shorter reset is outside the specification. Its effect on the handshakes
+has not been analysed or tested.
+
+The ``reset_length`` testbench run holds each reset for exactly this length,
+alone and together, and asserts it in each cycle of a configuration transfer.
+
+11. Throughput and power measurement
+====================================
+
+The sustained workload run offers DCT-bound blocks that take both passes,
+spread evenly over the lanes, back to back, with both outputs always ready. It prints
+``FIGURE mpixels_per_s N``, where ``N`` is the number of accepted pixels per
+microsecond at the testbench's clock period, measured from the first to the
+last accepted beat. ``N`` must be at least 205.7 at six lanes. The sign-off
+limit is 124.42.
+
+The three power runs use the same block content and the same analysis, the
+sign-off power check on the routed netlist with extracted parasitics. They
+differ only in the offered input, as listed in the table. Standard-cell power
+is total power less the power of the nine macros.
+
+=============  ==================================================  ==========
+Run            Offered input                                        Limit
+=============  ==================================================  ==========
+Full load      A block on every cycle that the stream allows,       reference
+               lanes saturated (``workload``)
+Quarter rate   One block every 128 cycles, a quarter of the         40%
+               stream's two pixels a cycle (``quarter``)
+Idle           No block, AXI4-Lite polling ``STATUS``               15%
+               (``idle``)
+=============  ==================================================  ==========
+
+At quarter rate the lanes are busy about 36% of the time (280 cycles of
+6 x 128), so the 40% limit leaves about 5% of full-load power for logic that
+runs whatever the traffic. The idle figure must therefore be near 5%, well
+below its own 15% limit. At least 92% of all flops are behind clock gates.
+
+12. Memories
+============
+
+The table lists the nine macros. Every SRAM is instantiated through a wrapper
+(``txe_sram_256x32``, ``txe_sram_256x48``, ``txe_sram_256x64``) that ties
+``A_DLY`` to 1 and the BIST inputs to 0 and holds the enable off while
+``test_mode`` is 1. The sizes come from the PDK's macro views.
+
+===================================  =====  ===================  ================
+Macro                                Count  Use                  Size (um)
+===================================  =====  ===================  ================
+``RM_IHPSG13_1P_256x32_c2_bm_bist``  6      Lane color cache     416.64 x 118.78
+``RM_IHPSG13_1P_256x48_c2_bm_bist``  2      Staging, 8 slots     596.48 x 118.78
+``RM_IHPSG13_1P_256x64_c2_bm_bist``  1      Output FIFO          784.48 x 118.78
+===================================  =====  ===================  ================
+
+The macros take 0.532 mm2 in all. Read data leaves an SRAM about 5.3 ns after
+its clock at the slow corner with realistic slews (estimate), against a
+6.667 ns period. Every SRAM output is therefore captured by a register with no
+logic in between, and the SRAM clock is advanced (section 14).
+
+13. Floorplan
+=============
+
+13.1 Outline
+------------
+
+The outline is set from a starting utilization of 62%, counted as standard-cell
+plus macro area over core area on the database that the placer starts from,
+after the scan flops are swapped in. The core is a rectangle of about 1.6:1.
+The table derives it from two estimates of the cell area.
+
+==========================================  ===========  ==========  ==========
+Basis                                       Cells (mm2)  Core (mm2)  Core (um)
+==========================================  ===========  ==========  ==========
+Cell estimate of the design                 1.80         3.76        2,453 x
+                                                                     1,533
+20,600 scan flops at 63.5 um2, with logic   2.20         4.41        2,655 x
+                                                                     1,660
+==========================================  ===========  ==========  ==========
+
+Both stay far under the 7 mm2 die limit. The outline is fixed at RTL freeze
+from the synthesized netlist, by the same rule.
+
+13.2 Macro placement
+--------------------
+
+The macros stand in rows along the north and south edges with their pins
+facing the core, and the staging pair sits against the east edge. The table
+gives each macro's position and orientation.
+
+=============================  ===================================  ======
+Macro                          Position                             Orient
+=============================  ===================================  ======
+``u_lane_0..2/u_cache/u_ram``  North edge, each over its own lane   R0
+``u_lane_3..5/u_cache/u_ram``  South edge, each under its own lane  MX
+``u_fifo/u_ram``               North-east corner                    R0
+``u_stage/u_ram_0``            East edge, just above mid-height     R0
+``u_stage/u_ram_1``            East edge, just below mid-height     MX
+=============================  ===================================  ======
+
+Lanes 0, 1 and 2 lie above the spine and lanes 3, 4 and 5 below it. The two
+staging SRAMs face each other across a channel that holds the staging
+controller and the DCT output stage, level with the DCT pins. The merger and
+packer fill the space between the FIFO and the staging SRAMs. Every macro keeps
+a 20 um halo, channels between macros are at least 60 um wide, and the rows
+along a macro's pin edge hold its capture registers.
+
+The north row is the longest. Three caches and the FIFO take 2,034 um of the
+2,453 um core width, which leaves 419 um for the two end halos, two 60 um
+channels and the gap between lane 2's cache and the FIFO, about 260 um. That
+gap holds the 183 north pins.
+
+13.3 Pin edges
+--------------
+
+The table gives the pin count on each edge.
+
+======  ========================================================  =====
+Edge    Ports                                                     Pins
+======  ========================================================  =====
+West    ``s_pix_``                                                70
+East    ``dct_``                                                  51
+North   ``m_dma_``, ``s_axil_``, ``axil_clk``, ``axil_rst_n``     183
+South   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,           38
+        ``scan_in``, ``scan_out``
+======  ========================================================  =====
+
+The clock and test pins enter in a gap between two south caches, near the
+centroid of the registers.
+
+14. Clock tree
+==============
+
+The ``clk`` tree runs from the south pin north on TopMetal1, in a gap between
+supply straps, to the spine, and east and west along the spine on Metal5 with
+double width and spacing. Clock nets have a fanout of at most 8, and every
+clock gate drives a buffer. The RTL's own gates (``txe_clock_gate`` on
+``sg13g2_slgcp_1``, with ``scan_en`` as test enable) and the gates that
+synthesis infers cover every register group with an enable. Each unit's
+activity enable is folded into its leaf gates, so one gate level serves in most
+places. Only the input skid buffer, the synchronizers and the handshake
+registers stay ungated, far fewer than the 8% of flops allowed.
+
+The insertion delay of ``clk`` must stay within 2.7 ns, because the front end
+and the DCT encoder are balanced with this block from one clock root. The
+table gives the budget at the slow corner with the 5% derate.
+
+==========================================  ==========
+Segment                                     Delay (ns)
+==========================================  ==========
+Trunk, south pin to spine ends              1.1
+Clock gate and its buffer                   0.3
+Three or four fanout-8 buffer levels        0.8
+Total                                       2.2
+Limit                                       2.7
+==========================================  ==========
+
+A second gate level at a unit's root is added only where the measured
+insertion keeps 0.2 ns in hand. Registers on port paths are balanced to within
+300 ps of the mean arrival.
+
+The SRAM clock pins are tapped about 1.0 ns ahead of the register mean at the
+slow corner (about 0.5 ns at the fast corner). The advance gives the read path
+over 1 ns of slack with the derate (estimate) and covers the hold requirement of the SRAM
+inputs, which reaches 0.91 ns on the address and 1.06 ns on the data inputs at
+the slow corner. Their setup, which is negative, keeps over 4 ns of slack. Pins
+still short of hold get delay cells.
+
+15. Power grid
+==============
+
+Metal1 followpins feed the rows. TopMetal1 straps run north to south and are
+the block's supply pins. Metal5 stripes cross each macro's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps. Nothing is
+drawn on TopMetal2, which belongs to the chip. Signals route on Metal2 to
+Metal5, and the clock trunk uses Metal5 east to west and TopMetal1 north to
+south. The static IR drop must stay within 2% per rail, measured from the
+points where the chip's TopMetal2 straps are assumed to cross the TopMetal1
+pins.
+
+16. Scan
+========
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``). The flow swaps the flops
+after the floorplan and stitches the chains by location after global placement.
+There are 17 chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` and
+``scan_in[16]`` to ``scan_out[16]`` on ``axil_clk``. No chain crosses
+domains, and none ends on the first stage of a synchronizer. At about 20,600
+flops (estimate) a clk chain holds about 1,250 flops. Shift runs at 50 MHz with
+``scan_en`` and ``test_mode`` at 1.
+
+17. Size
+========
+
+The table gives the planned size at six lanes. All figures are estimates. The
+lane count is set after trial synthesis, within 4 to 8, to come nearest
+100,000 cells.
+
+========================================  =======  ============
+Unit                                      Flops    Cells
+========================================  =======  ============
+Lane (each of six)                        3,100    12,500
+Distributor                               300      1,500
+Merger and packer                         600      4,000
+Staging and DCT output                    400      2,500
+FIFO and DMA output                       250      1,500
+Control and crossings                     500      2,500
+Total, with synthesis buffers             20,600   about 100,000
+========================================  =======  ============
+
+18. Protocol models
+===================
+
+The record order, the staging slots and the cache pipeline were checked with
+two Murphi models before their RTL was written. Both run at the smallest sizes
+at which requests collide. What they contain and leave out, and the
+counterexamples of their deliberately broken variants, are described in the
+protocol models document. The table gives the results of the models as
+committed.
+
+==================  =====================================  ==========  ======
+Model               Size                                   States      Result
+==================  =====================================  ==========  ======
+``order_slots``     3 lanes, 3 slots, 3 queue entries,     13,040,132  pass
+                    2 words a slot
+``cache_pipeline``  2 entries, 3 colors, palettes of 1 to   1,644,720   pass
+                    3 entries, 3 queue entries
+==================  =====================================  ==========  ======
+
+The models settled these points of the design.
+
+#. The staging pool needs at least ``LANES`` slots. With ``LANES - 1`` slots
+   the two younger lanes of three can hold every slot with records that wait
+   behind the oldest block, which then waits for a slot forever.
+#. A slot is freed only when its last word is accepted on the DCT link.
+   Freeing it when its readout is queued lets another lane overwrite it.
+#. The staging pool never grants a lane that has not yet taken its previous
+   grant. The lane drops ``slot_req`` on the clock edge that ends its
+   ``slot_gnt`` cycle, and the pool does not arbitrate a lane's request in a
+   cycle in which it asserts that lane's ``slot_gnt``.
+#. The merger takes a record only from the lane at the head of the order
+   queue, and sends the frame record of a start-of-frame entry before that
+   entry's block record, whether or not the record is ready.
+#. Cache lookups are strictly serial, with four cycles each. A read issued in
+   the cycle of the previous write-back decodes correctly but differs from the
+   reference model's hit bits.
+#. The cache is cleared at the first beat of a new-frame block, before its
+   first lookup. Applied after the first lookup, the clear lets a stale entry
+   produce an index that the decoder cannot resolve.
+#. A one-bit frame number in place of the new-frame bit fails when a lane skips
+   one frame, as finding R2 of the design review describes.
