@@ -20,6 +20,9 @@ EQUIV      = eqcheck
 
 TOOL_VERSIONS = gatesyn laypnr poppy eqcheck
 
+# The router's summary line on global-route congestion, kept in the logs' excerpts
+PNR_CONGESTION_MESSAGE = GRT-9010
+
 # Simulation runs: file list, top, seed
 sim_rtl   = $(SIM) -f $(1) --top $(2) --seed $(3)
 sim_gates = $(SIM) -nospecify -f $(1) --top $(2) --seed $(3)
