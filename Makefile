@@ -9,12 +9,22 @@ PYTHON    ?= python3
 OPENROAD  ?= openroad
 SHA       ?= sha256sum
 
-FLOW_DIR   = flow
-FLOW_SETUP = $(FLOW_DIR)/config.tcl $(FLOW_DIR)/common.tcl $(SDC_FILES)
-LAYOUT_ENV = TXE_BUILD=$(BUILD_DIR) TXE_NETLIST=$(SYNTH_NET) TXE_SDC=$(SDC_FILES) SIGNOFF_MODE=flow
+FLOW_DIR     = flow
+LAYOUT_HOOKS ?= tools/hooks
+FLOW_SETUP   = $(FLOW_DIR)/config.tcl $(FLOW_DIR)/common.tcl $(SDC_FILES) \
+               $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl))
+LAYOUT_ENV   = TXE_BUILD=$(BUILD_DIR) TXE_NETLIST=$(SYNTH_NET) TXE_SDC=$(SDC_FILES) \
+               TXE_HOOKS=$(LAYOUT_HOOKS) SIGNOFF_MODE=flow
+
+KLAYOUT    ?= klayout
+KIT_TECH    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+KIT_LEFS    = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+              $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+KIT_GDS     = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 
 .DEFAULT_GOAL := layout
-.PHONY: floorplan place layout check-floorplan picture
+.PHONY: floorplan place cts route layout gds check-floorplan picture
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -37,6 +47,13 @@ $(eval $(call stage_stamp,5_scan_stitch,$(BUILD_DIR)/4_place.odb $(FLOW_SETUP) $
 $(eval $(call stage_stamp,6_place_detail,$(BUILD_DIR)/5_scan_stitch.odb $(FLOW_SETUP) $(FLOW_DIR)/place_detail.tcl))
 $(eval $(call stage_stamp,place_func,$(BUILD_DIR)/6_place_detail.odb $(FLOW_SETUP) $(FLOW_DIR)/report_place.tcl))
 $(eval $(call stage_stamp,place_picture,$(BUILD_DIR)/place.def $(FLOW_DIR)/config.tcl $(FLOW_DIR)/picture.tcl))
+$(eval $(call stage_stamp,7_cts,$(BUILD_DIR)/6_place_detail.odb $(FLOW_SETUP) $(FLOW_DIR)/cts.tcl))
+$(eval $(call stage_stamp,8_route_global,$(BUILD_DIR)/7_cts.odb $(FLOW_SETUP) $(FLOW_DIR)/route_global.tcl))
+$(eval $(call stage_stamp,9_route_detail,$(BUILD_DIR)/8_route_global.odb $(FLOW_SETUP) $(FLOW_DIR)/route_detail.tcl))
+$(eval $(call stage_stamp,final,$(BUILD_DIR)/9_route_detail.odb $(FLOW_SETUP) $(FLOW_DIR)/finish.tcl))
+$(eval $(call stage_stamp,final_report,$(BUILD_DIR)/final.odb $(FLOW_SETUP) $(FLOW_DIR)/report_final.tcl))
+$(eval $(call stage_stamp,final_gds,$(BUILD_DIR)/final.def scripts/write_gds.py))
+$(eval $(call stage_stamp,final_picture,$(BUILD_DIR)/final.def $(FLOW_DIR)/config.tcl $(FLOW_DIR)/picture.tcl))
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -44,7 +61,7 @@ $(eval $(call stage_stamp,place_picture,$(BUILD_DIR)/place.def $(FLOW_DIR)/confi
 define layout_stage
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).inputs
 	$(LAYOUT_ENV) $(PNR) $(FLOW_DIR)/$(2).tcl > $(BUILD_DIR)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
-	@grep -h '^STAGE\|^FLOORPLAN\|^SCAN_\|^PLACE' $(BUILD_DIR)/$(1).log
+	@grep -h '^STAGE\|^FLOORPLAN\|^SCAN_\|^PLACE\|^CTS\|^ROUTE\|^FINISH\|$(PNR_CONGESTION_MESSAGE)' $(BUILD_DIR)/$(1).log
 endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan))
@@ -53,19 +70,48 @@ $(eval $(call layout_stage,3_pdn,pdn))
 $(eval $(call layout_stage,4_place,place))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch))
 $(eval $(call layout_stage,6_place_detail,place_detail))
+$(eval $(call layout_stage,7_cts,cts))
+$(eval $(call layout_stage,8_route_global,route_global))
+$(eval $(call layout_stage,9_route_detail,route_detail))
+$(eval $(call layout_stage,final,finish))
 
 $(BUILD_DIR)/2_scan_swap.def: $(BUILD_DIR)/2_scan_swap.odb
 $(BUILD_DIR)/place.def: $(BUILD_DIR)/6_place_detail.odb
 
 # Functional timing of the placement, since the flow's own repairs run in the flow mode
 $(BUILD_DIR)/place_func.rpt: $(BUILD_DIR)/place_func.inputs
-	TXE_BUILD=$(BUILD_DIR) TXE_SDC=$(SDC_FILES) SIGNOFF_MODE=func \
+	TXE_BUILD=$(BUILD_DIR) TXE_SDC=$(SDC_FILES) TXE_HOOKS=$(LAYOUT_HOOKS) SIGNOFF_MODE=func \
 	    $(PNR) $(FLOW_DIR)/report_place.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
-	grep -h '^REPORT\|GRT-9010' $@.log | tee $@
+	grep -h '^REPORT\|$(PNR_CONGESTION_MESSAGE)' $@.log | tee $@
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+
+# Routed timing in both sign-off modes, on the layout extracted with the kit's rules
+$(BUILD_DIR)/final_timing.rpt: $(BUILD_DIR)/final_report.inputs
+	for mode in func shift; do \
+	    TXE_BUILD=$(BUILD_DIR) TXE_SDC=$(SDC_FILES) TXE_HOOKS=$(LAYOUT_HOOKS) SIGNOFF_MODE=$$mode \
+	        $(PNR) $(FLOW_DIR)/report_final.tcl > $(BUILD_DIR)/final_$$mode.log 2>&1 \
+	        || { tail -30 $(BUILD_DIR)/final_$$mode.log; exit 1; }; \
+	done
+	grep -h '^REPORT\|^FINISH\|$(PNR_CONGESTION_MESSAGE)' $(BUILD_DIR)/final.log $(BUILD_DIR)/8_route_global.log \
+	    $(BUILD_DIR)/final_func.log $(BUILD_DIR)/final_shift.log | tee $@
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 place: $(BUILD_DIR)/place.def $(BUILD_DIR)/place_func.rpt
-layout: place
+cts: $(BUILD_DIR)/7_cts.odb
+route: $(BUILD_DIR)/9_route_detail.odb
+layout: place $(BUILD_DIR)/final.def $(BUILD_DIR)/final_timing.rpt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final_gds.inputs
+	$(KLAYOUT) -zz -rd def=$(BUILD_DIR)/final.def -rd gds=$@ -rd tech=$(KIT_TECH) \
+	    -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -r scripts/write_gds.py \
+	    > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
+	@grep -h '^write_gds' $(BUILD_DIR)/gds.log
+
+gds: $(BUILD_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -80,4 +126,10 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place_picture.inputs
 	    || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
-picture: $(BUILD_DIR)/place.png
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final_picture.inputs
+	TXE_DEF=$(BUILD_DIR)/final.def TXE_PNG=$(abspath $@) TXE_CLOCK=true QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/final_picture.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png

@@ -30,6 +30,20 @@ foreach name $macro_names {
     lappend macro_libs $kit_dir/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
 }
 
+# Fast corner, from the clock tree on
+set cell_lib_fast   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_libs_fast {}
+foreach name $macro_names {
+    lappend macro_libs_fast $kit_dir/sg13g2_sram/lib/${name}_fast_1p32V_m55C.lib
+}
+
+# Extraction rules of the kit's own flow, which sign-off also reads. Estimates follow them from
+# the first stage, since the layer values of the LEF put wire capacitance near half of extraction.
+set rc_rules        $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Steps that need the router's own commands are sourced from the tools folder.
+set hook_dir [expr {[info exists ::env(TXE_HOOKS)] ? $::env(TXE_HOOKS) : "tools/hooks"}]
+
 # Runs repeat exactly only at a fixed thread count.
 set thread_count 8
 
@@ -76,11 +90,33 @@ set macro_stripe_width 3.0
 set macro_stripe_pitch 30.0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set tree_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer   sg13g2_buf_16
+set tree_cluster_size  8
+set tree_cluster_span  60.0
+set tree_max_skew      0.15
+set gate_buffer        sg13g2_buf_4
+set trunk_levels       3
+set trunk_layers       Metal5-TopMetal1
+
+# SRAM clock pins run ahead of the register mean, which covers their input hold and gives
+# the read path the same time. Repeaters of their own branch stand this far apart.
+set sram_buffer        sg13g2_buf_16
+set sram_repeater_step 700.0
+
+# Hold is repaired at both corners with a margin for extraction.
+set setup_margin       0.0
+set hold_margin        0.10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set signal_layers      Metal2-Metal5
 set clock_layers       Metal2-TopMetal1
 set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_limit  0.1
 
 # ----------------------------------------------------------------------------
 # Placement and scan
@@ -88,8 +124,18 @@ set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_density      0.70
 set place_seed         1
 set start_fanout       16
+set port_buffer        sg13g2_buf_4
 set scan_chains_core   16
 set scan_chains_axil   1
 set dont_use_cells {
     sg13g2_IOPad* sg13g2_lgcp_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+# Fill cells only, because the decap cells break the kit's rule M1.b.
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     30
+set route_time_limit   3600

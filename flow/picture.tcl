@@ -15,9 +15,13 @@ foreach lef $macro_lefs {
 }
 read_def $def_file
 
-# Signal wiring is left out, which keeps the file small enough for the README.
+# Signal wiring and the supply grid are left out, which keeps the file small enough for
+# the README. The clock tree is drawn once it is routed.
+set show_clock [expr {[info exists ::env(TXE_CLOCK)] ? $::env(TXE_CLOCK) : "false"}]
 save_image -width $image_width \
     -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option [list Nets/Clock $show_clock] \
     -display_option {Misc/Labels false} \
     $image_file

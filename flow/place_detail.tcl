@@ -15,6 +15,8 @@ foreach {layer adjustment} $layer_adjustments {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own next to its pin.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement

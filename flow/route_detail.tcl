@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# route_detail.tcl
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+set start [clock milliseconds]
+open_stage_corners 8_route_global
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# Fill goes in ahead of routing, so that the router sees every cell.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_time_limit $route_time_limit
+stage_time detailed_route $start
+run_hook route_finish
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc marker_count {file} {
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+detailed_route -check_only -output_drc $build_dir/route_drc.rpt
+puts [format "ROUTE_DETAIL router_violations %d" [marker_count $build_dir/route_drc.rpt]]
+puts [format "ROUTE_DETAIL antenna_nets      %d" [check_antennas]]
+
+write_db $build_dir/9_route_detail.odb
+stage_time route_detail $start
