@@ -36,6 +36,9 @@ set thread_count 8
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Seven lanes: caches of lanes 0 to 2 on the north edge, 3 to 6 on the south edge
+set lane_count         7
+set north_lanes        3
 set target_utilization 0.62
 set core_aspect        1.6
 set core_margin        10.0

@@ -98,8 +98,8 @@ foreach inst [$block getInsts] {
         error "floorplan: macro $name matches no unit"
     }
 }
-if {[dict size $caches] != 6 || [dict size $staging] != 2 || $fifo eq ""} {
-    error "floorplan: expected 6 caches, 2 staging and 1 FIFO macro"
+if {[dict size $caches] != $lane_count || [dict size $staging] != 2 || $fifo eq ""} {
+    error "floorplan: expected $lane_count caches, 2 staging and 1 FIFO macro"
 }
 
 # Pins per edge
@@ -119,19 +119,20 @@ set lanes_urx [expr {$fifo_x - $north_gap}]
 # Caches over and under their lanes, the west pair flush with the core edge. The north row
 # stops at the pin gap west of the FIFO, and the south row spans the whole edge.
 lassign [macro_size [dict get $caches 0]] cache_width cache_height
-set north_step [expr {($lanes_urx - $core_llx - $cache_width) / 2.0}]
-set south_step [expr {($core_urx - $core_llx - $cache_width) / 2.0}]
+set south_lanes [expr {$lane_count - $north_lanes}]
+set north_step [expr {($lanes_urx - $core_llx - $cache_width) / ($north_lanes - 1.0)}]
+set south_step [expr {($core_urx - $core_llx - $cache_width) / ($south_lanes - 1.0)}]
 if {$north_step - $cache_width < $macro_channel} {
     error "floorplan: cache channel [expr {$north_step - $cache_width}] um is under $macro_channel um"
 }
 set cache_x [dict create]
-foreach lane {0 1 2 3 4 5} {
-    if {$lane < 3} {
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {$lane < $north_lanes} {
         dict set cache_x $lane [lindex [place_at [dict get $caches $lane] \
             [expr {$core_llx + $lane * $north_step}] [expr {$core_ury - $cache_height}] R0] 0]
     } else {
         dict set cache_x $lane [lindex [place_at [dict get $caches $lane] \
-            [expr {$core_llx + ($lane - 3) * $south_step}] $core_lly MX] 0]
+            [expr {$core_llx + ($lane - $north_lanes) * $south_step}] $core_lly MX] 0]
     }
 }
 

@@ -166,7 +166,8 @@ def place(pixel_sets, row=0, first_col=0):
 
 def case_workload(lanes):
     rng = random.Random(101)
-    blocks = [Block(col, 0, noise_block(rng)) for col in range(240)]
+    # One block row of a 1920-pixel screen, trimmed to a multiple of the lanes
+    blocks = [Block(col, 0, noise_block(rng)) for col in range(lanes * (240 // lanes))]
     return [Frame(Config(), blocks)]
 
 

@@ -50,7 +50,7 @@ module txe_top (
     output logic [16:0] scan_out
 );
 
-    localparam int LANES = 6;
+    localparam int LANES = 7;
 
     // Scan chains are stitched in the layout flow
     assign scan_out = 17'd0;
@@ -393,6 +393,36 @@ module txe_top (
         .wr_data     (wr_data[287:240])
     );
 
+    txe_lane u_lane_6 (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .lane_free   (lane_free[6]),
+        .beat_valid  (beat_valid[6]),
+        .beat_data   (beat_data),
+        .beat_first  (beat_first),
+        .new_frame   (beat_new_frame),
+        .thresh      (beat_thresh),
+        .cache_en    (beat_cache_en),
+        .pass2_en    (beat_pass2_en),
+        .rec_valid   (rec_valid[6]),
+        .rec_ready   (rec_ready[6]),
+        .rec_type    (rec_type[13:12]),
+        .rec_ncolors (rec_ncolors[20:18]),
+        .rec_hit     (rec_hit[27:24]),
+        .rec_palette (rec_palette[671:576]),
+        .rec_index   (rec_index[223:192]),
+        .rec_mask    (rec_mask[895:768]),
+        .rec_slot    (rec_slot[27:24]),
+        .slot_req    (slot_req[6]),
+        .slot_gnt    (slot_gnt[6]),
+        .slot_id     (slot_id),
+        .wr_valid    (wr_valid[6]),
+        .wr_ready    (wr_ready[6]),
+        .wr_word     (wr_word[34:30]),
+        .wr_data     (wr_data[335:288])
+    );
 
     // ------------------------------------------------------------------------
     // Staging and DCT link

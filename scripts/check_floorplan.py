@@ -184,6 +184,7 @@ def check_settings(report, settings):
         "signal_layers": "Metal2-Metal5",
         "scan_chains_core": "16",
         "scan_chains_axil": "1",
+        "lane_count": "7",
     }
     for key, value in expected.items():
         report.check(settings.get(key) == value, f"setting {key}", f"{settings.get(key)} (want {value})")
@@ -218,13 +219,15 @@ def check_macros(report, design, sizes, core, settings):
     row = float(settings["row_height"])
     macros = {name: instance_box(design, sizes, name) for name, (master, _) in design["components"].items()
               if master.startswith("RM_IHPSG13")}
-    report.check(len(macros) == 9, "macro count", f"{len(macros)}")
+    lanes = int(settings.get("lane_count", 7))
+    north_lanes = int(settings.get("north_lanes", 3))
+    report.check(len(macros) == lanes + 3, "macro count", f"{len(macros)} for {lanes} lanes")
 
     for name, box in macros.items():
         orient = design["components"][name][1][2]
         inside = box[0] >= llx - 0.01 and box[1] >= lly - 0.01 and box[2] <= urx + 0.01 and box[3] <= ury + 0.01
         match = CACHE.match(name)
-        if match and int(match.group(1)) < 3:
+        if match and int(match.group(1)) < north_lanes:
             report.check(inside and orient == "N" and ury - box[3] < row, f"cache {match.group(1)} north R0",
                          f"{orient} top gap {ury - box[3]:.2f} um")
         elif match:
@@ -276,6 +279,7 @@ def check_macros(report, design, sizes, core, settings):
     report.check(not intruders, "macro halos", f"{len(intruders)} cells inside a {halo} um halo {' '.join(intruders[:2])}")
 
     caches = {CACHE.match(name).group(1): box for name, box in macros.items() if CACHE.match(name)}
+    north_lanes = int(settings.get("north_lanes", 3))
     middle = (lly + ury) / 2.0
     for lane, box in sorted(caches.items()):
         prefix = re.compile(rf"^u_lane_{lane}[./]")
@@ -286,8 +290,8 @@ def check_macros(report, design, sizes, core, settings):
             continue
         x = sum(place[0] for place in places) / len(places) / dbu
         y = sum(place[1] for place in places) / len(places) / dbu
-        north = int(lane) < 3
-        row = {other: cache for other, cache in caches.items() if (int(other) < 3) == north}
+        north = int(lane) < north_lanes
+        row = {other: cache for other, cache in caches.items() if (int(other) < north_lanes) == north}
         nearest = min(row, key=lambda other: abs((row[other][0] + row[other][2]) / 2.0 - x))
         side = y > middle if north else y < middle
         report.check(nearest == lane and side, f"lane {lane} {'under' if north else 'over'} its cache",

@@ -327,7 +327,7 @@ def random_block(rng, col, row):
 
 
 @pytest.mark.parametrize("seed", range(6))
-@pytest.mark.parametrize("lanes", [4, 6, 8])
+@pytest.mark.parametrize("lanes", [4, 6, 7, 8])
 def test_round_trip(seed, lanes):
     rng = random.Random(1000 * lanes + seed)
     frames = []
@@ -396,7 +396,7 @@ def read_hex(path, digits):
 def generated(tmp_path_factory):
     out = tmp_path_factory.mktemp("cases")
     subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(out),
-                    "--lanes", "6"], check=True, capture_output=True)
+                    "--lanes", "7"], check=True, capture_output=True)
     return out
 
 
