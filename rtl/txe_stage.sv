@@ -366,8 +366,24 @@ module txe_stage #(
         end
     end
 
-    assign push_valid = captured != 2'b00;
-    assign push_data  = captured[1] ? captured_data[1] : captured_data[0];
-    assign push_last  = captured_last;
+    // The two register rows sit at opposite SRAMs, so the selected word is
+    // registered once more before it crosses to the DCT output stage.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            push_valid <= 1'b0;
+        end else begin
+            push_valid <= captured != 2'b00;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            push_data <= 48'd0;
+            push_last <= 1'b0;
+        end else if (captured != 2'b00) begin
+            push_data <= captured[1] ? captured_data[1] : captured_data[0];
+            push_last <= captured_last;
+        end
+    end
 
 endmodule

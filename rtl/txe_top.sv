@@ -428,7 +428,7 @@ module txe_top (
     // Staging and DCT link
     // ------------------------------------------------------------------------
 
-    localparam int DCT_DEPTH = 4;
+    localparam int DCT_DEPTH = 8;
 
     logic        rd_valid;
     logic        rd_ready;
