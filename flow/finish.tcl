@@ -57,6 +57,28 @@ foreach net [$block getNets] {
         incr wire_length [$wire getLength]
     }
 }
+# Supply pins off their nets, and signal nets without wires
+set loose_supply_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose_supply_pins
+        }
+    }
+}
+set unrouted_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted_nets
+    }
+}
+
 set core [$block getCoreArea]
 puts [format "FINISH cells              %10d" $cells]
 puts [format "FINISH cell_area_um2      %10.0f" $cell_area]
@@ -64,6 +86,8 @@ puts [format "FINISH utilization        %10.3f" [expr {($cell_area + $macro_area
 puts [format "FINISH wire_length_um     %10.0f" [expr {$wire_length / double($dbu)}]]
 puts [format "FINISH router_violations  %10d" $markers]
 puts [format "FINISH antenna_nets       %10d" $antenna_nets]
+puts [format "FINISH loose_supply_pins  %10d" $loose_supply_pins]
+puts [format "FINISH unrouted_nets      %10d" $unrouted_nets]
 
 # ----------------------------------------------------------------------------
 # Views
@@ -135,4 +159,7 @@ stage_time finish $start
 
 if {$markers > 0} {
     error "finish: the router's check left $markers markers"
+}
+if {$loose_supply_pins > 0 || $unrouted_nets > 0} {
+    error "finish: $loose_supply_pins supply pins off their nets, $unrouted_nets nets without wires"
 }
