@@ -3,11 +3,15 @@
 # Sign-off configuration of the txe level
 # ----------------------------------------------------------------------------
 
-include = "signoff/txe.limits.toml"
+include = ["signoff/txe.limits.toml", "signoff/txe.sources.toml"]
 design  = "design.json"
 
 # About 100,000 cells flat with nine macros: every tool gets twice its time
 patience = 2
+
+[vars]
+activity = "test=workload"
+window   = "workload"
 
 [files]
 synth = "build/txe/synth.v"
@@ -107,5 +111,9 @@ reason = "held words without reset, loaded before the request opens and stable w
 # Power
 # ----------------------------------------------------------------------------
 
+# The idle and quarter-rate power runs use the same analysis with -D activity=
+# and -D window= set to the bench run and the FIGURE names of its window.
 [power]
-workload = "test=workload"
+workload = "$activity"
+from_ns  = "${window}_start_ns"
+to_ns    = "${window}_end_ns"
