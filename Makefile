@@ -133,3 +133,75 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final_picture.inputs
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
 picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png
+
+# ----------------------------------------------------------------------------
+# Vectors, model tests and protocol models
+# ----------------------------------------------------------------------------
+include model/murphi/model.mk
+
+LANES_BUILT = 7
+
+.PHONY: vectors test-model sources
+
+vectors:
+	$(PYTHON) model/gen_cases.py --out tests/cases --lanes $(LANES_BUILT)
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# Supply feed points for the drop analysis, from the routed straps
+sources: $(BUILD_DIR)/final.def
+	$(PYTHON) scripts/power_sources.py $(BUILD_DIR)/final.def --out signoff/txe.sources.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off and the project's own checks
+# ----------------------------------------------------------------------------
+include scripts/checks/checks.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR   = build/signoff/txe
+POWER_DIR     = build/power
+
+.PHONY: signoff power-runs check-power-ratio
+
+# The idle and quarter-rate runs repeat the sign-off power analysis with the
+# activity of their own bench runs and windows.
+power-runs: layout gds
+	for run in idle quarter; do \
+	    $(SIGNOFF) run signoff/txe.toml --only power -D activity=test=$$run -D window=$$run \
+	        --out $(POWER_DIR)/$$run -j $(SIGNOFF_JOBS) || exit 1; \
+	done
+
+check-power-ratio:
+	$(PYTHON) scripts/checks/power_ratio.py --full $(SIGNOFF_DIR)/report.json \
+	    --idle $(POWER_DIR)/idle/report.json --quarter $(POWER_DIR)/quarter/report.json
+
+# Every check runs, and the target fails if sign-off or any own check failed.
+signoff: layout gds
+	status=0; \
+	$(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory power-runs || status=1; \
+	$(MAKE) --no-print-directory check-power-ratio || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_DIR = build/ci
+
+.PHONY: ci ci-signoff ci-early ci-gate
+
+ci-signoff:
+	$(SIGNOFF) run signoff/txe.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff -j $(SIGNOFF_JOBS)
+
+ci-early: $(BUILD_DIR)/place.def
+	$(SIGNOFF) run signoff/txe.toml --early $(BUILD_DIR)/place.def --out $(CI_DIR)/early -j $(SIGNOFF_JOBS)
+
+ci-gate: layout
+	$(PYTHON) scripts/flow_gate.py $(BUILD_DIR)/final_timing.rpt
+
+ci: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout
+	@echo "CI: model tests, sign-off lock/design/bench/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed"

@@ -1,0 +1,49 @@
+.. ----------------------------------------------------------------------------
+.. README.rst
+.. Layout and sign-off runs of the txe level
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+The table lists the runs of the ``txe`` level in order. Slack figures are at
+the slow corner in the func mode for setup and at the fast corner for hold,
+by the flow's own timing unless the stage says sign-off. Placement hold is
+before the clock tree and is not repaired there. Area is the standard-cell
+area without fill.
+
+===  ======  ==========================  ==========  ========  =========  ========  ==========  =======  ==============
+Run  Lanes   Stage reached               Commit      WNS (ns)  TNS (ns)   Hold (ns) Overflow    DRC      Area (um2)
+===  ======  ==========================  ==========  ========  =========  ========  ==========  =======  ==============
+01   6       synthesis                   c7053d9     -0.85     -105       n/a       n/a         n/a      1,706,781
+02   6       placement                   0f78562     +0.58     0          -0.623    0           n/a      n/a
+03   6       detailed route (estimated)  n/a         -1.01     n/a        n/a       0           0        n/a
+04   6       detailed route              9cb485c     +0.087    0          +0.079    0           0        2,264,128
+05   6       sign-off timing and layout  9cb485c     +0.0995   0          +0.110    0           0        2,264,128
+06   7       synthesis                   be27385     +0.19 *   n/a        n/a       n/a         n/a      1,965,710
+07   7       placement                   be27385     +0.554    0          -0.596    0           n/a      n/a
+08   7       global route                95c43ad     -1.001    -4.897     +0.083    0           n/a      n/a
+09   7       detailed route              1e14c82     +0.022    0          +0.077    0           0        2,625,308
+===  ======  ==========================  ==========  ========  =========  ========  ==========  =======  ==============
+
+Notes on the table:
+
+* Run 01 is the plain timing report of the synthesized netlist, without
+  placement or repair. The figure marked * is synthesis's own estimate of the
+  layout. Synthesis areas are the netlist's cell area less the macros.
+* Run 03 is the first routed layout timed with the kit's extraction rules
+  while the stages still estimated wires with the platform's defaults. It was
+  not kept.
+* Overflow is the number of global-route edges over the raw capacity. Every
+  run had some edges over the adjusted capacity (for example 59 edges by 127
+  tracks in run 04), all with free tracks.
+
+The records below say what each run that decided something showed, and what
+followed:
+
+* ``01_lane_count.rst``: trial synthesis and the seven-lane decision
+* ``02_wire_estimates.rst``: wire estimates against extracted timing
+* ``03_sram_clock.rst``: SRAM clock branches and the hold margin
+* ``04_port_buffers.rst``: port buffers and the first sign-off timing run
+* ``05_stage_register.rst``: the staging word register at seven lanes
