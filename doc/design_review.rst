@@ -23,8 +23,8 @@ ID    Failing case                    Sev.  Fix                             Cove
 R1    Stripe of two block columns:    High  The stripe is one block column  ``workload`` run,
       blocks 0 and 1 of a changed           and the lane is ``col mod       ``FIGURE
       row both go to lane 0, block 1        LANES``. No stripe width is     mpixels_per_s``
-      waits 280 cycles with five            programmed.                     against 205.7
-      lanes idle, and a 1920-wide
+      waits 280 cycles with five            programmed.                     against 240.0 at
+      lanes idle, and a 1920-wide                                           seven lanes
       update runs at 61.5 Mpixel/s
       against 124.4.
 R2    Frame-number compare: a lane    High  One new-frame bit per lane,     ``cache`` run (lanes
@@ -36,8 +36,8 @@ R2    Frame-number compare: a lane    High  One new-frame bit per lane,     ``ca
 R3    Block store read one pixel a    Med.  The store is read one pixel     Occupancy assertion
       cycle, so a staging write of          pair a cycle. DCT-bound         (at most 280 cycles)
       32 words took 64 cycles and           blocks decide at cycle 181 and  in the ``workload``
-      the lane table reached 311            finish by 215.                  run
-      cycles, over 280.
+      the lane table reached 311            finish by 215 (178 and 213 as   run
+      cycles, over 280.                     built).
 R4    Threshold changed at the start  Med.  The distributor latches the     ``config`` run
       of frame N+1 while frame N's          configuration at each SOF and
       last block is between passes:         attaches it to every block of

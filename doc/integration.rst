@@ -11,7 +11,7 @@ Sitgeso-TXE text-block encoder: integration notes
 ========
 
 Sitgeso-TXE (level ``txe``, module ``txe_top``) is a hard block in IHP SG13G2
-with two clock domains, nine SRAM macros and 342 signal pins. It sits in the
+with two clock domains, ten SRAM macros and 342 signal pins. It sits in the
 video pipeline between the capture front end (west), the DCT encoder (east)
 and the DMA engine (north), and it is controlled over AXI4-Lite from the north.
 Its ports and registers are specified in the interface specification.
@@ -81,10 +81,12 @@ supply is joined to ``VDD`` inside the block. The block's supply pins are its
 TopMetal1 straps, which run north to south over the whole core. The block draws
 nothing on TopMetal2, so the chip may route its own TopMetal2 across the block.
 
-The chip's TopMetal2 straps are assumed to cross the block's TopMetal1 supply
-pins and to connect to them by vias at the crossings. The block's static IR
-drop is measured from those crossings and is held within 2% of the supply on
-each rail. The drop from the chip's pads to the crossings adds to it and must
+The chip's TopMetal2 straps are assumed to run east to west across the block
+every 200 um for each net, with ``VDD`` at 100 um and ``VSS`` at 200 um from
+the south die edge, and to connect to every TopMetal1 supply pin of their net
+that they cross by vias. The block's static IR drop is measured from those
+crossings and is held within 2% of the supply on each rail. A chip grid with
+fewer crossings must be analysed again. The drop from the chip's pads to the crossings adds to it and must
 fit the chip's own share of the budget.
 
 5. Port budgets

@@ -171,7 +171,10 @@ Addresses are word aligned. The rules are the following.
 
 * At most one write and one read are in progress at a time.
 * ``AW`` and ``W`` are accepted independently and in either order. A write
-  takes effect when both are held, and ``B`` follows.
+  takes effect on the first ``axil_clk`` edge at which both are held, the
+  register holds the new value after that edge, and ``B`` follows.
+* A read takes effect on the edge one cycle after its address is accepted,
+  when the register value is sampled into ``rdata``.
 * ``wstrb`` selects the bytes written.
 * Writes to read-only registers and to unlisted offsets are ignored. Unlisted
   offsets read 0. Every response is OKAY.
@@ -180,10 +183,21 @@ Addresses are word aligned. The rules are the following.
 ---------------------------
 
 A write to ``CTRL`` or ``THRESH`` reaches the core by a transfer (the
-specification, section 9), and ``STATUS.CFG_BUSY`` is 1 until the core has
-acknowledged it. A frame is coded with the configuration that the core held
-when the frame's SOF block was accepted, and its frame record carries that
-configuration. To apply a configuration to a given frame, the controller must
+specification, section 9), and ``STATUS.CFG_BUSY`` is 1 until that transfer
+has completed its handshake. The table gives the latencies measured in the
+control unit's own simulations of the commit bb93874 RTL, counted from the
+edge at which the write takes effect.
+
+======================================  ======================================
+Event                                   Time after the write takes effect
+======================================  ======================================
+Core captures the new value             40.0 to 46.7 ns (3 to 3.5 cycles of
+                                        ``axil_clk``)
+``CFG_BUSY`` reads 0 again              about 120 ns
+======================================  ======================================
+
+A frame is coded with the configuration that the core held when the frame's
+SOF block was accepted, and its frame record carries that configuration. To apply a configuration to a given frame, the controller must
 see ``CFG_BUSY`` = 0 before that frame's SOF block is offered. The testbench
 does this for every frame, the first frame after a reset included.
 
@@ -202,7 +216,7 @@ depend on it.
 Case                                 Outcome
 ===================================  =========================================
 Read and write of one register       The read returns the value before the
-taking effect in the same cycle      write.
+taking effect on the same edge       write.
 Read and write of different          Independent, in either order.
 registers
 Two writes to ``CTRL`` or            The transfer carries the register values

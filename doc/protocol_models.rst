@@ -43,12 +43,12 @@ table gives its sizes against the design's.
 ==========================  ======  ======
 Quantity                    Model   Design
 ==========================  ======  ======
-Lanes                       3       6
+Lanes                       3       7
 Staging slots               3       16
 Words per slot              2       32
 Order queue entries         3       16
 DMA stream buffer, records  1       FIFO
-DCT output buffer, beats    1       small FIFO
+DCT output buffer, beats    1       8 and the output register
 ==========================  ======  ======
 
 The distributor dispatches a block of either kind (mask or DCT) to any free
@@ -139,9 +139,11 @@ sends this lane blocks, with or without start of frame, of either kind, with
 any palette and the frame's ``CACHE_EN``. Palettes may repeat a color, as a
 clustered palette can. The lane clears its valid bits with a new-frame block's
 first beat and then looks up each palette entry in four cycles: read, capture,
-compare, write-back. The design clears one edge later, which the model does
-not distinguish, because no lookup can run in between. It posts the record with its hit bits,
-and the merger passes frame tokens and records to the decoder in dispatch
+compare, write-back. In the RTL the write-back shares its cycle with the
+loading of the next entry, so reads and writes come in the same order. The
+design clears one edge later, which the model does not distinguish, because
+no lookup can run in between. It posts the record with its hit bits, and the
+merger passes frame tokens and records to the decoder in dispatch
 order. The decoder clears its mirror at each frame record and repeats the
 lookups. The SRAM contents after power-up are arbitrary (nine start states),
 and the valid bits are 0.

@@ -22,9 +22,10 @@ decoder mirrors. Code records leave in block order on a 64-bit AXI4-Stream to
 the DMA, and a 32-bit AXI4-Lite port holds the configuration and status.
 
 The block is hardened flat in IHP SG13G2 as one level named ``txe`` with top
-module ``txe_top``. It runs at 150 MHz on ``clk`` and contains about 100,000
-standard cells (estimate) and nine SRAM macros. ``LANES`` is 6, and any value
-from 4 to 8 is supported.
+module ``txe_top``. It runs at 150 MHz on ``clk`` and contains ten SRAM
+macros. ``LANES`` is 7, chosen after trial synthesis (section 17). The units
+take ``LANES`` as a parameter from 4 to 8, and the top instantiates seven
+lanes.
 
 The Python reference model (``model/txe_model.py``) defines the output. Every
 code record and every DCT beat must be bit-exact to it.
@@ -48,7 +49,7 @@ DMA stream out         ``m_dma_``   north   clk        3.5 ns
 Control, AXI4-Lite     ``s_axil_``  north   axil_clk   6.5 ns
 Core clock and reset   ``clk``      south
 Control clock, reset   ``axil_``    north
-Test                   ``scan_``    south   both       5.0 ns in shift
+Test                   ``scan_``    south   both       5.0 ns
 =====================  ===========  ======  =========  ================
 
 The two functional clocks are asynchronous to each other. The table gives
@@ -81,12 +82,13 @@ Distributor       ``u_dist``              Input skid buffer, lane mapping,
                                           new-frame bits, frame configuration,
                                           order queue writes
 Lane              ``u_lane_0`` to         Block store, histogram, classify,
-                  ``u_lane_5``            cluster passes, cache lookups, record
+                  ``u_lane_6``            cluster passes, cache lookups, record
 Color cache       ``u_lane_N/u_cache``    256 entries on one 256x32 SRAM,
                                           valid bits in flops
 Staging           ``u_stage``             16-slot pool on two 256x48 SRAMs,
                                           readout in record order
-DCT output        ``u_dct_out``           Registered valid/ready output stage
+DCT output        ``u_dct_out``           Eight-word buffer and registered
+                                          valid/ready output stage
 Merger            ``u_merge``             Order queue, frame records, takes
                                           lane records in dispatch order
 Packer            ``u_pack``              Byte-aligned records into 64-bit
@@ -108,9 +110,10 @@ it can mirror each lane's cache. When the lane of the block at the head of the
 stream is busy, ``s_pix_tready`` falls and the stream waits.
 
 The stripe is one block column wide and is not programmable. With a stripe of
-two columns, blocks 0 and 1 of a fully changed row both go to lane 0, so block 1
-waits a full lane time while five lanes idle. A 1920-pixel row then codes at
-61.5 Mpixel/s, against the 124.4 Mpixel/s that 1920 x 1080 at 60 Hz needs.
+two columns, blocks 0 and 1 of a fully changed row both go to lane 0, so
+block 1 waits a full lane time while the other lanes idle. A 1920-pixel row
+then codes at 61.5 Mpixel/s, against the 124.4 Mpixel/s that 1920 x 1080 at
+60 Hz needs.
 
 3.2 Order queue
 ---------------
@@ -176,7 +179,17 @@ outputs are held when no pixel is valid.
 
 Between passes each centroid component is refreshed as
 ``floor((2 x sum + count) / (2 x count))``, which is the mean rounded half up.
-A cluster with count 0 keeps its centroid. The refresh takes at most 8 cycles.
+Each component accumulator holds ``2 x sum + count`` directly, adding
+``2 x component + 1`` for every pixel, so the refresh divider needs no adder
+of its own. The divider produces one quotient bit a cycle, most significant
+first, and the refresh takes 8 cycles.
+
+By the arithmetic of the reference model, a cluster with count 0 keeps its
+centroid. This case cannot occur at the refresh. The seeds are distinct
+histogram colors, so every pixel equal to a seed is at distance 0 from that
+seed and from no other, and every cluster holds at least one pixel after
+pass 1. The RTL therefore has no hold for an empty cluster, and an assertion
+checks that no count is 0 during the refresh.
 
 The table gives the width of every quantity. None of them can overflow.
 
@@ -186,11 +199,12 @@ Quantity               Width    Range
 Histogram count        7 bits   1 to 64
 Entry number           3 bits   0 to 7, stored per pixel
 Distance ``d_i``       10 bits  0 to 765
-Component sum          14 bits  0 to 16,320 (64 x 255)
-Cluster count          7 bits   0 to 64
+Accumulator            15 bits  ``2 x sum + count``, at most
+                                2 x 16,320 + 64 = 32,704
+Cluster count          7 bits   0 to 64, at least 1 at the refresh
 Pass error             16 bits  0 to 48,960 (64 x 765)
-Refresh numerator      15 bits  at most 2 x 16,320 + 64 = 32,704
 Refresh denominator    8 bits   2 x count, 2 to 128
+Centroid component     8 bits   quotient, 0 to 255
 Threshold ``THRESH``   16 bits  0 to 65,535
 =====================  =======  ============================================
 
@@ -214,26 +228,36 @@ A type 2 palette always has four entries, which may repeat a color.
 
 A lane must finish any block within 280 cycles, counted from its first beat
 accepted to the lane being free again with the DCT link and DMA stream ready.
-The table gives the worst case.
+The worst case is a DCT-bound block that takes both passes. The table gives
+its steps as counted from the RTL. The totals, a decision at cycle 178 and an
+occupancy of 213 cycles, were measured in the lane's unit simulations of the
+commit c7053d9 RTL.
 
 ==========================================================  =========
 Step                                                        Cycles
 ==========================================================  =========
 Load and histogram                                          32
-Classify and seed selection                                 4
-Pass 1, with pipeline fill                                  68
-Centroid refresh                                            8
-Pass 2, with pipeline fill                                  68
+Classification                                              1
+Seed selection                                              1
+Pass 1, with pipeline fill                                  67
 Decision                                                    1
-Palette lookups (four, serial) or staging write (32 words)  16 or 32
-Record hand-off                                             2
-Worst case, DCT-bound block                                 215
+Centroid refresh                                            8
+Pass 2, with pipeline fill                                  67
+Decision                                                    1
+Slot request and grant                                      2
+Staging write, 32 words                                     33
+Worst case, DCT-bound block                                 213
 ==========================================================  =========
 
-A DCT-bound block reaches its decision a fixed 181 cycles after its first beat.
-First beats are at least 32 cycles apart, so with the DCT link ready no staging
-write waits for another. The 65 cycles between 215 and 280 absorb read
-interleaving on the staging SRAMs.
+A mask block with two colors and the cache on occupies its lane for
+44 cycles in the same runs. The palette lookups (section 5.2) take four
+cycles for each entry, so four entries add eight cycles to that.
+
+Decisions of DCT-bound blocks come a fixed 178 cycles after their first beats,
+which are at least 32 cycles apart. Consecutive slot grants alternate between
+the two staging SRAMs where a slot is free, so with the DCT link ready a
+staging write seldom waits for another. The 67 cycles between 213 and 280
+absorb waits for a slot and for another lane's write to the same SRAM.
 
 The lane keeps one finished record in an output register and starts the next
 block while the merger has not taken it. It posts no second record, and asks
@@ -243,9 +267,10 @@ for no staging slot, until the first record is taken.
 --------------
 
 With every lane busy for 280 cycles per block, the block codes
-``LANES x 64 / 280 x 150`` Mpixel/s. This is 205.7 Mpixel/s at six lanes and
+``LANES x 64 / 280 x 150`` Mpixel/s. This is 240.0 Mpixel/s at seven lanes and
 137.1 Mpixel/s at four, against the 124.4 Mpixel/s that 1920 x 1080 at 60 Hz
-needs. The stream itself carries at most 300 Mpixel/s.
+needs. The stream itself carries at most 300 Mpixel/s, and at 213 cycles a
+block seven lanes keep up with it.
 
 5. Color cache
 ==============
@@ -276,17 +301,19 @@ When ``CACHE_EN`` is 1, a lane looks up every palette entry of a mask block
 (types 0, 1 and 2) in palette order. A hit (valid bit set and stored color
 equal) sends the entry as its index ``h``. A miss sends the 24-bit color,
 writes it at ``h`` and sets the valid bit. Each lookup takes four cycles, as
-listed in the table, and the next lookup reads only after the previous one
-has written, so two entries of one block with the same hash see each other's
-writes.
+listed in the table. The write-back of a miss falls in the load cycle of the
+next entry, and the last entry's write-back takes one cycle more. The next
+lookup therefore reads only after the previous one has written, so two entries
+of one block with the same hash see each other's writes.
 
 =======  =========  ==========================================================
 Cycle    Step       Action
 =======  =========  ==========================================================
-1        Read       SRAM read at ``h``
-2        Capture    SRAM output taken into a register with no logic before it
-3        Compare    Captured color and valid bit ``h`` against the entry
-4        Write      On a miss, color written at ``h`` and valid bit ``h`` set
+1        Load       Entry color and its hash ``h`` registered. The previous
+                    entry's miss, if any, is written and its valid bit set.
+2        Read       SRAM read at ``h``
+3        Capture    SRAM output taken into a register with no logic before it
+4        Compare    Captured color and valid bit ``h`` against the entry
 =======  =========  ==========================================================
 
 When ``CACHE_EN`` is 0 every entry is sent as a color and the cache is neither
@@ -301,7 +328,7 @@ lane's bit when it dispatches a block to that lane. The block carries
 the bit, and a lane that receives a block with the bit set clears all 256 valid
 bits on the clock edge after the block's first beat. The lane takes a first
 beat only when the lookups of its previous block are complete, and the block's
-own first lookup comes at least 36 cycles later, so the clear always falls
+own first lookup reads more than 30 cycles later, so the clear always falls
 between two blocks' lookups. DCT-bound blocks and blocks of frames with
 ``CACHE_EN`` = 0 clear the cache in the same way. There is no frame number, so
 nothing can wrap.
@@ -330,6 +357,29 @@ with room for eight blocks waiting on the DCT link.
 The DCT encoder pairs DCT records in the code stream with blocks on the DCT
 link by position.
 
+The readout takes one word a cycle through four clocked stages, as the table
+shows. The two capture rows sit at opposite SRAMs, so the selected word is
+registered once more in the staging unit before it crosses to the DCT output
+stage. Without that register the word select fanned out to all 48 bits across
+the channel, and global routing of the first seven-lane layout (commit
+95c43ad) missed setup by 1.001 ns on that path. The register was added in
+commit 1e14c82.
+
+=====  ===================  ===============================================
+Stage  Element              Content
+=====  ===================  ===============================================
+1      SRAM read            Word address of the oldest queued slot
+2      Capture row          SRAM output, one row at each SRAM
+3      Staging output       Word of the SRAM that was read
+4      DCT output stage     Eight-word buffer and the ``dct_`` output
+                            register
+=====  ===================  ===============================================
+
+The staging unit holds nine credits, one for each buffer word and one for the
+output register. A read takes a credit, and the output stage returns it one
+cycle after the word is accepted on the link. Nine credits cover the loop, so
+the readout carries one word a cycle while ``dct_ready`` stays high.
+
 7. Code records
 ===============
 
@@ -349,7 +399,7 @@ distributor latched at the frame's start-of-frame block, as the table shows.
 Byte    Content
 ======  ============================================
 0       0xE0
-1       ``LANES``
+1       ``LANES`` (7)
 2       ``THRESH[7:0]``
 3       ``THRESH[15:8]``
 4       ``{6'b0, PASS2_EN, CACHE_EN}``
@@ -397,10 +447,10 @@ the register map. Offsets not listed read 0 and ignore writes.
 Offset   Name             Access  Reset         Fields
 =======  ===============  ======  ============  =============================
 0x000    ``ID``           RO      0x54584531    identification
-0x004    ``INFO``         RO      ``LANES``     3:0 lane count
+0x004    ``INFO``         RO      0x00000007    3:0 lane count (``LANES``)
 0x008    ``CTRL``         RW      0x00000003    0 ``CACHE_EN``, 1 ``PASS2_EN``
 0x00C    ``THRESH``       RW      0x00000100    15:0 error threshold
-0x010    ``STATUS``       RO      0x00000000    0 ``CORE_READY``,
+0x010    ``STATUS``       RO      0x00000002    0 ``CORE_READY``,
                                                 1 ``CFG_BUSY``,
                                                 2 ``FRAMING_ERROR``
 0x014    ``FRAME_COUNT``  RO      0             start-of-frame blocks accepted
@@ -412,9 +462,11 @@ Unlisted bits of ``CTRL``, ``THRESH`` and ``STATUS`` read 0. The counters are
 32 bits wide and wrap. They count in the core, are cleared there by a core
 reset, and reach the registers as snapshots (section 9), whose control-side
 copy a control reset clears. ``CORE_READY`` is 1 when the control side sees
-the core out of reset. ``CFG_BUSY`` is 1 while a configuration change has not
-been acknowledged by the core. ``FRAMING_ERROR`` is sticky in the core and is
-cleared only by a core reset.
+the core out of reset, which is two cycles of ``axil_clk`` after a control
+reset ends if the core is running. ``CFG_BUSY`` is 1 from a write to ``CTRL``
+or ``THRESH``, and from the end of a control reset, until the configuration
+transfer that follows has completed its handshake. ``FRAMING_ERROR`` is sticky
+in the core and is cleared only by a core reset.
 
 The distributor latches the core's current configuration at each
 start-of-frame block and attaches it to every block of that frame and to the
@@ -522,16 +574,24 @@ alone and together, and asserts it in each cycle of a configuration transfer.
 ====================================
 
 The sustained workload run offers DCT-bound blocks that take both passes,
-spread evenly over the lanes, back to back, with both outputs always ready. It prints
+spread evenly over the lanes, back to back, with both outputs always ready.
+At seven lanes it has 238 blocks, 34 for each lane, which is one 1920-pixel
+block row trimmed to a multiple of seven. It prints
 ``FIGURE mpixels_per_s N``, where ``N`` is the number of accepted pixels per
 microsecond at the testbench's clock period, measured from the first to the
-last accepted beat. ``N`` must be at least 205.7 at six lanes. The sign-off
-limit is 124.42.
+last accepted beat. The run fails when ``N`` is below
+``LANES x 64 / 280 x 150``, which is 240.0 at seven lanes. The sign-off limit
+is 124.42.
+
+At commit be27385 the run measured 300.0 Mpixel/s, the input stream's own
+limit of two pixels a cycle. The largest gap between the first beats of two
+blocks of one lane, seen at the ports, was 224 cycles against the limit of
+280.
 
 The three power runs use the same block content and the same analysis, the
 sign-off power check on the routed netlist with extracted parasitics. They
 differ only in the offered input, as listed in the table. Standard-cell power
-is total power less the power of the nine macros.
+is total power less the power of the ten macros.
 
 =============  ==================================================  ==========
 Run            Offered input                                        Limit
@@ -544,15 +604,18 @@ Idle           No block, AXI4-Lite polling ``STATUS``               15%
                (``idle``)
 =============  ==================================================  ==========
 
-At quarter rate the lanes are busy about 36% of the time (280 cycles of
-6 x 128), so the 40% limit leaves about 5% of full-load power for logic that
-runs whatever the traffic. The idle figure must therefore be near 5%, well
-below its own 15% limit. At least 92% of all flops are behind clock gates.
+Full load takes a block every 32 cycles, which is the stream's limit, so the
+quarter-rate run carries exactly a quarter of the full-load traffic. If a
+share ``a`` of full-load power runs whatever the traffic, the quarter-rate
+ratio is ``a + (1 - a) / 4``, which meets 40% for ``a`` up to 20%. The idle
+limit of 15% is therefore the tighter one, and a block that meets it comes to
+at most about 36% at quarter rate (estimate). At least 92% of all flops are
+behind clock gates.
 
 12. Memories
 ============
 
-The table lists the nine macros. Every SRAM is instantiated through a wrapper
+The table lists the ten macros. Every SRAM is instantiated through a wrapper
 (``txe_sram_256x32``, ``txe_sram_256x48``, ``txe_sram_256x64``) that ties
 ``A_DLY`` to 1 and the BIST inputs to 0 and holds the enable off while
 ``test_mode`` is 1. The sizes come from the PDK's macro views.
@@ -560,15 +623,16 @@ The table lists the nine macros. Every SRAM is instantiated through a wrapper
 ===================================  =====  ===================  ================
 Macro                                Count  Use                  Size (um)
 ===================================  =====  ===================  ================
-``RM_IHPSG13_1P_256x32_c2_bm_bist``  6      Lane color cache     416.64 x 118.78
+``RM_IHPSG13_1P_256x32_c2_bm_bist``  7      Lane color cache     416.64 x 118.78
 ``RM_IHPSG13_1P_256x48_c2_bm_bist``  2      Staging, 8 slots     596.48 x 118.78
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1      Output FIFO          784.48 x 118.78
 ===================================  =====  ===================  ================
 
-The macros take 0.532 mm2 in all. Read data leaves an SRAM about 5.3 ns after
-its clock at the slow corner with realistic slews (estimate), against a
-6.667 ns period. Every SRAM output is therefore captured by a register with no
-logic in between, and the SRAM clock is advanced (section 14).
+The macros take 581,300 um2 (0.581 mm2) in all. Read data leaves an SRAM
+about 5.3 ns after its clock at the slow corner with realistic slews
+(estimate), against a 6.667 ns period. Every SRAM output is therefore captured
+by a register with no logic in between, and the SRAM clock is advanced
+(section 14).
 
 13. Floorplan
 =============
@@ -578,20 +642,30 @@ logic in between, and the SRAM clock is advanced (section 14).
 
 The outline is set from a starting utilization of 62%, counted as standard-cell
 plus macro area over core area on the database that the placer starts from,
-after the scan flops are swapped in. The core is a rectangle of about 1.6:1.
-The table derives it from two estimates of the cell area.
+after the scan flops are swapped in. The core is a rectangle of 1.6:1 with a
+10 um margin to the die edge on each side, snapped to the site and row grid.
+It follows the netlist until RTL freeze, when it is fixed by the same rule.
+The table gives the outline of the two seven-lane flow runs, as printed by the
+floorplan stage.
 
-==========================================  ===========  ==========  ==========
-Basis                                       Cells (mm2)  Core (mm2)  Core (um)
-==========================================  ===========  ==========  ==========
-Cell estimate of the design                 1.80         3.76        2,453 x
-                                                                     1,533
-20,600 scan flops at 63.5 um2, with logic   2.20         4.41        2,655 x
-                                                                     1,660
-==========================================  ===========  ==========  ==========
+================================  ===============  ===============
+Quantity                          Commit 95c43ad   Commit 1e14c82
+================================  ===============  ===============
+Flops                             25,227           25,477
+Cells after the scan swap (um2)   2,332,480        2,351,811
+Macros (um2)                      581,300          581,300
+Core (um)                         2742.24 x        2751.36 x
+                                  1712.34          1719.90
+Core area (mm2)                   4.696            4.732
+Die (um)                          2762.40 x        2771.52 x
+                                  1735.02          1742.58
+Die area (mm2)                    4.793            4.830
+Starting utilization              0.621            0.620
+================================  ===============  ===============
 
-Both stay far under the 7 mm2 die limit. The outline is fixed at RTL freeze
-from the synthesized netlist, by the same rule.
+Both stay well under the 7 mm2 die limit. The 250 flops added at commit
+1e14c82 are mostly the staging output register and the four added words of
+the DCT output buffer (section 6).
 
 13.2 Macro placement
 --------------------
@@ -604,23 +678,25 @@ gives each macro's position and orientation.
 Macro                          Position                             Orient
 =============================  ===================================  ======
 ``u_lane_0..2/u_cache/u_ram``  North edge, each over its own lane   R0
-``u_lane_3..5/u_cache/u_ram``  South edge, each under its own lane  MX
+``u_lane_3..6/u_cache/u_ram``  South edge, each under its own lane  MX
 ``u_fifo/u_ram``               North-east corner                    R0
 ``u_stage/u_ram_0``            East edge, just above mid-height     R0
 ``u_stage/u_ram_1``            East edge, just below mid-height     MX
 =============================  ===================================  ======
 
-Lanes 0, 1 and 2 lie above the spine and lanes 3, 4 and 5 below it. The two
-staging SRAMs face each other across a channel that holds the staging
-controller and the DCT output stage, level with the DCT pins. The merger and
-packer fill the space between the FIFO and the staging SRAMs. Every macro keeps
-a 20 um halo, channels between macros are at least 60 um wide, and the rows
-along a macro's pin edge hold its capture registers.
+Lanes 0, 1 and 2 lie above the spine and lanes 3 to 6 below it. The two
+staging SRAMs face each other across a 100 um channel that holds the staging
+controller, the DCT output stage and the DCT pins. The merger and packer fill
+the space between the FIFO and the staging SRAMs. Every macro keeps a 20 um
+halo, channels between macros are at least 60 um wide, and the rows along a
+macro's pin edge hold its capture registers.
 
 The north row is the longest. Three caches and the FIFO take 2,034 um of the
-2,453 um core width, which leaves 419 um for the two end halos, two 60 um
-channels and the gap between lane 2's cache and the FIFO, about 260 um. That
-gap holds the 183 north pins.
+2,751 um core width at commit 1e14c82. The gap west of the FIFO is 132 um, for
+the 183 north pins at 0.5 um each and two halos, which leaves about 293 um for
+each of the two channels between the north caches. The four south caches take
+1,667 um and are spread over the whole south edge, with channels of about
+362 um.
 
 13.3 Pin edges
 --------------
@@ -637,25 +713,32 @@ South   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,           38
         ``scan_in``, ``scan_out``
 ======  ========================================================  =====
 
-The clock and test pins enter in a gap between two south caches, near the
-centroid of the registers.
+The clock and test pins enter in the gap between the south caches of lanes 3
+and 4, or of lanes 4 and 5, whichever is nearer the centroid of the
+registers.
 
 14. Clock tree
 ==============
 
+14.1 Structure
+--------------
+
 The ``clk`` tree runs from the south pin north on TopMetal1, in a gap between
-supply straps, to the spine, and east and west along the spine on Metal5 with
-double width and spacing. Clock nets have a fanout of at most 8, and every
-clock gate drives a buffer. The RTL's own gates (``txe_clock_gate`` on
-``sg13g2_slgcp_1``, with ``scan_en`` as test enable) and the gates that
-synthesis infers cover every register group with an enable. Each unit's
-activity enable is folded into its leaf gates, so one gate level serves in most
-places. Only the input skid buffer, the synchronizers and the handshake
-registers stay ungated, far fewer than the 8% of flops allowed.
+supply straps, to the spine, and east and west along the spine on Metal5. The
+first three buffer levels below the pin are routed with double width and
+spacing. The tree builder clusters at most 8 sinks under a buffer, and every
+clock gate that it leaves driving registers directly gets a ``sg13g2_buf_4``.
+The RTL's own gates (``txe_clock_gate`` on ``sg13g2_slgcp_1``, with
+``scan_en`` as test enable) and the gates that synthesis infers cover every
+register group with an enable. Each unit's activity enable is folded into its
+leaf gates, so one gate level serves in most places. Only the input skid
+buffer, the synchronizers and the handshake registers stay ungated, far fewer
+than the 8% of flops allowed.
 
 The insertion delay of ``clk`` must stay within 2.7 ns, because the front end
 and the DCT encoder are balanced with this block from one clock root. The
-table gives the budget at the slow corner with the 5% derate.
+table gives the planned budget at the slow corner with the 5% derate
+(estimate). Section 19 gives the measured insertion.
 
 ==========================================  ==========
 Segment                                     Delay (ns)
@@ -671,12 +754,22 @@ A second gate level at a unit's root is added only where the measured
 insertion keeps 0.2 ns in hand. Registers on port paths are balanced to within
 300 ps of the mean arrival.
 
-The SRAM clock pins are tapped about 1.0 ns ahead of the register mean at the
-slow corner (about 0.5 ns at the fast corner). The advance gives the read path
-over 1 ns of slack with the derate (estimate) and covers the hold requirement of the SRAM
-inputs, which reaches 0.91 ns on the address and 1.06 ns on the data inputs at
-the slow corner. Their setup, which is negative, keeps over 4 ns of slack. Pins
-still short of hold get delay cells.
+14.2 SRAM clocks
+----------------
+
+The SRAM clock pins are taken off the tree and fed by branches of their own.
+A root buffer beside the tree's root serves each half of the die, and a chain
+of ``sg13g2_buf_16`` repeaters, at most 700 um apart, runs north or south and
+then east or west to each SRAM. Keeping the branch delay in cells makes the
+advance over the registers follow them from corner to corner.
+
+The SRAM clock pins arrive about 1 ns ahead of the register mean at the slow
+corner and 0.56 to 0.70 ns ahead at the fast corner (routed run at commit
+1e14c82). The advance gives the read path the same time and covers the hold
+requirement of the SRAM inputs, which reaches 0.91 ns on the address and
+1.06 ns on the data inputs at the slow corner (estimate). Their setup, which
+is negative, keeps over 4 ns of slack. Pins still short of hold get delay
+cells.
 
 15. Power grid
 ==============
@@ -693,32 +786,33 @@ pins.
 16. Scan
 ========
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_1``). The flow swaps the flops
-after the floorplan and stitches the chains by location after global placement.
-There are 17 chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` and
-``scan_in[16]`` to ``scan_out[16]`` on ``axil_clk``. No chain crosses
-domains, and none ends on the first stage of a synchronizer. At about 20,600
-flops (estimate) a clk chain holds about 1,250 flops. Shift runs at 50 MHz with
-``scan_en`` and ``test_mode`` at 1.
+Every flop is swapped for its scan twin (``sg13g2_sdfrbpq_1`` and the other
+sizes of that family). The flow swaps the flops after the floorplan and
+stitches the chains by location after global placement. There are 17 chains:
+``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` and ``scan_in[16]`` to
+``scan_out[16]`` on ``axil_clk``. No chain crosses domains, and none ends on
+the first stage of a synchronizer. In the flow run at commit 1e14c82 each clk
+chain holds 1,578 or 1,579 flops and the axil_clk chain 223. Shift runs at
+50 MHz with ``scan_en`` and ``test_mode`` at 1.
 
 17. Size
 ========
 
-The table gives the planned size at six lanes. All figures are estimates. The
-lane count is set after trial synthesis, within 4 to 8, to come nearest
-100,000 cells.
+The plan sized the block at about 100,000 cells with six lanes (estimate) and
+left the lane count to trial synthesis, within 4 to 8, to come nearest that
+figure. The table gives the synthesized cell counts. Seven lanes come nearest,
+so ``LANES`` is 7.
 
-========================================  =======  ============
-Unit                                      Flops    Cells
-========================================  =======  ============
-Lane (each of six)                        3,100    12,500
-Distributor                               300      1,500
-Merger and packer                         600      4,000
-Staging and DCT output                    400      2,500
-FIFO and DMA output                       250      1,500
-Control and crossings                     500      2,500
-Total, with synthesis buffers             20,600   about 100,000
-========================================  =======  ============
+=====  ========  ===============================================
+Lanes  Cells     Source
+=====  ========  ===============================================
+6      84,245    Synthesis of the commit f2dd803 RTL
+7      97,636    Synthesis at commit be27385
+8      111,027   Trial with the same synthesis script
+=====  ========  ===============================================
+
+With the staging output register of commit 1e14c82, synthesis gives 97,872
+cells, 25,477 of them registers.
 
 18. Protocol models
 ===================
@@ -761,3 +855,27 @@ The models settled these points of the design.
    produce an index that the decoder cannot resolve.
 #. A one-bit frame number in place of the new-frame bit fails when a lane skips
    one frame, as finding R2 of the design review describes.
+
+19. Layout status
+=================
+
+The layout flow has been carried through detailed routing at seven lanes. The
+table gives the figures of the routed run at commit 1e14c82, from the flow's
+own final report (``final_timing.rpt``) with the flow's own extraction. Sign-off
+timing, power, IR drop, DRC and LVS have not been run on this layout, so none
+of their figures is given here.
+
+===================================  =========================================
+Quantity                             Routed run at commit 1e14c82
+===================================  =========================================
+Cells                                128,992
+Utilization                          0.678
+Router violations                    0
+Setup slack, ``func``, slow corner   +0.022 ns
+Hold slack, ``func``, fast corner    +0.077 ns
+``clk`` insertion, slow corner       2.010 min, 2.145 mean, 2.289 max (ns)
+``clk`` insertion, fast corner       0.910 min, 0.978 mean, 1.053 max (ns)
+===================================  =========================================
+
+The largest insertion, 2.289 ns at the slow corner, is 0.41 ns below the
+2.7 ns limit.
