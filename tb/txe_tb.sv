@@ -523,6 +523,24 @@ module txe_tb;
         dct_ready    = next_ready(RNG_DCT, dct_ready_mode, dct_stall_left);
     end
 
+    // Both outputs held low together for hundreds of cycles
+    bit output_holds = 1'b0;
+
+    initial forever begin
+        wait (output_holds);
+        repeat (random_range(RNG_TEST, 300, 1500)) begin
+            @(posedge clk);
+            if (!output_holds)
+                break;
+        end
+        if (output_holds) begin
+            hold_outputs = 1'b1;
+            repeat (random_range(RNG_TEST, 200, 700))
+                @(posedge clk);
+            hold_outputs = 1'b0;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Watchdog
     // ------------------------------------------------------------------------
@@ -554,8 +572,13 @@ module txe_tb;
     logic [33:0] r_held;
     int  release_axil_edges = 0;
     real write_taken_ns = 0.0;
+    int  axil_cycle     = 0;
+    int  aw_taken_cycle = -1;
+    int  w_taken_cycle  = -1;
+    int  ar_taken_cycle = -1;
 
     always @(posedge axil_clk) begin
+        axil_cycle = axil_cycle + 1;
         if (!axil_rst_n) begin
             axil_reset_edges   = axil_reset_edges + 1;
             axil_release_edges = 0;
@@ -610,18 +633,24 @@ module txe_tb;
             if (s_axil_rvalid === 1'b1 && s_axil_rresp !== 2'b00)
                 report_error($sformatf("read response %0d is not OKAY", s_axil_rresp));
 
-            if (s_axil_awvalid && s_axil_awready === 1'b1)
-                aw_count = aw_count + 1;
-            if (s_axil_wvalid && s_axil_wready === 1'b1)
-                w_count = w_count + 1;
+            if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+                aw_count       = aw_count + 1;
+                aw_taken_cycle = axil_cycle;
+            end
+            if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+                w_count       = w_count + 1;
+                w_taken_cycle = axil_cycle;
+            end
             if (s_axil_awvalid && s_axil_awready === 1'b1 || s_axil_wvalid && s_axil_wready === 1'b1)
                 write_taken_ns = $realtime + 0.5 * AXIL_PERIOD_NS;
             if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
                 b_count = b_count + 1;
                 last_progress_ns = $realtime;
             end
-            if (s_axil_arvalid && s_axil_arready === 1'b1)
-                ar_count = ar_count + 1;
+            if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+                ar_count       = ar_count + 1;
+                ar_taken_cycle = axil_cycle;
+            end
             if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
                 r_count = r_count + 1;
                 last_progress_ns = $realtime;
@@ -660,110 +689,137 @@ module txe_tb;
         return result;
     endfunction
 
-    // Address and data go out after independent delays, so either can come first.
-    // With presented set, the caller has already driven all three.
-    task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data,
-                                  input logic [3:0] strobe, input bit presented, output bit done);
+    // Address and data go out after independent delays, so either can come
+    // first. With presented set, the caller has already driven the request
+    // channels. One loop serves every channel and nothing forks, because a
+    // fork's state is lost when the Verilator build splits a long coroutine.
+    task automatic axil_transfer(input bit write_enable, input logic [11:0] write_address,
+                                 input logic [31:0] write_data, input logic [3:0] strobe,
+                                 input bit read_enable, input logic [11:0] read_address,
+                                 input bit presented, output bit write_done,
+                                 output logic [31:0] read_data, output bit read_done);
+        int step;
         int address_delay;
         int data_delay;
         int response_delay;
+        int read_delay;
         bit address_done;
         bit data_done;
         bit response_done;
+        bit request_done;
+        bit read_response_done;
+        bit address_taken;
+        bit data_taken;
+        bit response_taken;
+        bit request_taken;
+        bit read_response_taken;
 
-        address_delay  = presented ? 0 : random_range(RNG_AXIL, 0, 3);
-        data_delay     = presented ? 0 : random_range(RNG_AXIL, 0, 3);
-        response_delay = random_range(RNG_AXIL, 0, 3);
-        address_done   = 1'b0;
-        data_done      = 1'b0;
-        response_done  = 1'b0;
+        address_delay  = 0;
+        data_delay     = 0;
+        response_delay = 0;
+        read_delay     = 0;
+        if (write_enable) begin
+            address_delay  = presented ? 0 : random_range(RNG_AXIL, 0, 3);
+            data_delay     = presented ? 0 : random_range(RNG_AXIL, 0, 3);
+            response_delay = random_range(RNG_AXIL, 0, 3);
+        end
+        if (read_enable)
+            read_delay = random_range(RNG_AXIL, 0, 3);
+        address_done       = !write_enable;
+        data_done          = !write_enable;
+        response_done      = !write_enable;
+        request_done       = !read_enable;
+        read_response_done = !read_enable;
+        read_data          = 'x;
         if (!presented)
             axil_step();
-        fork
-            begin
-                repeat (address_delay)
-                    axil_step();
+
+        step = 0;
+        while (!axil_abort && !(address_done && data_done && response_done
+                                && request_done && read_response_done)) begin
+            // Raise each channel after its delay
+            if (!address_done && step == address_delay) begin
                 s_axil_awvalid = 1'b1;
-                s_axil_awaddr  = address;
-                do begin
-                    @(negedge axil_clk);
-                    address_done = s_axil_awready === 1'b1 && !axil_abort;
-                    axil_step();
-                end while (!address_done && !axil_abort);
+                s_axil_awaddr  = write_address;
+            end
+            if (!data_done && step == data_delay) begin
+                s_axil_wvalid = 1'b1;
+                s_axil_wdata  = write_data;
+                s_axil_wstrb  = strobe;
+            end
+            if (!response_done && step == response_delay)
+                s_axil_bready = 1'b1;
+            if (!request_done && step == 0) begin
+                s_axil_arvalid = 1'b1;
+                s_axil_araddr  = read_address;
+            end
+            if (!read_response_done && step == read_delay)
+                s_axil_rready = 1'b1;
+
+            // Handshakes of the coming edge
+            @(negedge axil_clk);
+            address_taken       = !address_done && step >= address_delay
+                                  && s_axil_awready === 1'b1 && !axil_abort;
+            data_taken          = !data_done && step >= data_delay
+                                  && s_axil_wready === 1'b1 && !axil_abort;
+            response_taken      = !response_done && step >= response_delay
+                                  && s_axil_bvalid === 1'b1 && !axil_abort;
+            request_taken       = !request_done && s_axil_arready === 1'b1 && !axil_abort;
+            read_response_taken = !read_response_done && step >= read_delay
+                                  && s_axil_rvalid === 1'b1 && !axil_abort;
+            if (read_response_taken)
+                read_data = s_axil_rdata;
+            axil_step();
+            step = step + 1;
+
+            // Drop what was taken
+            if (address_taken) begin
+                address_done   = 1'b1;
                 s_axil_awvalid = 1'b0;
                 s_axil_awaddr  = 12'(random_next(RNG_AXIL));
             end
-            begin
-                repeat (data_delay)
-                    axil_step();
-                s_axil_wvalid = 1'b1;
-                s_axil_wdata  = data;
-                s_axil_wstrb  = strobe;
-                do begin
-                    @(negedge axil_clk);
-                    data_done = s_axil_wready === 1'b1 && !axil_abort;
-                    axil_step();
-                end while (!data_done && !axil_abort);
+            if (data_taken) begin
+                data_done     = 1'b1;
                 s_axil_wvalid = 1'b0;
                 s_axil_wdata  = random_next(RNG_AXIL);
             end
-            begin
-                repeat (response_delay)
-                    axil_step();
-                s_axil_bready = 1'b1;
-                do begin
-                    @(negedge axil_clk);
-                    response_done = s_axil_bvalid === 1'b1 && !axil_abort;
-                    axil_step();
-                end while (!response_done && !axil_abort);
+            if (response_taken) begin
+                response_done = 1'b1;
                 s_axil_bready = 1'b0;
             end
-        join
-        done = address_done && data_done && response_done;
-        if (done && address == REG_CTRL)
-            shadow_ctrl = apply_strobe(shadow_ctrl, data, strobe) & 32'h3;
-        if (done && address == REG_THRESH)
-            shadow_thresh = apply_strobe(shadow_thresh, data, strobe) & 32'hFFFF;
+            if (request_taken) begin
+                request_done   = 1'b1;
+                s_axil_arvalid = 1'b0;
+                s_axil_araddr  = 12'(random_next(RNG_AXIL));
+            end
+            if (read_response_taken) begin
+                read_response_done = 1'b1;
+                s_axil_rready      = 1'b0;
+            end
+        end
+
+        // After an abort the control reset has already dropped every channel.
+        write_done = write_enable && address_done && data_done && response_done;
+        read_done  = read_enable && request_done && read_response_done;
+        if (write_done && write_address == REG_CTRL)
+            shadow_ctrl = apply_strobe(shadow_ctrl, write_data, strobe) & 32'h3;
+        if (write_done && write_address == REG_THRESH)
+            shadow_thresh = apply_strobe(shadow_thresh, write_data, strobe) & 32'hFFFF;
+    endtask
+
+    task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data,
+                                  input logic [3:0] strobe, input bit presented, output bit done);
+        logic [31:0] unused_data;
+        bit          unused_done;
+        axil_transfer(1'b1, address, data, strobe, 1'b0, 12'h000, presented,
+                      done, unused_data, unused_done);
     endtask
 
     task automatic axil_read_raw(input logic [11:0] address, input bit presented,
                                  output logic [31:0] data, output bit done);
-        int response_delay;
-        bit address_done;
-        bit response_done;
-
-        response_delay = random_range(RNG_AXIL, 0, 3);
-        address_done   = 1'b0;
-        response_done  = 1'b0;
-        data           = 'x;
-        if (!presented)
-            axil_step();
-        fork
-            begin
-                s_axil_arvalid = 1'b1;
-                s_axil_araddr  = address;
-                do begin
-                    @(negedge axil_clk);
-                    address_done = s_axil_arready === 1'b1 && !axil_abort;
-                    axil_step();
-                end while (!address_done && !axil_abort);
-                s_axil_arvalid = 1'b0;
-                s_axil_araddr  = 12'(random_next(RNG_AXIL));
-            end
-            begin
-                repeat (response_delay)
-                    axil_step();
-                s_axil_rready = 1'b1;
-                do begin
-                    @(negedge axil_clk);
-                    response_done = s_axil_rvalid === 1'b1 && !axil_abort;
-                    data = s_axil_rdata;
-                    axil_step();
-                end while (!response_done && !axil_abort);
-                s_axil_rready = 1'b0;
-            end
-        join
-        done = address_done && response_done;
+        bit unused_done;
+        axil_transfer(1'b0, 12'h000, 32'h0, 4'h0, 1'b1, address, presented,
+                      unused_done, data, done);
     endtask
 
     task automatic axil_write(input logic [11:0] address, input logic [31:0] data,
@@ -902,7 +958,7 @@ module txe_tb;
 
     // Offers blocks first to last. A block with SOF gets its frame's
     // configuration first, unless the caller has already written it.
-    task automatic drive_blocks(input int first, input int last, input bit preprogrammed);
+    task automatic send_blocks(input int first, input int last, input bit preprogrammed);
         bit presented;
         bit accepted;
 
@@ -967,6 +1023,34 @@ module txe_tb;
         end
         s_pix_tvalid = 1'b0;
         s_pix_tdata  = {random_next(RNG_FRONT), 16'h0000};
+    endtask
+
+    // Stream process
+    bit stream_busy          = 1'b0;
+    int stream_first         = 0;
+    int stream_last          = 0;
+    bit stream_preprogrammed = 1'b0;
+
+    initial forever begin
+        wait (stream_busy);
+        send_blocks(stream_first, stream_last, stream_preprogrammed);
+        stream_busy = 1'b0;
+    end
+
+    task automatic stream_start(input int first, input int last, input bit preprogrammed);
+        stream_first         = first;
+        stream_last          = last;
+        stream_preprogrammed = preprogrammed;
+        stream_busy          = 1'b1;
+    endtask
+
+    task automatic stream_wait();
+        wait (!stream_busy);
+    endtask
+
+    task automatic drive_blocks(input int first, input int last, input bit preprogrammed);
+        stream_start(first, last, preprogrammed);
+        stream_wait();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1227,7 +1311,9 @@ module txe_tb;
         axil_write(REG_FRAME_COUNT, 32'hFFFF_FFFF);
         expect_register(REG_FRAME_COUNT, 32'h0000_0000);
 
-        // A write and a read of THRESH at once return the old or the new value.
+        // Write and read of THRESH offered together to the idle port. Taken
+        // on one edge, they take effect in the same cycle, and the read must
+        // return the value from before the write.
         axil_acquire();
         axil_step();
         s_axil_awvalid = 1'b1;
@@ -1237,15 +1323,16 @@ module txe_tb;
         s_axil_wstrb   = 4'hF;
         s_axil_arvalid = 1'b1;
         s_axil_araddr  = REG_THRESH;
-        fork
-            axil_write_raw(REG_THRESH, 32'h0000_0321, 4'hF, 1'b1, write_done);
-            axil_read_raw(REG_THRESH, 1'b1, value, read_done);
-        join
+        axil_transfer(1'b1, REG_THRESH, 32'h0000_0321, 4'hF, 1'b1, REG_THRESH, 1'b1,
+                      write_done, value, read_done);
         axil_lock = 1'b0;
         if (!write_done || !read_done)
             report_error("simultaneous write and read of THRESH did not complete");
-        if (value !== 32'h0000_7856 && value !== 32'h0000_0321)
-            report_error($sformatf("THRESH read beside a write gives %08h", value));
+        else if (aw_taken_cycle != ar_taken_cycle || w_taken_cycle != ar_taken_cycle)
+            report_error($sformatf("write and read of THRESH taken on control edges %0d, %0d and %0d, so the same-cycle rule went unchecked",
+                                   aw_taken_cycle, w_taken_cycle, ar_taken_cycle));
+        else if (value !== 32'h0000_7856)
+            report_error($sformatf("THRESH read in the cycle of a write gives %08h, expected the old value 00007856", value));
         expect_register(REG_THRESH, 32'h0000_0321);
         wait_config_idle();
     endtask
@@ -1256,35 +1343,15 @@ module txe_tb;
     endtask
 
     task automatic test_backpressure();
-        bit done;
         gap_mode       = GAPS_RANDOM;
         dma_ready_mode = READY_STALLS;
         dct_ready_mode = READY_STALLS;
         load_case("backpressure");
-        done = 1'b0;
-        fork
-            begin
-                drive_blocks(0, block_total - 1, 1'b0);
-                wait_outputs();
-                done = 1'b1;
-            end
-            begin
-                // Both outputs held low together for hundreds of cycles
-                while (!done) begin
-                    repeat (random_range(RNG_TEST, 300, 1500)) begin
-                        @(posedge clk);
-                        if (done)
-                            break;
-                    end
-                    if (done)
-                        break;
-                    hold_outputs = 1'b1;
-                    repeat (random_range(RNG_TEST, 200, 700))
-                        @(posedge clk);
-                    hold_outputs = 1'b0;
-                end
-            end
-        join
+        output_holds = 1'b1;
+        drive_blocks(0, block_total - 1, 1'b0);
+        wait_outputs();
+        output_holds = 1'b0;
+        wait (!hold_outputs);
     endtask
 
     task automatic test_random();
@@ -1312,18 +1379,15 @@ module txe_tb;
         target    = start + beat_target;
         dma_index = 0;
         dct_index = 0;
-        fork
-            drive_blocks(0, block_total - 1, 1'b0);
-            begin
-                while (beats_accepted < target)
-                    @(posedge clk);
-                #(clk_period_ns * 0.37);
-                $display("core reset after %0d beats of %s, %0d DMA words, %0d DCT beats",
-                         beats_accepted - start, case_name, dma_index, dct_index);
-                core_reset_assert();
-                core_reset_time_ns = $realtime;
-            end
-        join
+        stream_start(0, block_total - 1, 1'b0);
+        while (beats_accepted < target)
+            @(posedge clk);
+        #(clk_period_ns * 0.37);
+        $display("core reset after %0d beats of %s, %0d DMA words, %0d DCT beats",
+                 beats_accepted - start, case_name, dma_index, dct_index);
+        core_reset_assert();
+        core_reset_time_ns = $realtime;
+        stream_wait();
         s_pix_tvalid = 1'b0;
     endtask
 
@@ -1375,10 +1439,9 @@ module txe_tb;
         dct_ready_mode = READY_MOSTLY;
         mid_cycle(RNG_TEST);
         core_reset_release(0);
-        fork
-            drive_blocks(0, block_total - 1, 1'b1);
-            expect_core_ready(1'b1);
-        join
+        stream_start(0, block_total - 1, 1'b1);
+        expect_core_ready(1'b1);
+        stream_wait();
         wait_outputs();
         check_counters();
 
@@ -1424,14 +1487,28 @@ module txe_tb;
         wait_outputs();
     endtask
 
+    // Status polls for the control reset run
+    bit status_polls = 1'b0;
+
+    initial forever begin
+        logic [31:0] status;
+        bit          read_done;
+        wait (status_polls);
+        while (beats_accepted < 1)
+            @(posedge clk);
+        while (status_polls) begin
+            axil_acquire();
+            axil_read_raw(REG_STATUS, 1'b0, status, read_done);
+            axil_lock = 1'b0;
+        end
+    end
+
     task automatic test_axil_reset();
         int          target;
         int          first_frame_end;
-        bit          poll_stop;
         bit          write_done;
         bit          read_done;
         logic [31:0] value;
-        logic [31:0] status;
 
         gap_mode       = GAPS_RANDOM;
         dma_ready_mode = READY_MOSTLY;
@@ -1441,67 +1518,75 @@ module txe_tb;
         while (first_frame_end < block_total && block_frame[first_frame_end] == 0)
             first_frame_end = first_frame_end + 1;
         target = random_range(RNG_TEST, 1, first_frame_end * 32 - 2);
-        sof_hold  = 1'b1;
-        poll_stop = 1'b0;
-        fork
-            drive_blocks(0, block_total - 1, 1'b0);
-            begin
-                // Status polls run into the reset
-                while (beats_accepted < 1)
-                    @(posedge clk);
-                while (!poll_stop) begin
-                    axil_acquire();
-                    axil_read_raw(REG_STATUS, 1'b0, status, read_done);
-                    axil_lock = 1'b0;
-                end
-            end
-            begin
-                while (beats_accepted < target)
-                    @(posedge clk);
-                #(AXIL_PERIOD_NS * 0.41);
-                poll_stop = 1'b1;
-                axil_reset_assert();
-                $display("control reset after %0d beats", target);
-                repeat (random_range(RNG_TEST, 8, 12))
-                    @(posedge axil_clk);
-                #(AXIL_PERIOD_NS * 0.53);
+        sof_hold     = 1'b1;
+        status_polls = 1'b1;
+        stream_start(0, block_total - 1, 1'b0);
 
-                // Access from the instant of release
-                axil_reset_release();
-                axil_acquire();
-                s_axil_awvalid = 1'b1;
-                s_axil_awaddr  = REG_THRESH;
-                s_axil_wvalid  = 1'b1;
-                s_axil_wdata   = THRESH_DEFAULT;
-                s_axil_wstrb   = 4'hF;
-                s_axil_arvalid = 1'b1;
-                s_axil_araddr  = REG_CTRL;
-                fork
-                    axil_write_raw(REG_THRESH, THRESH_DEFAULT, 4'hF, 1'b1, write_done);
-                    axil_read_raw(REG_CTRL, 1'b1, value, read_done);
-                join
-                axil_lock = 1'b0;
-                if (!write_done || !read_done)
-                    report_error("access after control reset did not complete");
-                if (value !== CTRL_DEFAULT)
-                    report_error($sformatf("CTRL reads %08h after control reset", value));
+        // Reset with a status poll open
+        while (beats_accepted < target)
+            @(posedge clk);
+        #(AXIL_PERIOD_NS * 0.41);
+        status_polls = 1'b0;
+        axil_reset_assert();
+        $display("control reset after %0d beats", target);
+        repeat (random_range(RNG_TEST, 8, 12))
+            @(posedge axil_clk);
+        #(AXIL_PERIOD_NS * 0.53);
 
-                expect_register(REG_ID, ID_VALUE);
-                expect_register(REG_CTRL, CTRL_DEFAULT);
-                expect_register(REG_THRESH, THRESH_DEFAULT);
-                wait_config_idle();
-                if (case_frames[1] != {14'd0, CTRL_DEFAULT[1:0], THRESH_DEFAULT[15:0]})
-                    $display("note: frame 1 of restart is not the default configuration and is programmed");
-                sof_hold = 1'b0;
-            end
-        join
+        // Access from the instant of release
+        axil_reset_release();
+        axil_acquire();
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr  = REG_THRESH;
+        s_axil_wvalid  = 1'b1;
+        s_axil_wdata   = THRESH_DEFAULT;
+        s_axil_wstrb   = 4'hF;
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr  = REG_CTRL;
+        axil_transfer(1'b1, REG_THRESH, THRESH_DEFAULT, 4'hF, 1'b1, REG_CTRL, 1'b1,
+                      write_done, value, read_done);
+        axil_lock = 1'b0;
+        if (!write_done || !read_done)
+            report_error("access after control reset did not complete");
+        if (value !== CTRL_DEFAULT)
+            report_error($sformatf("CTRL reads %08h after control reset", value));
+
+        expect_register(REG_ID, ID_VALUE);
+        expect_register(REG_CTRL, CTRL_DEFAULT);
+        expect_register(REG_THRESH, THRESH_DEFAULT);
+        wait_config_idle();
+        if (case_frames[1] != {14'd0, CTRL_DEFAULT[1:0], THRESH_DEFAULT[15:0]})
+            $display("note: frame 1 of restart is not the default configuration and is programmed");
+        sof_hold = 1'b0;
+        stream_wait();
         wait_outputs();
     endtask
+
+    // Reset at a given core cycle after a write is taken
+    bit  sweep_armed    = 1'b0;
+    bit  sweep_control  = 1'b0;
+    int  sweep_point    = 0;
+    real sweep_start_ns = 0.0;
+
+    initial forever begin
+        wait (sweep_armed);
+        wait (write_taken_ns > sweep_start_ns);
+        #(write_taken_ns - $realtime + clk_period_ns * (real'(sweep_point) + 0.37));
+        if (sweep_control) begin
+            axil_reset_assert();
+            #(RESET_MINIMUM_NS);
+            axil_reset_release();
+        end else begin
+            core_reset_assert();
+            #(RESET_MINIMUM_NS);
+            core_reset_release(-1);
+        end
+        sweep_armed = 1'b0;
+    end
 
     task automatic test_reset_length();
         int  sweep_cycles;
         real busy_ns;
-        real sweep_start_ns;
         bit  write_done;
 
         gap_mode       = GAPS_RANDOM;
@@ -1550,38 +1635,26 @@ module txe_tb;
                 report_error("restart and restart_cfg start with the same configuration");
                 stop_run();
             end
+            sweep_control  = 1'b0;
+            sweep_point    = point;
             sweep_start_ns = $realtime;
-            fork
-                write_config(case_frames[0]);
-                begin
-                    wait (write_taken_ns > sweep_start_ns);
-                    #(write_taken_ns - $realtime + clk_period_ns * (real'(point) + 0.37));
-                    core_reset_assert();
-                    #(RESET_MINIMUM_NS);
-                    core_reset_release(-1);
-                end
-            join
+            sweep_armed    = 1'b1;
+            write_config(case_frames[0]);
+            wait (!sweep_armed);
             run_case("restart_cfg");
         end
 
         // Control reset at each cycle of a transfer. The defaults must win.
         for (int point = 0; point < sweep_cycles; point++) begin
             load_case("restart_cfg");
+            sweep_control  = 1'b1;
+            sweep_point    = point;
             sweep_start_ns = $realtime;
-            fork
-                begin
-                    axil_acquire();
-                    axil_write_raw(REG_THRESH, {16'd0, case_frames[0][15:0]}, 4'hF, 1'b0, write_done);
-                    axil_lock = 1'b0;
-                end
-                begin
-                    wait (write_taken_ns > sweep_start_ns);
-                    #(write_taken_ns - $realtime + clk_period_ns * (real'(point) + 0.37));
-                    axil_reset_assert();
-                    #(RESET_MINIMUM_NS);
-                    axil_reset_release();
-                end
-            join
+            sweep_armed    = 1'b1;
+            axil_acquire();
+            axil_write_raw(REG_THRESH, {16'd0, case_frames[0][15:0]}, 4'hF, 1'b0, write_done);
+            axil_lock = 1'b0;
+            wait (!sweep_armed);
             run_case("restart");
         end
     endtask
