@@ -108,6 +108,15 @@ from   = ["u_csr.u_cfg_cdc.hold_*", "u_csr.u_status_cdc.hold_snapshot"]
 reason = "held words without reset, loaded before the request opens and stable while it is open; the other side copies them on its synchronized request"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# Over 10,000 cells the kit's extra rules run on one core for over an hour on
+# this die, so the main rules run as at a release.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
