@@ -92,62 +92,6 @@ puts [format "FINISH unrouted_nets      %10d" $unrouted_nets]
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# Vias made from a generate rule are written out as their rectangles, since the copy of
-# the technology LEF that sign-off reads names the TopVia1 rule differently.
-proc explicit_vias {source target} {
-    set channel [open $source]
-    set text [read $channel]
-    close $channel
-    set first [string first "\nVIAS " $text]
-    set last  [string first "\nEND VIAS" $text]
-    if {$first < 0 || $last < 0} {
-        error "explicit_vias: $source has no VIAS section"
-    }
-    set section [string range $text $first+1 $last]
-    set lines [list [lindex [split $section "\n"] 0]]
-    foreach entry [lrange [split [join [lrange [split $section "\n"] 1 end] " "] ";"] 0 end-1] {
-        if {![string match "*+ VIARULE*" $entry]} {
-            lappend lines "   [string trim $entry] ;"
-            continue
-        }
-        if {![regexp {^\s*-\s+(\S+)} $entry -> name]} {
-            error "explicit_vias: no via name in '$entry'"
-        }
-        foreach keyword {ORIGIN OFFSET PATTERN} {
-            if {[string match "*+ $keyword *" $entry]} {
-                error "explicit_vias: $name uses $keyword"
-            }
-        }
-        if {![regexp {\+ CUTSIZE (\d+) (\d+)} $entry -> cut_x cut_y]
-            || ![regexp {\+ LAYERS (\S+) (\S+) (\S+)} $entry -> bottom cut top]
-            || ![regexp {\+ CUTSPACING (\d+) (\d+)} $entry -> space_x space_y]
-            || ![regexp {\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)} $entry -> bottom_x bottom_y top_x top_y]
-            || ![regexp {\+ ROWCOL (\d+) (\d+)} $entry -> rows columns]} {
-            error "explicit_vias: $name is not understood"
-        }
-        set width  [expr {$columns * $cut_x + ($columns - 1) * $space_x}]
-        set height [expr {$rows * $cut_y + ($rows - 1) * $space_y}]
-        set x0 [expr {-$width / 2}]
-        set y0 [expr {-$height / 2}]
-        set rects [format "+ RECT %s ( %d %d ) ( %d %d )" $bottom [expr {$x0 - $bottom_x}] [expr {$y0 - $bottom_y}] \
-            [expr {$x0 + $width + $bottom_x}] [expr {$y0 + $height + $bottom_y}]]
-        append rects [format " + RECT %s ( %d %d ) ( %d %d )" $top [expr {$x0 - $top_x}] [expr {$y0 - $top_y}] \
-            [expr {$x0 + $width + $top_x}] [expr {$y0 + $height + $top_y}]]
-        for {set row 0} {$row < $rows} {incr row} {
-            for {set column 0} {$column < $columns} {incr column} {
-                set x [expr {$x0 + $column * ($cut_x + $space_x)}]
-                set y [expr {$y0 + $row * ($cut_y + $space_y)}]
-                append rects [format " + RECT %s ( %d %d ) ( %d %d )" $cut $x $y [expr {$x + $cut_x}] [expr {$y + $cut_y}]]
-            }
-        }
-        lappend lines "    - $name $rects ;"
-    }
-    set channel [open $target w]
-    puts -nonewline $channel [string range $text 0 $first]
-    puts -nonewline $channel [join $lines "\n"]
-    puts -nonewline $channel [string range $text $last end]
-    close $channel
-}
 
 # The database and DEF are written before any extraction, which drops the router's patches.
 write_db $build_dir/final.odb

@@ -56,5 +56,7 @@ puts [format "PLACE worst_slack_ns  %10.3f" [sta::worst_slack -max]]
 puts [format "PLACE tns_ns          %10.3f" [sta::total_negative_slack -max]]
 
 write_db $build_dir/6_place_detail.odb
-write_def $build_dir/place.def
+write_def $build_dir/place_rules.def
+explicit_vias $build_dir/place_rules.def $build_dir/place.def
+file delete $build_dir/place_rules.def
 stage_time place_detail $start
