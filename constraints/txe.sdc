@@ -140,6 +140,14 @@ budget $axil_reference $scan_budget \
     [get_ports {scan_in[16]}] \
     [get_ports {scan_out[16]}]
 
+# In func, scan_en is 0 by case analysis, so no scan flop takes its SCD input
+# and scan_in reaches no state. The sign-off equivalence with the RTL, which
+# never reads scan_in, with scan_en held at 0, shows it. Setup from scan_in is
+# signed off in the shift mode, and its hold stays timed in both modes.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+}
+
 # Test inputs in the layout flow
 if {$mode eq "flow"} {
     budget $core_reference $scan_budget [get_ports {scan_en test_mode}] {}

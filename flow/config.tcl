@@ -110,7 +110,7 @@ set sram_buffer        sg13g2_buf_16
 set sram_repeater_step 700.0
 
 # Hold is repaired at both corners with a margin for extraction.
-set setup_margin       0.0
+set setup_margin       0.05
 set hold_margin        0.10
 
 # ----------------------------------------------------------------------------

@@ -111,7 +111,8 @@ set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 proc new_buffer {name master x y input} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    # Nets take their own names, since a netlist reader refuses a cell and a net of one name.
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $net
