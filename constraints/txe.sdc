@@ -188,7 +188,8 @@ set first_stages [get_pins {*.stage1*/D}]
 # settling time.
 set_max_delay $crossing_bound -ignore_clock_latency -to $first_stages
 
-# Hold has no meaning between asynchronous clocks
+# A first stage samples a signal of the other, asynchronous clock, so no
+# hold relation exists at its input.
 set_false_path -hold -to $first_stages
 
 set config_words [get_cells u_csr.u_cfg_cdc.hold_*]
@@ -199,11 +200,13 @@ set status_words [get_cells u_csr.u_status_cdc.hold_snapshot*]
 # synchronized request rises. Bound them like the synchronizers.
 set_max_delay $crossing_bound -ignore_clock_latency -from $config_words -to [get_clocks clk]
 
-# Hold has no meaning between asynchronous clocks
+# The core copies the held configuration only on its synchronized request,
+# long after the words settle, so no hold relation exists there.
 set_false_path -hold -from $config_words -to [get_clocks clk]
 
 # Status words cross the other way under the same rule
 set_max_delay $crossing_bound -ignore_clock_latency -from $status_words -to [get_clocks axil_clk]
 
-# Hold has no meaning between asynchronous clocks
+# The control side copies the held snapshot only on its synchronized
+# request, so no hold relation exists between the two clocks there.
 set_false_path -hold -from $status_words -to [get_clocks axil_clk]
