@@ -186,6 +186,8 @@ module txe_dist #(
     logic             start;
     logic [LANES-1:0] new_frame;
     logic [LANES-1:0] lane_free_q;
+    logic [7:0]       lane_free_wide;
+    logic [7:0]       new_frame_wide;
 
     // A lane shown free stays free until its first beat, so a registered
     // copy is safe and keeps the long wire from the lanes off this path
@@ -204,7 +206,11 @@ module txe_dist #(
     assign row        = stage_user[18:11];
     assign head_lane  = stage_lane;
     assign drop_block = dropping & ~sof;
-    assign first_ok   = drop_block | (lane_free_q[head_lane] & oq_ready);
+    // The lane number has eight codes for fewer lanes. Both vectors are read
+    // through eight-entry copies so that an unused code reads 0, not X.
+    assign lane_free_wide = 8'(lane_free_q);
+    assign new_frame_wide = 8'(new_frame);
+    assign first_ok   = drop_block | (lane_free_wide[head_lane] & oq_ready);
     assign take       = stage_valid & (~first | first_ok);
     assign lane       = first ? head_lane : block_lane;
     assign drop       = first ? drop_block : block_drop;
@@ -299,7 +305,7 @@ module txe_dist #(
         if (!rst_n) begin
             beat_new_frame <= 1'b0;
         end else if (start) begin
-            beat_new_frame <= sof | new_frame[head_lane];
+            beat_new_frame <= sof | new_frame_wide[head_lane];
         end
     end
 
