@@ -85,6 +85,7 @@ define equiv_run
 	mkdir -p $(1)/in
 	$(SYNTH) ref --top txe_top --lib $(CELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) $(3) \
 	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES)
+	@grep -h '^warning .*can pass the end' $(1)/in/findings.txt || true
 	cp -r $(BUILD_DIR)/synth_stages $(1)/in/stages
 	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|^threads: .*|threads: $(EQUIV_THREADS)|' \
 	    tools/eqcheck/job.yaml > $(1)/job.yaml
