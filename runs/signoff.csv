@@ -1,0 +1,25 @@
+name,figure,value
+txe,bench_cycles,7900
+txe,bench_idle_end_ns,58897
+txe,bench_idle_start_ns,5524
+txe,bench_idle_status_reads,941
+txe,bench_lane_gap_max,224
+txe,bench_mpixels_per_s,300
+txe,bench_quarter_end_ns,204438
+txe,bench_quarter_mpixels_per_s,75.2
+txe,bench_quarter_start_ns,457
+txe,bench_workload_end_ns,53147
+txe,bench_workload_start_ns,457
+txe,cell_area_um2,2.63901e+06
+txe,core_area_um2,4.73206e+06
+txe,die_area_um2,4.8296e+06
+txe,excepted_endpoints,10465
+txe,exceptions,11
+txe,hold_slack_ns,0.089412
+txe,max_delays_ns,6.667
+txe,period_ns,6.667
+txe,power_mw,74.2408
+txe,setup_slack_ns,0.316184
+txe,synth_cells,97970
+txe,timed_endpoints,114839
+txe,wire_length_um,8.38839e+06
