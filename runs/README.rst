@@ -25,6 +25,11 @@ Run  Lanes   Stage reached               Commit      WNS (ns)  TNS (ns)   Hold (
 07   7       placement                   be27385     +0.554    0          -0.596    0           n/a      n/a
 08   7       global route                95c43ad     -1.001    -4.897     +0.083    0           n/a      n/a
 09   7       detailed route              1e14c82     +0.022    0          +0.077    0           0        2,625,308
+10   7       sign-off (record 06)        1e14c82     -0.013    -0.013     +0.102    0           0        2,625,308
+11   7       detailed route              9dc2236     +0.087    0          +0.069    0           0        2,639,014
+12   7       sign-off (record 07)        9dc2236     +0.316    0          +0.089    0           0        2,639,014
+13   7       detailed route, lane gates  trial       +0.036    0          +0.063    0           0        n/a
+14   7       sign-off, SIGNOFF PASS      9dc2236     +0.316    0          +0.089    0           0        2,639,014
 ===  ======  ==========================  ==========  ========  =========  ========  ==========  =======  ==============
 
 Notes on the table:
@@ -35,6 +40,8 @@ Notes on the table:
 * Run 03 is the first routed layout timed with the kit's extraction rules
   while the stages still estimated wires with the platform's defaults. It was
   not kept.
+* Run 13 is a trial of a lane-level clock gate, in a separate tree and not
+  kept, described in ``07_signoff_second.rst``.
 * Overflow is the number of global-route edges over the raw capacity. Every
   run had some edges over the adjusted capacity (for example 59 edges by 127
   tracks in run 04), all with free tracks.
@@ -47,3 +54,9 @@ followed:
 * ``03_sram_clock.rst``: SRAM clock branches and the hold margin
 * ``04_port_buffers.rst``: port buffers and the first sign-off timing run
 * ``05_stage_register.rst``: the staging word register at seven lanes
+* ``06_signoff_first.rst``: the first whole sign-off run
+* ``07_signoff_second.rst``: the second whole sign-off run and the power ratios
+
+``signoff.csv`` holds the figures of the last recorded sign-off run, as the
+sign-off command wrote them with ``--record``. It is compared with every
+later run.
