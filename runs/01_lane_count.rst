@@ -3,9 +3,9 @@
 .. Trial synthesis and the lane count
 .. ----------------------------------------------------------------------------
 
-=====================================
+======================================
 Run 01: trial synthesis and lane count
-=====================================
+======================================
 
 The first full synthesis of the six-lane RTL (RTL of commit ``c7053d9``,
 synthesis script of ``d5b7560``) gave 91,538 cells and 21,630 flops, with

@@ -3,9 +3,9 @@
 .. Staging word register at seven lanes
 .. ----------------------------------------------------------------------------
 
-===========================================
+============================================
 Run 05: staging word register at seven lanes
-===========================================
+============================================
 
 The first seven-lane layout (commit ``95c43ad``) stopped at global routing,
 where setup missed by 1.001 ns (TNS -4.897 ns) after repair, against -1.944 ns
