@@ -5,6 +5,7 @@
 
 module txe_cache (
     input  logic        clk,
+    input  logic        ram_clk,
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        test_mode,
@@ -122,8 +123,10 @@ module txe_cache (
         end
     end
 
+    // The SRAM stays on the free clock, since the layout gives every SRAM clock
+    // pin its own early branch from the clock root.
     txe_sram_256x32 u_ram (
-        .clk       (clk),
+        .clk       (ram_clk),
         .test_mode (test_mode),
         .en        (ram_enable),
         .we        (ram_write),

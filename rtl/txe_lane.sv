@@ -116,11 +116,29 @@ module txe_lane (
     logic [7:0]   assignment_clk;
     logic [3:0]   slot;
 
+    logic         lane_active;
+    logic         lane_clk;
+
     logic         post_mask;
     logic         post_dct;
     logic         record_clk;
     logic         payload_clk;
     logic [127:0] mask_packed;
+
+    // ------------------------------------------------------------------------
+    // Lane clock
+    // ------------------------------------------------------------------------
+
+    // Every register of the lane holds while it is idle with no beat arriving
+    // and no record to hand over, so the whole lane sits behind one gate.
+    assign lane_active = state != IDLE || beat_valid || rec_valid || cache_clear;
+
+    txe_clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (lane_active),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+    );
 
     // ------------------------------------------------------------------------
     // Beat input
@@ -129,7 +147,7 @@ module txe_lane (
     assign lane_free = state == IDLE;
     assign accept    = beat_valid && ((state == IDLE && beat_first) || (state == LOAD && !beat_count[5]));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_count  <= 6'd0;
             pair_valid  <= 1'b0;
@@ -150,7 +168,7 @@ module txe_lane (
     assign incoming = beat_valid ? beat_data : 48'd0;
 
     txe_clock_gate u_pair_gate (
-        .clk         (clk),
+        .clk         (lane_clk),
         .enable      (accept),
         .test_enable (scan_en),
         .gated_clk   (pair_clk)
@@ -162,7 +180,7 @@ module txe_lane (
 
     // Attributes of the block, taken with its first beat
     txe_clock_gate u_attribute_gate (
-        .clk         (clk),
+        .clk         (lane_clk),
         .enable      (state == IDLE && beat_valid && beat_first),
         .test_enable (scan_en),
         .gated_clk   (attribute_clk)
@@ -189,7 +207,7 @@ module txe_lane (
     assign store_read = (pass_read && !read_count[0]) || word_load;
 
     txe_lane_store u_store (
-        .clk         (clk),
+        .clk         (lane_clk),
         .scan_en     (scan_en),
         .write_valid (pair_valid),
         .write_index (pair_index),
@@ -201,7 +219,7 @@ module txe_lane (
     );
 
     txe_histogram u_histogram (
-        .clk            (clk),
+        .clk            (lane_clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .clear          (state == IDLE && beat_valid && beat_first),
@@ -222,7 +240,7 @@ module txe_lane (
     // Cluster passes
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             pixel_valid <= 1'b0;
         end else begin
@@ -233,7 +251,7 @@ module txe_lane (
     assign accumulate_clear = state == SEED || (state == REFRESH && refresh_step == 3'd7);
 
     txe_cluster u_cluster (
-        .clk          (clk),
+        .clk          (lane_clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .seed_load    (state == SEED),
@@ -249,7 +267,7 @@ module txe_lane (
         .error        (error)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             choice_count <= 6'd0;
         end else if (accumulate_clear) begin
@@ -268,7 +286,7 @@ module txe_lane (
     // 8g to 8g+7.
     for (genvar g = 0; g < 8; g++) begin : g_assignment
         txe_clock_gate u_gate (
-            .clk         (clk),
+            .clk         (lane_clk),
             .enable      ((pair_valid && pair_index[4:2] == g) || (choice_valid && choice_count[5:3] == g)),
             .test_enable (scan_en),
             .gated_clk   (assignment_clk[g])
@@ -296,7 +314,8 @@ module txe_lane (
     assign palette = block_type == TYPE_CLUSTER ? centroids : exact_palette;
 
     txe_cache u_cache (
-        .clk       (clk),
+        .clk       (lane_clk),
+        .ram_clk   (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -320,7 +339,7 @@ module txe_lane (
     assign exact_double  = !untracked && !entry_used[4];
     assign within_thresh = error <= block_thresh;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= IDLE;
             read_count    <= 7'd0;
@@ -453,7 +472,7 @@ module txe_lane (
     assign slot_req = state == SLOT && !rec_valid;
     assign wr_data  = store_pair;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot     <= 4'd0;
             wr_valid <= 1'b0;
@@ -478,7 +497,7 @@ module txe_lane (
     assign post_mask = state == POST && (!rec_valid || rec_ready);
     assign post_dct  = state == WRITE && wr_valid && wr_ready && wr_word == 5'd31;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             rec_valid <= 1'b0;
         end else if (post_mask || post_dct) begin
@@ -489,7 +508,7 @@ module txe_lane (
     end
 
     txe_clock_gate u_record_gate (
-        .clk         (clk),
+        .clk         (lane_clk),
         .enable      (post_mask || post_dct),
         .test_enable (scan_en),
         .gated_clk   (record_clk)
@@ -516,7 +535,7 @@ module txe_lane (
     end
 
     txe_clock_gate u_payload_gate (
-        .clk         (clk),
+        .clk         (lane_clk),
         .enable      (post_mask),
         .test_enable (scan_en),
         .gated_clk   (payload_clk)
