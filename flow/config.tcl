@@ -44,8 +44,9 @@ set rc_rules        $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_
 # Steps that need the router's own commands are sourced from the tools folder.
 set hook_dir [expr {[info exists ::env(TXE_HOOKS)] ? $::env(TXE_HOOKS) : "tools/hooks"}]
 
-# Runs repeat exactly only at a fixed thread count.
-set thread_count 8
+# Runs repeat exactly only at a fixed thread count. The make variable, when given on the
+# command line, reaches the stages through the environment.
+set thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -97,8 +98,12 @@ set macro_stripe_pitch 30.0
 # ----------------------------------------------------------------------------
 set tree_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer   sg13g2_buf_16
+# Leaf clusters of 60 um broke the gated groups behind the lane gates into clusters of one to
+# three registers, and the extra levels took the lanes over the insertion cap. The tree's depth
+# also jumps between close spans (115 and 125 um cost 0.2 to 0.4 ns against 120 um), so the
+# tree is tried at each span of the list and built at the one with the earliest last arrival.
 set tree_cluster_size  8
-set tree_cluster_span  60.0
+set tree_cluster_spans {100.0 120.0 140.0}
 set tree_max_skew      0.15
 set gate_buffer        sg13g2_buf_4
 set trunk_levels       3

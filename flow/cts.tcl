@@ -34,9 +34,24 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 set tree_tool_options {}
 run_hook tree_options
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
-    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_span \
-    -apply_ndr root_only {*}$tree_tool_options
+
+proc build_tree {span} {
+    clock_tree_synthesis -buf_list $::tree_buffers -root_buf $::tree_root_buffer \
+        -sink_clustering_size $::tree_cluster_size -sink_clustering_max_diameter $span \
+        -apply_ndr root_only {*}$::tree_tool_options
+}
+
+# Latest register clock arrival at the slow corner, on estimated wires
+proc latest_arrival {} {
+    set ::clock_tree_built 1
+    read_sdc $::sdc_file
+    estimate_parasitics -placement
+    return [tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks clk] slow]]]
+}
+
+# Trial builds pick the cluster span
+run_hook tree_spans
+build_tree $tree_cluster_span
 
 # A gate that the tree left driving registers directly gets a buffer of its own.
 set gate_buffers 0
