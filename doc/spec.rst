@@ -728,12 +728,20 @@ supply straps, to the spine, and east and west along the spine on Metal5. The
 first three buffer levels below the pin are routed with double width and
 spacing. The tree builder clusters at most 8 sinks under a buffer, and every
 clock gate that it leaves driving registers directly gets a ``sg13g2_buf_4``.
+The cluster span is chosen by trial builds at 100, 120 and 140 um, and the
+span with the earliest last arrival is kept, because the tree's depth jumps
+between close spans.
+
 The RTL's own gates (``txe_clock_gate`` on ``sg13g2_slgcp_1``, with
 ``scan_en`` as test enable) and the gates that synthesis infers cover every
-register group with an enable. Each unit's activity enable is folded into its
-leaf gates, so one gate level serves in most places. Only the input skid
-buffer, the synchronizers and the handshake registers stay ungated, far fewer
-than the 8% of flops allowed.
+register group with an enable. Each lane also sits behind one lane-level gate,
+enabled while the lane is busy, a beat arrives, a record waits or the cache
+clears, so that the lane's whole subtree stops while it is idle. The lane
+gates are the second gate level that the plan allows where the insertion
+keeps margin. The cache SRAM of each lane stays on the free clock, since it
+has its own branch (section 14.2). Only the input skid buffer, the
+synchronizers and the handshake registers stay ungated, far fewer than the 8%
+of flops allowed.
 
 The insertion delay of ``clk`` must stay within 2.7 ns, because the front end
 and the DCT encoder are balanced with this block from one clock root. The
@@ -750,9 +758,9 @@ Total                                       2.2
 Limit                                       2.7
 ==========================================  ==========
 
-A second gate level at a unit's root is added only where the measured
-insertion keeps 0.2 ns in hand. Registers on port paths are balanced to within
-300 ps of the mean arrival.
+The lane gate adds a level to the lanes' branches, and the measured insertion
+keeps over 0.3 ns in hand (section 19). Registers on port paths are balanced
+to within 300 ps of the mean arrival.
 
 14.2 SRAM clocks
 ----------------
@@ -763,9 +771,10 @@ of ``sg13g2_buf_16`` repeaters, at most 700 um apart, runs north or south and
 then east or west to each SRAM. Keeping the branch delay in cells makes the
 advance over the registers follow them from corner to corner.
 
-The SRAM clock pins arrive about 1 ns ahead of the register mean at the slow
-corner and 0.56 to 0.70 ns ahead at the fast corner (routed run at commit
-1e14c82). The advance gives the read path the same time and covers the hold
+The SRAM clock pins arrive 1.22 to 1.72 ns ahead of the register mean at the
+slow corner, by the clock tree stage's estimate at commit 732c659 (about 1 ns
+was planned), and 0.56 to 0.70 ns ahead at the fast corner in the routed run
+at commit 1e14c82. The advance gives the read path the same time and covers the hold
 requirement of the SRAM inputs, which reaches 0.91 ns on the address and
 1.06 ns on the data inputs at the slow corner (estimate). Their setup, which
 is negative, keeps over 4 ns of slack. Pins still short of hold get delay
@@ -860,22 +869,30 @@ The models settled these points of the design.
 =================
 
 The layout flow has been carried through detailed routing at seven lanes. The
-table gives the figures of the routed run at commit 1e14c82, from the flow's
-own final report (``final_timing.rpt``) with the flow's own extraction. Sign-off
-timing, power, IR drop, DRC and LVS have not been run on this layout, so none
-of their figures is given here.
+table gives the figures of the routed run at commit ``732c659``, from the
+flow's own final report (``final_timing.rpt``) with the flow's own extraction,
+and the power of that layout from the sign-off power check with the bench's
+activity. The sign-off figures of the same layout are given in the README and
+the run records.
 
 ===================================  =========================================
-Quantity                             Routed run at commit 1e14c82
+Quantity                             Routed run at commit 732c659
 ===================================  =========================================
-Cells                                128,992
-Utilization                          0.678
+Cells                                124,764 (8,374 clock buffers)
+Utilization                          0.673
 Router violations                    0
-Setup slack, ``func``, slow corner   +0.022 ns
-Hold slack, ``func``, fast corner    +0.077 ns
-``clk`` insertion, slow corner       2.010 min, 2.145 mean, 2.289 max (ns)
-``clk`` insertion, fast corner       0.910 min, 0.978 mean, 1.053 max (ns)
+Setup slack, ``func``, slow corner   +0.118 ns
+Hold slack, ``func``, fast corner    +0.053 ns
+``clk`` insertion, slow corner       2.140 min, 2.275 mean, 2.370 max (ns)
+``clk`` insertion, fast corner       0.950 min, 1.018 mean, 1.069 max (ns)
+Power, full load                     73.43 mW, of which 11.21 mW in the SRAMs
+Power, idle                          9.65 mW, of which 0.46 mW in the SRAMs
+Power, quarter rate                  26.44 mW, of which 3.30 mW in the SRAMs
 ===================================  =========================================
 
-The largest insertion, 2.289 ns at the slow corner, is 0.41 ns below the
-2.7 ns limit.
+The largest insertion, 2.370 ns at the slow corner, is 0.33 ns below the
+2.7 ns limit. Standard-cell power at idle is 14.8% of full load (limit 15%)
+and at quarter rate 37.2% (limit 40%). The idle figure passes by 0.14 mW, far
+from the 5% that section 11 expects: free-running tree buffers take about
+4.5 mW, the SRAM clock branches 1.1 mW, the roughly 450 leaf gates outside the
+lanes 1.1 mW, and flops 2.4 mW, of which the control unit takes 1.1 mW.
