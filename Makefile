@@ -195,7 +195,7 @@ CI_DIR = build/ci
 .PHONY: ci ci-signoff ci-early ci-gate
 
 ci-signoff:
-	$(SIGNOFF) run signoff/txe.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/txe.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(SIGNOFF_JOBS)
 
 ci-early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run signoff/txe.toml --early $(BUILD_DIR)/place.def --out $(CI_DIR)/early -j $(SIGNOFF_JOBS)
@@ -204,4 +204,4 @@ ci-gate: layout
 	$(PYTHON) scripts/flow_gate.py $(BUILD_DIR)/final_timing.rpt
 
 ci: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout
-	@echo "CI: model tests, sign-off lock/design/bench/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed"
+	@echo "CI: model tests, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed"

@@ -13,24 +13,26 @@ by the flow's own timing unless the stage says sign-off. Placement hold is
 before the clock tree and is not repaired there. Area is the standard-cell
 area without fill.
 
-===  =====  ==========================  =======  ========  ========  ==================  ===  ==========  =========
-Run  Lanes  Stage reached               Commit   WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC  Area (um2)
-===  =====  ==========================  =======  ========  ========  ==================  ===  ==========  =========
-01   6      synthesis                   c7053d9  -0.85     -105      n/a                 n/a  n/a         1,706,781
-02   6      placement                   0f78562  +0.58     0         -0.623              0    n/a         n/a
-03   6      detailed route (estimated)  n/a      -1.01     n/a       n/a                 0    0           n/a
-04   6      detailed route              9cb485c  +0.087    0         +0.079              0    0           2,264,128
-05   6      sign-off timing and layout  9cb485c  +0.0995   0         +0.110              0    0           2,264,128
-06   7      synthesis                   be27385  +0.19 *   n/a       n/a                 n/a  n/a         1,965,710
-07   7      placement                   be27385  +0.554    0         -0.596              0    n/a         n/a
-08   7      global route                95c43ad  -1.001    -4.897    +0.083              0    n/a         n/a
-09   7      detailed route              1e14c82  +0.022    0         +0.077              0    0           2,625,308
-10   7      sign-off (record 06)        1e14c82  -0.013    -0.013    +0.102              0    0           2,625,308
-11   7      detailed route              9dc2236  +0.087    0         +0.069              0    0           2,639,014
-12   7      sign-off (record 07)        9dc2236  +0.316    0         +0.089              0    0           2,639,014
-13   7      detailed route, lane gates  trial    +0.036    0         +0.063              0    0           n/a
-14   7      sign-off, SIGNOFF PASS      9dc2236  +0.316    0         +0.089              0    0           2,639,014
-===  =====  ==========================  =======  ========  ========  ==================  ===  ==========  =========
+===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
+Run  Lanes  Stage reached               Commit   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
+01   6      synthesis                   c7053d9  -0.85     -105      n/a        n/a       n/a  1,706,781
+02   6      placement                   0f78562  +0.58     0         -0.623     0         n/a  n/a
+03   6      detailed route (estimated)  n/a      -1.01     n/a       n/a        0         0    n/a
+04   6      detailed route              9cb485c  +0.087    0         +0.079     0         0    2,264,128
+05   6      sign-off timing and layout  9cb485c  +0.0995   0         +0.110     0         0    2,264,128
+06   7      synthesis                   be27385  +0.19 *   n/a       n/a        n/a       n/a  1,965,710
+07   7      placement                   be27385  +0.554    0         -0.596     0         n/a  n/a
+08   7      global route                95c43ad  -1.001    -4.897    +0.083     0         n/a  n/a
+09   7      detailed route              1e14c82  +0.022    0         +0.077     0         0    2,625,308
+10   7      sign-off (record 06)        1e14c82  -0.013    -0.013    +0.102     0         0    2,625,308
+11   7      detailed route              9dc2236  +0.087    0         +0.069     0         0    2,639,014
+12   7      sign-off (record 07)        9dc2236  +0.316    0         +0.089     0         0    2,639,014
+13   7      detailed route, lane gates  trial    +0.036    0         +0.063     0         0    n/a
+14   7      sign-off, SIGNOFF PASS      9dc2236  +0.316    0         +0.089     0         0    2,639,014
+15   7      detailed route, lane gates  732c659  +0.118    0         +0.053     0         0    2,602,525
+16   7      sign-off, SIGNOFF PASS      732c659  +0.337    0         +0.091     0         0    2,602,525
+===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
 
 Notes on the table:
 
@@ -56,6 +58,7 @@ followed:
 * ``05_stage_register.rst``: the staging word register at seven lanes
 * ``06_signoff_first.rst``: the first whole sign-off run
 * ``07_signoff_second.rst``: the second whole sign-off run and the power ratios
+* ``08_lane_gate.rst``: lane-level clock gates, the power ratios and RTL freeze
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, as the
 sign-off command wrote them with ``--record``. It is compared with every
