@@ -55,3 +55,18 @@ is frozen at commit ``99d32b3``. The starting utilization is 62.0%
 core of 2750.40 x 1719.90 um, aspect 1.599), and the die is 2770.56 x
 1742.58 um (4.83 mm2). Coverage joins the sign-off checks that CI runs from
 this freeze on.
+
+The table gives the sign-off slack of row 16 in each mode and corner, with
+extracted parasitics and the 5% derates. TNS is 0 everywhere, the router
+left no marker, and global routing had no overflow.
+
+=====  ================  ==================  =================
+Mode   Corner            Setup slack (ns)    Hold slack (ns)
+=====  ================  ==================  =================
+func   slow_1p08V_125C   +0.337              +0.341
+func   typ_1p20V_25C     +0.875              +0.205
+func   fast_1p32V_m40C   +1.061              +0.091
+shift  slow_1p08V_125C   +1.003              +0.341
+shift  typ_1p20V_25C     +3.206              +0.205
+shift  fast_1p32V_m40C   +4.465              +0.091
+=====  ================  ==================  =================
