@@ -32,6 +32,7 @@ Run  Lanes  Stage reached               Commit   WNS (ns)  TNS (ns)  Hold (ns)  
 14   7      sign-off, SIGNOFF PASS      9dc2236  +0.316    0         +0.089     0         0    2,639,014
 15   7      detailed route, lane gates  732c659  +0.118    0         +0.053     0         0    2,602,525
 16   7      sign-off, SIGNOFF PASS      732c659  +0.337    0         +0.091     0         0    2,602,525
+17   7      make signoff, all pass      96bd854  +0.337    0         +0.091     0         0    2,602,525
 ===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
 
 Notes on the table:
@@ -59,6 +60,7 @@ followed:
 * ``06_signoff_first.rst``: the first whole sign-off run
 * ``07_signoff_second.rst``: the second whole sign-off run and the power ratios
 * ``08_lane_gate.rst``: lane-level clock gates, the power ratios and RTL freeze
+* ``signoff_excerpt.rst``: verdict lines and worst path of the signed-off run
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, as the
 sign-off command wrote them with ``--record``. It is compared with every
