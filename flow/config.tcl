@@ -54,9 +54,14 @@ set thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) :
 # Seven lanes: caches of lanes 0 to 2 on the north edge, 3 to 6 on the south edge
 set lane_count         7
 set north_lanes        3
-set target_utilization 0.62
-set core_aspect        1.6
-set core_margin        10.0
+# Outline frozen at RTL freeze, from 62% starting utilization at an aspect of 1.6. The core
+# edges lie on the site and row grid.
+set core_llx           10.08
+set core_lly           11.34
+set core_width         2750.40
+set core_height        1719.90
+set die_width          2770.56
+set die_height         1742.58
 set site_name          CoreSite
 set site_width         0.48
 set row_height         3.78

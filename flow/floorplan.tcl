@@ -16,9 +16,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
-# Outline from the starting utilization
+# Frozen outline
 # ----------------------------------------------------------------------------
-# Flops are counted at their scan twin's size, because the scan swap follows.
+# The utilization follows from the outline and is only reported. Flops are
+# counted at their scan twin's size, because the scan swap follows.
 set cell_area  0.0
 set macro_area 0.0
 set flop_count 0
@@ -37,15 +38,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_llx    [expr {$site_width * ceil($core_margin / $site_width)}]
-set core_lly    [expr {$row_height * ceil($core_margin / $row_height)}]
-set core_urx    [expr {$core_llx + $core_width}]
-set core_ury    [expr {$core_lly + $core_height}]
-set die_urx     [expr {$core_urx + $core_llx}]
-set die_ury     [expr {$core_ury + $core_lly}]
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_urx  $die_width
+set die_ury  $die_height
+if {abs($die_urx - $core_urx - $core_llx) > 0.001 || abs($die_ury - $core_ury - $core_lly) > 0.001} {
+    error "floorplan: core $core_llx $core_lly $core_urx $core_ury is not centred in die $die_urx x $die_ury"
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_urx $die_ury] \
@@ -280,7 +279,7 @@ puts [format "FLOORPLAN core_um          %10.2f x %.2f" $core_width $core_height
 puts [format "FLOORPLAN core_area_mm2    %10.3f" [expr {$core_width * $core_height / 1e6}]]
 puts [format "FLOORPLAN die_um           %10.2f x %.2f" $die_urx $die_ury]
 puts [format "FLOORPLAN die_area_mm2     %10.3f" [expr {$die_urx * $die_ury / 1e6}]]
-puts [format "FLOORPLAN utilization      %10.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "FLOORPLAN utilization      %10.3f  (follows from the frozen outline)" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "FLOORPLAN register_x_um    %10.1f" $register_x]
 
 write_db $build_dir/1_floorplan.odb

@@ -35,6 +35,11 @@ ASPECT_TOLERANCE = 0.05
 UTILIZATION_TOLERANCE = 0.02
 DIE_LIMIT_UM2 = 7.0e6
 
+# Outline frozen at RTL freeze, in um
+FROZEN_DIE = (0.0, 0.0, 2770.56, 1742.58)
+FROZEN_CORE = (10.08, 11.34, 2760.48, 1731.24)
+OUTLINE_TOLERANCE_UM = 0.005
+
 
 class Report:
     def __init__(self):
@@ -179,8 +184,12 @@ def area_of(design, sizes):
 # ----------------------------------------------------------------------------
 def check_settings(report, settings):
     expected = {
-        "target_utilization": "0.62",
-        "core_aspect": "1.6",
+        "core_llx": f"{FROZEN_CORE[0]:.2f}",
+        "core_lly": f"{FROZEN_CORE[1]:.2f}",
+        "core_width": f"{FROZEN_CORE[2] - FROZEN_CORE[0]:.2f}",
+        "core_height": f"{FROZEN_CORE[3] - FROZEN_CORE[1]:.2f}",
+        "die_width": f"{FROZEN_DIE[2]:.2f}",
+        "die_height": f"{FROZEN_DIE[3]:.2f}",
         "signal_layers": "Metal2-Metal5",
         "scan_chains_core": "16",
         "scan_chains_axil": "1",
@@ -201,6 +210,10 @@ def check_outline(report, design, sizes, start, settings):
     report.check(abs(aspect - 1.6) <= 1.6 * ASPECT_TOLERANCE, "core aspect", f"{width:.1f} x {height:.1f} um, {aspect:.3f}")
     die = design["die"]
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / design["dbu"] ** 2
+    die_um = [value / design["dbu"] for value in die]
+    for label, found, frozen in (("frozen die", die_um, FROZEN_DIE), ("frozen core", (llx, lly, urx, ury), FROZEN_CORE)):
+        report.check(all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(found, frozen)), label,
+                     f"{' '.join(f'{value:.2f}' for value in found)} (want {' '.join(f'{value:.2f}' for value in frozen)})")
     report.check(die_area < DIE_LIMIT_UM2, "die area", f"{die_area / 1e6:.3f} mm2 (limit 7)")
     if start is not None:
         cells, macros = area_of(start, sizes)

@@ -80,7 +80,9 @@ load_ff = 20.0
 figure = "bench_mpixels_per_s"
 min = 124.42
 
-# Outline stays under 7 mm2 until it is fixed at RTL freeze
+# Outline fixed at RTL freeze from the starting utilization of 62%:
+# die 2770.56 x 1742.58 um (core 2750.40 x 1719.90 um, 1.6:1), 4.83 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 4827000
+max = 4829000
