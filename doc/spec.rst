@@ -732,16 +732,111 @@ The cluster span is chosen by trial builds at 100, 120 and 140 um, and the
 span with the earliest last arrival is kept, because the tree's depth jumps
 between close spans.
 
-The RTL's own gates (``txe_clock_gate`` on ``sg13g2_slgcp_1``, with
-``scan_en`` as test enable) and the gates that synthesis infers cover every
-register group with an enable. Each lane also sits behind one lane-level gate,
-enabled while the lane is busy, a beat arrives, a record waits or the cache
-clears, so that the lane's whole subtree stops while it is idle. The lane
-gates are the second gate level that the plan allows where the insertion
-keeps margin. The cache SRAM of each lane stays on the free clock, since it
-has its own branch (section 14.2). Only the input skid buffer, the
-synchronizers and the handshake registers stay ungated, far fewer than the 8%
-of flops allowed.
+Every clock gate is either a ``txe_clock_gate`` instance (``sg13g2_slgcp_1``,
+with ``scan_en`` as test enable, so that every gate is open in scan shift) or
+a gate that synthesis infers from a register enable. Gates sit at two levels.
+At the upper level each lane (``u_lane_gate``) and each unit outside the lanes
+that can idle (``u_unit_gate``, output ``unit_clk``) has one gate at the root
+of its subtree. The leaf level holds the RTL's own group gates and the
+inferred gates, clocked by the lane or unit clock. Outside the lanes no
+register is behind more than these two levels.
+
+A unit's enable must be high in every cycle in which any of its registers
+could change. It is the OR of the unit's own valid and busy flags, the valids
+that neighbours and ports present to it, and the core reset. The gate is kept
+open while the reset is held, so that a reset that has no edge of its own
+(simulation from time zero) still clears the unit. The enable is taken from
+registers, or from a port or neighbour valid through a few gates, because the
+gate samples it against an earlier clock than the registers it feeds. The
+table lists the enables.
+
+==========================  =================================================  =================
+Unit (gate)                 Enable, besides the core reset                     Free clock
+==========================  =================================================  =================
+``u_dist``                  ``s_pix_tvalid``, ``skid_valid``, ``head_valid``,  ``lane_free_q``
+                            ``stage_valid``, any ``beat_valid``,
+                            ``oq_valid``, ``inc_frame``, ``inc_block``,
+                            ``set_framing_error``, ``cfg_valid`` differing
+                            from ``s_pix_tready``
+``u_stage``                 any ``slot_req``, ``slot_gnt``, ``waiting`` or     none
+                            ``owner`` bit, ``rd_pending``, ``queue_count``
+                            not 0, ``return_valid``, ``issued``,
+                            ``captured``, ``push_valid``
+``u_dct_out``               ``push_valid``, ``count`` not 0, ``dct_valid``,    none
+                            ``return_valid``
+``u_merge``                 ``oq_valid``, ``queue_count`` not 0,               none
+                            ``current_valid``, ``chunk_valid``, ``inc_dct``,
+                            ``oq_ready`` low
+``u_pack``                  ``chunk_valid``, ``closing``, ``word_valid``       none
+``u_fifo``                  ``word_valid``, ``stored`` not 0, ``issued``,      none
+                            ``captured``, ``m_dma_tvalid``, ``buffer_count``
+                            not 0, ``word_ready`` low
+``u_csr.u_status_cdc``      ``inc_frame``, ``inc_block``, ``inc_dct``,         handshake and
+(``u_count_gate``)          ``set_framing_error``                              synchronizers
+==========================  =================================================  =================
+
+Each enable is complete for the following reasons.
+
+* Distributor. With the skid, head and stage registers empty and no beat
+  offered, no accept, take or dispatch can happen, the pulse outputs are
+  already 0, and ``s_pix_tready`` would reload ``cfg_valid``, which the last
+  term compares with it. ``lane_free_q`` stays on the free clock because a
+  lane frees itself while the distributor may be idle.
+* Staging. A grant needs a request, a write owner is chosen only from waiting
+  lanes, and the read engine, the credits and the slot pool move only with a
+  queued slot or a returned beat. ``issued_last`` equals the compare of
+  ``read_word`` with 31 whenever ``issued`` is 0, since ``read_word`` moves
+  only on a read. ``rd_pending`` is the merger's ``current_valid`` and stands
+  for ``rd_valid``, which can only be high while the merger holds an entry.
+* DCT output. With no push, an empty buffer, no valid output and no return
+  pulse, no register moves.
+* Merger. A push needs ``oq_valid``, a pop a queued entry, and every chunk,
+  phase and frame step a current entry. ``oq_ready`` is low only in reset,
+  in the first cycle after it and while the queue is full.
+* Packer. A take needs ``chunk_valid``, a close step needs ``closing``, and
+  ``word_valid`` can only fall while it is high.
+* Output FIFO. A write needs ``word_valid`` and a read a stored word. With
+  both absent and the read pipeline and output register empty, the output
+  register reloads the captured word, which it already holds, and
+  ``word_ready``, low only in reset and while the ring or the end queue is
+  full, reloads 1.
+* Status counters. They change only on the four event pulses, which come
+  from registers of the distributor and the merger. Synthesis builds a
+  counter's enable into its increment and leaves such a counter on the free
+  clock, so the counters have a gate of their own.
+
+The rest of the core side of ``u_csr`` has no unit gate. The status snapshot
+handshake runs continuously (section 9), so its request and acknowledge
+registers move every few cycles, the synchronizers must see every edge, and
+the held snapshot and the configuration outputs already have gates of their
+own. On the ``axil_clk`` side, synthesis leaves the registers with plain
+enables (read data, read and write addresses, ``THRESH`` and ``CTRL``) and the
+held configuration on the free clock.
+
+Each SRAM wrapper gates the macro's clock with a gate of its own
+(``u_clock_gate``), enabled by its ``access_pending`` input. That input must be
+high in every cycle in which the macro is enabled, which an assertion in the
+wrapper checks. The macro ignores a clock edge while ``A_MEN`` is low and
+holds ``A_DOUT``, as the PDK's model shows, so a stopped clock reads the same.
+The table lists the inputs. The layout places each SRAM gate at the root of
+its branch beside the clock root (section 14.2), where the enable is sampled
+about 1.5 ns ahead of the registers' clock, so it is kept to registers and a
+small OR after them.
+
+===================  ================================================
+SRAM                 ``access_pending``
+===================  ================================================
+Cache, each lane     ``ram_enable``, the registered macro enable
+Staging, each        a lane owns its write port, or ``queue_count``
+                     is not 0
+Output FIFO          ``word_valid`` from the packer, or ``stored`` is
+                     not 0
+===================  ================================================
+
+Of the 25,477 flops, 125 stay on a free clock (99.51% behind gates): 108 of
+the ``axil_clk`` domain, and on ``clk`` the two reset synchronizer stages, the
+four synchronizer stages and three handshake registers of the crossings,
+``core_alive`` and the seven ``lane_free_q`` copies.
 
 The insertion delay of ``clk`` must stay within 2.7 ns, because the front end
 and the DCT encoder are balanced with this block from one clock root. The
@@ -758,9 +853,10 @@ Total                                       2.2
 Limit                                       2.7
 ==========================================  ==========
 
-The lane gate adds a level to the lanes' branches, and the measured insertion
-keeps over 0.3 ns in hand (section 19). Registers on port paths are balanced
-to within 300 ps of the mean arrival.
+The lane and unit gates add a level to their branches. The insertion in
+section 19 was measured with the lane gates alone, before the unit and SRAM
+gates were added, and kept over 0.3 ns in hand. Registers on port paths are
+balanced to within 300 ps of the mean arrival.
 
 14.2 SRAM clocks
 ----------------

@@ -123,16 +123,18 @@ module txe_cache (
         end
     end
 
-    // The SRAM stays on the free clock, since the layout gives every SRAM clock
-    // pin its own early branch from the clock root.
+    // The SRAM takes the free clock and gates it in its wrapper, since the
+    // layout gives every SRAM clock pin its own early branch from the root.
     txe_sram_256x32 u_ram (
-        .clk       (ram_clk),
-        .test_mode (test_mode),
-        .en        (ram_enable),
-        .we        (ram_write),
-        .addr      (address),
-        .wdata     ({8'd0, color}),
-        .rdata     (ram_rdata)
+        .clk            (ram_clk),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .access_pending (ram_enable),
+        .en             (ram_enable),
+        .we             (ram_write),
+        .addr           (address),
+        .wdata          ({8'd0, color}),
+        .rdata          (ram_rdata)
     );
 
     // Read data goes straight into the capture row

@@ -8,6 +8,7 @@ module txe_dct_out #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        push_valid,
     input  logic [47:0] push_data,
@@ -34,18 +35,36 @@ module txe_dct_out #(
     logic            buffer_read;
     logic            buffer_write;
 
+    // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+
+    logic unit_active;
+    logic unit_clk;
+
+    // The gate is open in reset, so that a reset held from time zero, with no
+    // edge of its own, still clears the unit in simulation.
+    assign unit_active = push_valid | (count != '0) | dct_valid | return_valid | ~rst_n;
+
+    txe_clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_active),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
+
     assign pop          = dct_valid & dct_ready;
     assign out_load     = ~dct_valid | pop;
     assign buffer_read  = out_load & (count != '0);
     assign buffer_write = push_valid & ~(out_load & (count == '0));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (buffer_write) begin
             buffer[write_pointer] <= {push_last, push_data};
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= '0;
         end else if (buffer_write) begin
@@ -53,7 +72,7 @@ module txe_dct_out #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer <= '0;
         end else if (buffer_read) begin
@@ -61,7 +80,7 @@ module txe_dct_out #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= '0;
         end else if (buffer_write & ~buffer_read) begin
@@ -72,7 +91,7 @@ module txe_dct_out #(
     end
 
     // Output register
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             dct_valid <= 1'b0;
         end else if (out_load) begin
@@ -80,7 +99,7 @@ module txe_dct_out #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             dct_data <= 48'd0;
             dct_last <= 1'b0;
@@ -93,7 +112,7 @@ module txe_dct_out #(
     end
 
     // Credit return
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             return_valid <= 1'b0;
             return_last  <= 1'b0;

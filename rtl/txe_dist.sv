@@ -8,6 +8,7 @@ module txe_dist #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic             s_pix_tvalid,
     output logic             s_pix_tready,
@@ -46,6 +47,31 @@ module txe_dist #(
 );
 
     // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+
+    logic unit_active;
+    logic unit_clk;
+    logic skid_valid;
+    logic head_valid;
+    logic stage_valid;
+
+    // Ready copies the configuration valid while the skid is empty, so the
+    // clock runs until the two agree. The gate is open in reset, so that a
+    // reset held from time zero, with no edge of its own, still clears the
+    // unit in simulation.
+    assign unit_active = s_pix_tvalid | skid_valid | head_valid | stage_valid | (beat_valid != '0)
+                       | oq_valid | inc_frame | inc_block | set_framing_error
+                       | (cfg_valid != s_pix_tready) | ~rst_n;
+
+    txe_clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_active),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Input skid buffer
     // ------------------------------------------------------------------------
 
@@ -53,11 +79,9 @@ module txe_dist #(
     logic        take;
     logic        head_pop;
     logic        head_load;
-    logic        head_valid;
     logic [47:0] head_data;
     logic        head_last;
     logic [18:0] head_user;
-    logic        skid_valid;
     logic        skid_valid_next;
     logic [47:0] skid_data;
     logic        skid_last;
@@ -75,7 +99,7 @@ module txe_dist #(
     end
 
     // Ready waits for the first configuration after a core reset
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             s_pix_tready <= 1'b0;
         end else begin
@@ -83,7 +107,7 @@ module txe_dist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_valid <= 1'b0;
         end else begin
@@ -91,7 +115,7 @@ module txe_dist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_data <= 48'd0;
             skid_last <= 1'b0;
@@ -103,7 +127,7 @@ module txe_dist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
         end else if (head_load) begin
@@ -111,7 +135,7 @@ module txe_dist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             head_data <= 48'd0;
             head_last <= 1'b0;
@@ -134,7 +158,6 @@ module txe_dist #(
     // The column modulo takes most of a cycle, so the lane is worked out
     // here and registered ahead of the dispatch decision.
     logic        stage_load;
-    logic        stage_valid;
     logic [47:0] stage_data;
     logic        stage_last;
     logic [18:0] stage_user;
@@ -143,7 +166,7 @@ module txe_dist #(
     assign stage_load = ~stage_valid | take;
     assign head_pop   = head_valid & stage_load;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid <= 1'b0;
         end else if (stage_load) begin
@@ -151,7 +174,7 @@ module txe_dist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_data <= 48'd0;
             stage_last <= 1'b0;
@@ -190,7 +213,9 @@ module txe_dist #(
     logic [7:0]       new_frame_wide;
 
     // A lane shown free stays free until its first beat, so a registered
-    // copy is safe and keeps the long wire from the lanes off this path
+    // copy is safe and keeps the long wire from the lanes off this path.
+    // A lane frees itself while this unit may be idle, so the copy stays on
+    // the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_free_q <= '0;
@@ -216,7 +241,7 @@ module txe_dist #(
     assign drop       = first ? drop_block : block_drop;
     assign start      = take & first & ~drop_block;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_count <= 5'd0;
         end else if (take) begin
@@ -224,7 +249,7 @@ module txe_dist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             block_lane <= 3'd0;
             block_drop <= 1'b0;
@@ -235,7 +260,7 @@ module txe_dist #(
     end
 
     // Whole blocks are dropped after a core reset until a start of frame
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             dropping <= 1'b1;
         end else if (take & first & sof) begin
@@ -247,7 +272,7 @@ module txe_dist #(
     // Frame configuration and new-frame bits
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_thresh   <= 16'd0;
             beat_cache_en <= 1'b0;
@@ -263,7 +288,7 @@ module txe_dist #(
     assign oq_cache_en = beat_cache_en;
     assign oq_pass2_en = beat_pass2_en;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             new_frame <= '0;
         end else if (start) begin
@@ -281,7 +306,7 @@ module txe_dist #(
     // Lane beats
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_valid <= '0;
         end else begin
@@ -291,7 +316,7 @@ module txe_dist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_data  <= 48'd0;
             beat_first <= 1'b0;
@@ -301,7 +326,7 @@ module txe_dist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_new_frame <= 1'b0;
         end else if (start) begin
@@ -313,7 +338,7 @@ module txe_dist #(
     // Order queue entry
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             oq_valid <= 1'b0;
         end else begin
@@ -321,7 +346,7 @@ module txe_dist #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             oq_sof  <= 1'b0;
             oq_eof  <= 1'b0;
@@ -341,7 +366,7 @@ module txe_dist #(
     // Status pulses
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             inc_frame         <= 1'b0;
             inc_block         <= 1'b0;

@@ -8,6 +8,7 @@ module txe_fifo #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        test_mode,
 
     input  logic        word_valid,
@@ -26,19 +27,44 @@ module txe_fifo #(
     localparam int END_BITS = $clog2(END_DEPTH);
 
     // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+
+    logic       unit_active;
+    logic       unit_clk;
+    logic [8:0] stored;
+    logic       issued;
+    logic       captured;
+    logic [1:0] buffer_count;
+
+    // With all of these low the output register reloads the captured word,
+    // which it already holds, and ready is high because every packet end has
+    // been read. Ready is low in reset and rises in the first cycle after it.
+    // The gate is open in reset, so that a reset held from time zero, with no
+    // edge of its own, still clears the unit in simulation.
+    assign unit_active = word_valid | (stored != 9'd0) | issued | captured | m_dma_tvalid
+                       | (buffer_count != 2'd0) | ~word_ready | ~rst_n;
+
+    txe_clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_active),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Ring buffer pointers
     // ------------------------------------------------------------------------
 
     logic [7:0] write_pointer;
     logic [7:0] read_pointer;
-    logic [8:0] stored;
     logic [8:0] stored_next;
     logic       write_go;
     logic       read_go;
 
     assign write_go = word_valid & word_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 8'd0;
         end else if (write_go) begin
@@ -46,7 +72,7 @@ module txe_fifo #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer <= 8'd0;
         end else if (read_go) begin
@@ -63,7 +89,7 @@ module txe_fifo #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             stored <= 9'd0;
         end else if (write_go | read_go) begin
@@ -91,14 +117,14 @@ module txe_fifo #(
     assign end_here = (end_count != '0) & (end_address[end_read] == read_pointer);
     assign end_pop  = read_go & end_here;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (end_push) begin
             end_address[end_write] <= write_pointer;
             end_keep[end_write]    <= word_keep;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             end_write <= '0;
         end else if (end_push) begin
@@ -106,7 +132,7 @@ module txe_fifo #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             end_read <= '0;
         end else if (end_pop) begin
@@ -123,7 +149,7 @@ module txe_fifo #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             end_count <= '0;
         end else if (end_push | end_pop) begin
@@ -132,7 +158,7 @@ module txe_fifo #(
     end
 
     // Ready is registered, so it must already allow for this cycle's write
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             word_ready <= 1'b0;
         end else begin
@@ -146,25 +172,28 @@ module txe_fifo #(
 
     logic [63:0] ram_rdata;
 
+    // A write needs word_valid and a read a stored word, so the SRAM clock
+    // runs on these two alone
     txe_sram_256x64 u_ram (
-        .clk       (clk),
-        .test_mode (test_mode),
-        .en        (write_go | read_go),
-        .we        (write_go),
-        .addr      (write_go ? write_pointer : read_pointer),
-        .wdata     (word_data),
-        .rdata     (ram_rdata)
+        .clk            (clk),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .access_pending (word_valid | (stored != 9'd0)),
+        .en             (write_go | read_go),
+        .we             (write_go),
+        .addr           (write_go ? write_pointer : read_pointer),
+        .wdata          (word_data),
+        .rdata          (ram_rdata)
     );
 
     // ------------------------------------------------------------------------
     // Read pipeline
     // ------------------------------------------------------------------------
 
-    logic       issued;
     logic [7:0] issued_keep;
     logic       issued_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             issued <= 1'b0;
         end else begin
@@ -172,7 +201,7 @@ module txe_fifo #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             issued_keep <= 8'd0;
             issued_last <= 1'b0;
@@ -183,12 +212,11 @@ module txe_fifo #(
     end
 
     // Read data capture, no logic ahead of it
-    logic        captured;
     logic [63:0] captured_data;
     logic [7:0]  captured_keep;
     logic        captured_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             captured <= 1'b0;
         end else begin
@@ -196,7 +224,7 @@ module txe_fifo #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             captured_data <= 64'd0;
             captured_keep <= 8'd0;
@@ -217,7 +245,6 @@ module txe_fifo #(
     logic [72:0] buffer [2];
     logic        buffer_write;
     logic        buffer_read;
-    logic [1:0]  buffer_count;
     logic        pop;
     logic        out_load;
     logic        bypass;
@@ -231,7 +258,7 @@ module txe_fifo #(
     assign committed = {2'b00, m_dma_tvalid} + {1'b0, buffer_count} + {1'b0, in_flight};
     assign read_go   = ~write_go & (stored != 9'd0) & (committed < 3'd3);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_write <= 1'b0;
         end else if (captured & ~bypass) begin
@@ -239,13 +266,13 @@ module txe_fifo #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (captured & ~bypass) begin
             buffer[buffer_write] <= {captured_last, captured_keep, captured_data};
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_read <= 1'b0;
         end else if (out_load & (buffer_count != 2'd0)) begin
@@ -253,7 +280,7 @@ module txe_fifo #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_count <= 2'd0;
         end else if (captured & ~bypass & ~(out_load & (buffer_count != 2'd0))) begin
@@ -263,7 +290,7 @@ module txe_fifo #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             m_dma_tvalid <= 1'b0;
         end else if (out_load) begin
@@ -277,7 +304,7 @@ module txe_fifo #(
 
     assign out_next = (buffer_count != 2'd0) ? buffer[buffer_read] : {captured_last, captured_keep, captured_data};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             m_dma_tdata <= 64'd0;
             m_dma_tkeep <= 8'd0;

@@ -18,6 +18,7 @@ module txe_lane_store (
     logic [47:0] pair [32];
     logic [31:0] pair_clk;
     logic        read_clk;
+    logic        read_high_clk;
 
     // Pair rows, each clocked only when written
     for (genvar k = 0; k < 32; k++) begin : g_pair
@@ -38,7 +39,9 @@ module txe_lane_store (
     end
 
     // Read register. A shift moves the upper pixel down, so the reader
-    // always takes bits 23:0 and needs no half select.
+    // always takes bits 23:0 and needs no half select. The upper half loads
+    // only on a read and has a gate of its own, so that synthesis adds no
+    // third gate level behind the lower half's.
     txe_clock_gate u_read_gate (
         .clk         (clk),
         .enable      (read_enable || read_shift),
@@ -46,12 +49,23 @@ module txe_lane_store (
         .gated_clk   (read_clk)
     );
 
+    txe_clock_gate u_read_high_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read_high_clk)
+    );
+
     always_ff @(posedge read_clk) begin
         if (read_enable) begin
-            read_pair <= pair[read_index];
+            read_pair[23:0] <= pair[read_index][23:0];
         end else begin
             read_pair[23:0] <= read_pair[47:24];
         end
+    end
+
+    always_ff @(posedge read_high_clk) begin
+        read_pair[47:24] <= pair[read_index][47:24];
     end
 
 endmodule

@@ -8,6 +8,7 @@ module txe_merge #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 scan_en,
 
     input  logic                 oq_valid,
     output logic                 oq_ready,
@@ -30,6 +31,7 @@ module txe_merge #(
     input  logic [LANES*128-1:0] rec_mask,
     input  logic [LANES*4-1:0]   rec_slot,
 
+    output logic                 rd_pending,
     output logic                 rd_valid,
     input  logic                 rd_ready,
     output logic [3:0]           rd_slot,
@@ -46,6 +48,28 @@ module txe_merge #(
     localparam logic [1:0] TYPE_DCT = 2'd3;
 
     // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+
+    logic       unit_active;
+    logic       unit_clk;
+    logic [4:0] queue_count;
+    logic       current_valid;
+
+    // Ready is low in reset and rises in the first cycle after it. The gate is
+    // open in reset, so that a reset held from time zero, with no edge of its
+    // own, still clears the unit in simulation.
+    assign unit_active = oq_valid | (queue_count != 5'd0) | current_valid | chunk_valid
+                       | inc_dct | ~oq_ready | ~rst_n;
+
+    txe_clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_active),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Order queue
     // ------------------------------------------------------------------------
 
@@ -54,20 +78,19 @@ module txe_merge #(
     logic [ENTRY-1:0] queue [16];
     logic [3:0]       queue_write;
     logic [3:0]       queue_read;
-    logic [4:0]       queue_count;
     logic [4:0]       queue_count_next;
     logic             queue_push;
     logic             queue_pop;
 
     assign queue_push = oq_valid & oq_ready;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (queue_push) begin
             queue[queue_write] <= {oq_sof, oq_eof, oq_lane, oq_col, oq_row, oq_thresh, oq_cache_en, oq_pass2_en};
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write <= 4'd0;
         end else if (queue_push) begin
@@ -75,7 +98,7 @@ module txe_merge #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_read <= 4'd0;
         end else if (queue_pop) begin
@@ -92,7 +115,7 @@ module txe_merge #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_count <= 5'd0;
         end else if (queue_push | queue_pop) begin
@@ -100,7 +123,7 @@ module txe_merge #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             oq_ready <= 1'b0;
         end else begin
@@ -114,7 +137,6 @@ module txe_merge #(
 
     // The head entry is copied into flops, with its lane one-hot, to keep the
     // queue read out of the record multiplexer path.
-    logic             current_valid;
     logic             current_sof;
     logic             current_eof;
     logic [LANES-1:0] current_lane;
@@ -129,7 +151,7 @@ module txe_merge #(
     assign head      = queue[queue_read];
     assign queue_pop = (~current_valid | record_done) & (queue_count != 5'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             current_valid <= 1'b0;
         end else if (~current_valid | record_done) begin
@@ -137,7 +159,7 @@ module txe_merge #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             current_sof      <= 1'b0;
             current_eof      <= 1'b0;
@@ -293,7 +315,7 @@ module txe_merge #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             chunk_valid <= 1'b0;
         end else if (out_free) begin
@@ -301,7 +323,7 @@ module txe_merge #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             chunk_data  <= 64'd0;
             chunk_bytes <= 4'd0;
@@ -314,7 +336,7 @@ module txe_merge #(
     end
 
     // Phase and entry counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= PHASE_HEADER;
             entry <= 2'd0;
@@ -340,7 +362,7 @@ module txe_merge #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_sent <= 1'b0;
         end else if (record_done) begin
@@ -350,7 +372,7 @@ module txe_merge #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             packet_open <= 1'b0;
         end else if (step) begin
@@ -366,7 +388,10 @@ module txe_merge #(
     assign rd_valid  = record_done & is_dct;
     assign rd_slot   = record_slot;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A readout request can only come while an entry is current
+    assign rd_pending = current_valid;
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             inc_dct <= 1'b0;
         end else begin

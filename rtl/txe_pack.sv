@@ -6,6 +6,7 @@
 module txe_pack (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        chunk_valid,
     output logic        chunk_ready,
@@ -38,6 +39,24 @@ module txe_pack (
     logic [63:0]  emit_data;
     logic [7:0]   emit_keep;
     logic         emit_last;
+
+    // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+
+    logic unit_active;
+    logic unit_clk;
+
+    // The gate is open in reset, so that a reset held from time zero, with no
+    // edge of its own, still clears the unit in simulation.
+    assign unit_active = chunk_valid | closing | word_valid | ~rst_n;
+
+    txe_clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_active),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
 
     // Handshake
     assign out_free    = ~word_valid | word_ready;
@@ -79,7 +98,7 @@ module txe_pack (
     end
 
     // Partial word and held full word
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             partial    <= 64'd0;
             fill       <= 3'd0;
@@ -105,7 +124,7 @@ module txe_pack (
     end
 
     // A held word goes out first, so a close with a partial word takes two cycles
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             closing <= 1'b0;
         end else if (take & chunk_close) begin
@@ -116,7 +135,7 @@ module txe_pack (
     end
 
     // Output register
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= 1'b0;
         end else if (out_free) begin
@@ -124,7 +143,7 @@ module txe_pack (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             word_data <= 64'd0;
             word_keep <= 8'd0;

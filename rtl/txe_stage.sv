@@ -9,6 +9,7 @@ module txe_stage #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
     input  logic                test_mode,
 
     input  logic [LANES-1:0]    slot_req,
@@ -20,6 +21,7 @@ module txe_stage #(
     input  logic [LANES*5-1:0]  wr_word,
     input  logic [LANES*48-1:0] wr_data,
 
+    input  logic                rd_pending,
     input  logic                rd_valid,
     output logic                rd_ready,
     input  logic [3:0]          rd_slot,
@@ -32,6 +34,34 @@ module txe_stage #(
 );
 
     localparam int LANE_BITS = (LANES > 4) ? 3 : 2;
+
+    // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+
+    logic                 unit_active;
+    logic                 unit_clk;
+    logic [LANES-1:0]     waiting;
+    logic [LANES-1:0]     owner [2];
+    logic [4:0]           queue_count;
+    logic [1:0]           issued;
+    logic [1:0]           captured;
+
+    // A readout request comes only while the merger holds a current entry,
+    // so rd_pending stands in for the deeper rd_valid here. The gate is open
+    // in reset, so that a reset held from time zero, with no edge of its own,
+    // still clears the unit in simulation.
+    assign unit_active = (slot_req != '0) | (slot_gnt != '0) | (waiting != '0)
+                       | (owner[0] != '0) | (owner[1] != '0) | rd_pending
+                       | (queue_count != 5'd0) | return_valid | (issued != 2'b00)
+                       | (captured != 2'b00) | push_valid | ~rst_n;
+
+    txe_clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_active),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
 
     // ------------------------------------------------------------------------
     // Slot pool
@@ -82,7 +112,7 @@ module txe_stage #(
     assign grant_go   = (requesting != '0) & (free != 16'd0);
     assign free_clear = grant_go ? (16'd1 << grant_slot) : 16'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             free <= 16'hFFFF;
         end else if (grant_go | (free_set != 16'd0)) begin
@@ -90,7 +120,7 @@ module txe_stage #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             last_sram <= 1'b1;
         end else if (grant_go) begin
@@ -98,7 +128,7 @@ module txe_stage #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_gnt <= '0;
         end else begin
@@ -108,7 +138,7 @@ module txe_stage #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_id <= 4'd0;
         end else if (grant_go) begin
@@ -123,8 +153,6 @@ module txe_stage #(
     // Each lane keeps its slot until its 32 words are in. One lane at a time
     // owns each SRAM for a whole slot, so wr_ready comes from flops.
     logic [3:0]       lane_slot [LANES];
-    logic [LANES-1:0] waiting;
-    logic [LANES-1:0] owner [2];
     logic [LANES-1:0] candidates [2];
     logic [LANES-1:0] pick [2];
     logic [LANES-1:0] lane_done;
@@ -132,7 +160,7 @@ module txe_stage #(
     logic [7:0]       write_address [2];
     logic [47:0]      write_data [2];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int l = 0; l < LANES; l++) begin
                 lane_slot[l] <= 4'd0;
@@ -158,7 +186,7 @@ module txe_stage #(
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge unit_clk or negedge rst_n) begin
             if (!rst_n) begin
                 owner[s] <= '0;
             end else if (owner[s] == '0) begin
@@ -190,7 +218,7 @@ module txe_stage #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             waiting <= '0;
         end else begin
@@ -214,20 +242,19 @@ module txe_stage #(
     logic [3:0] queue_write;
     logic [3:0] queue_issue;
     logic [3:0] queue_retire;
-    logic [4:0] queue_count;
     logic       queue_push;
     logic       issue_done;
 
     assign rd_ready   = 1'b1;
     assign queue_push = rd_valid;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (queue_push) begin
             queue[queue_write] <= rd_slot;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write <= 4'd0;
         end else if (queue_push) begin
@@ -235,7 +262,7 @@ module txe_stage #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_issue <= 4'd0;
         end else if (issue_done) begin
@@ -243,7 +270,7 @@ module txe_stage #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_count <= 5'd0;
         end else if (queue_push & ~issue_done) begin
@@ -254,7 +281,7 @@ module txe_stage #(
     end
 
     // Slots are freed in readout order as their last word leaves the link
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_retire <= 4'd0;
         end else if (return_valid & return_last) begin
@@ -277,7 +304,7 @@ module txe_stage #(
     assign read_go    = (queue_count != 5'd0) & (credit != '0) & ~write_go[read_slot[3]];
     assign issue_done = read_go & (read_word == 5'd31);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_word <= 5'd0;
         end else if (read_go) begin
@@ -285,7 +312,7 @@ module txe_stage #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             credit <= ($clog2(CREDITS) + 1)'(CREDITS);
         end else if (read_go & ~return_valid) begin
@@ -305,37 +332,46 @@ module txe_stage #(
     assign ram_read[0] = read_go & ~read_slot[3];
     assign ram_read[1] = read_go & read_slot[3];
 
+    // Clock of each SRAM while a lane owns its write port or a readout is
+    // queued, from flops alone
+    logic [1:0] ram_pending;
+
+    assign ram_pending[0] = (owner[0] != '0) | (queue_count != 5'd0);
+    assign ram_pending[1] = (owner[1] != '0) | (queue_count != 5'd0);
+
     txe_sram_256x48 u_ram_0 (
-        .clk       (clk),
-        .test_mode (test_mode),
-        .en        (write_go[0] | ram_read[0]),
-        .we        (write_go[0]),
-        .addr      (write_go[0] ? write_address[0] : {read_slot[2:0], read_word}),
-        .wdata     (write_data[0]),
-        .rdata     (ram_rdata[0])
+        .clk            (clk),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .access_pending (ram_pending[0]),
+        .en             (write_go[0] | ram_read[0]),
+        .we             (write_go[0]),
+        .addr           (write_go[0] ? write_address[0] : {read_slot[2:0], read_word}),
+        .wdata          (write_data[0]),
+        .rdata          (ram_rdata[0])
     );
 
     txe_sram_256x48 u_ram_1 (
-        .clk       (clk),
-        .test_mode (test_mode),
-        .en        (write_go[1] | ram_read[1]),
-        .we        (write_go[1]),
-        .addr      (write_go[1] ? write_address[1] : {read_slot[2:0], read_word}),
-        .wdata     (write_data[1]),
-        .rdata     (ram_rdata[1])
+        .clk            (clk),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .access_pending (ram_pending[1]),
+        .en             (write_go[1] | ram_read[1]),
+        .we             (write_go[1]),
+        .addr           (write_go[1] ? write_address[1] : {read_slot[2:0], read_word}),
+        .wdata          (write_data[1]),
+        .rdata          (ram_rdata[1])
     );
 
     // ------------------------------------------------------------------------
     // Read data capture
     // ------------------------------------------------------------------------
 
-    logic [1:0]  issued;
     logic        issued_last;
-    logic [1:0]  captured;
     logic        captured_last;
     logic [47:0] captured_data [2];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             issued      <= 2'b00;
             issued_last <= 1'b0;
@@ -347,7 +383,7 @@ module txe_stage #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             captured_last <= 1'b0;
         end else if (issued != 2'b00) begin
@@ -357,7 +393,7 @@ module txe_stage #(
 
     // Each SRAM output goes straight into its own register row
     for (genvar s = 0; s < 2; s++) begin : g_capture
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge unit_clk or negedge rst_n) begin
             if (!rst_n) begin
                 captured_data[s] <= 48'd0;
             end else if (issued[s]) begin
@@ -368,7 +404,7 @@ module txe_stage #(
 
     // The two register rows sit at opposite SRAMs, so the selected word is
     // registered once more before it crosses to the DCT output stage.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             push_valid <= 1'b0;
         end else begin
@@ -376,7 +412,7 @@ module txe_stage #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             push_data <= 48'd0;
             push_last <= 1'b0;

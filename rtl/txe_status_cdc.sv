@@ -32,8 +32,19 @@ module txe_status_cdc (
     logic [31:0] core_block_count;
     logic [31:0] core_dct_count;
     logic        core_framing_error;
+    logic        count_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Synthesis builds a counter's enable into its increment and leaves the
+    // counter on the free clock, so the counters get a gate of their own. It
+    // is open in reset, as the unit gates are.
+    txe_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (inc_frame | inc_block | inc_dct | set_framing_error | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             core_frame_count <= '0;
         end else if (inc_frame) begin
@@ -41,7 +52,7 @@ module txe_status_cdc (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             core_block_count <= '0;
         end else if (inc_block) begin
@@ -49,7 +60,7 @@ module txe_status_cdc (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             core_dct_count <= '0;
         end else if (inc_dct) begin
@@ -57,7 +68,7 @@ module txe_status_cdc (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             core_framing_error <= 1'b0;
         end else if (set_framing_error) begin

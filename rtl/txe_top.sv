@@ -153,6 +153,7 @@ module txe_top (
     ) u_dist (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .s_pix_tvalid      (s_pix_tvalid),
         .s_pix_tready      (s_pix_tready),
         .s_pix_tdata       (s_pix_tdata),
@@ -430,6 +431,7 @@ module txe_top (
 
     localparam int DCT_DEPTH = 8;
 
+    logic        rd_pending;
     logic        rd_valid;
     logic        rd_ready;
     logic [3:0]  rd_slot;
@@ -445,6 +447,7 @@ module txe_top (
     ) u_stage (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .test_mode    (test_mode),
         .slot_req     (slot_req),
         .slot_gnt     (slot_gnt),
@@ -453,6 +456,7 @@ module txe_top (
         .wr_ready     (wr_ready),
         .wr_word      (wr_word),
         .wr_data      (wr_data),
+        .rd_pending   (rd_pending),
         .rd_valid     (rd_valid),
         .rd_ready     (rd_ready),
         .rd_slot      (rd_slot),
@@ -468,6 +472,7 @@ module txe_top (
     ) u_dct_out (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .push_valid   (push_valid),
         .push_data    (push_data),
         .push_last    (push_last),
@@ -499,6 +504,7 @@ module txe_top (
     ) u_merge (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .oq_valid    (oq_valid),
         .oq_ready    (oq_ready),
         .oq_sof      (oq_sof),
@@ -518,6 +524,7 @@ module txe_top (
         .rec_index   (rec_index),
         .rec_mask    (rec_mask),
         .rec_slot    (rec_slot),
+        .rd_pending  (rd_pending),
         .rd_valid    (rd_valid),
         .rd_ready    (rd_ready),
         .rd_slot     (rd_slot),
@@ -532,6 +539,7 @@ module txe_top (
     txe_pack u_pack (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .chunk_valid (chunk_valid),
         .chunk_ready (chunk_ready),
         .chunk_data  (chunk_data),
@@ -547,6 +555,7 @@ module txe_top (
     txe_fifo u_fifo (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .test_mode    (test_mode),
         .word_valid   (word_valid),
         .word_ready   (word_ready),
