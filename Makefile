@@ -116,9 +116,9 @@ gds: $(BUILD_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
-check-floorplan: $(BUILD_DIR)/place.def $(BUILD_DIR)/2_scan_swap.def
+check-floorplan: $(BUILD_DIR)/place.def $(BUILD_DIR)/2_scan_swap.def $(BUILD_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/config.tcl \
-	    --start $(BUILD_DIR)/2_scan_swap.def $(BUILD_DIR)/place.def
+	    --start $(BUILD_DIR)/2_scan_swap.def --routed $(BUILD_DIR)/final.def $(BUILD_DIR)/place.def
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place_picture.inputs
 	TXE_DEF=$(BUILD_DIR)/place.def TXE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \

@@ -15,15 +15,41 @@ set dbu   [$block getDbUnitsPerMicron]
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder would balance the SRAMs with the registers, so their clock pins
-# are taken off here and given a branch of their own once the tree stands.
-set sram_pins {}
+# are taken off here and given a branch of their own once the tree stands. Where the
+# SRAM's wrapper gates its clock, the gate leaves the tree with it and is placed at
+# the root of the branch.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set sram_pins  {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set iterm [$inst findITerm A_CLK]
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk"} {
-        error "cts: [$inst getName] is not clocked by clk"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "cts: [$inst getName] has no clock"
+    }
+    if {[$net getName] ne "clk"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+            error "cts: [$inst getName] is clocked neither by clk nor by a clock gate"
+        }
+        set gate [$driver getInst]
+        set gate_clock [$gate findITerm CLK]
+        if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "clk"} {
+            error "cts: gate [$gate getName] of [$inst getName] is not clocked by clk"
+        }
+        dict set sram_gates [$inst getName] $gate
+        $gate_clock disconnect
     }
     lappend sram_pins $iterm
     $iterm disconnect
@@ -53,25 +79,75 @@ proc latest_arrival {} {
 run_hook tree_spans
 build_tree $tree_cluster_span
 
-# A gate that the tree left driving registers directly gets a buffer of its own.
-set gate_buffers 0
+# ----------------------------------------------------------------------------
+# Buffers at the gates
+# ----------------------------------------------------------------------------
+# A gate drives its registers or its tree's first buffer itself wherever the load stays
+# within the gate's limit, so the builder's root buffer behind such a gate is removed.
+# A gate left driving a larger load directly gets a buffer.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+proc net_load_pf {net} {
+    with_output_to_variable text [list report_net -digits 5 [$net getName]]
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "cts: no capacitance for net [$net getName]"
+    }
+    return [expr {$high eq "" ? $low : $high}]
+}
+
+proc distance_um {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set spare_buffers {}
+set gate_buffers  0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
         continue
     }
     set net [[$inst findITerm GCLK] getNet]
-    set direct 0
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+        set load [expr {[net_load_pf [[$first findITerm X] getNet]] + $wire_load_pf_per_um * [distance_um $inst $first]}]
+        if {$load <= $gate_load_limit} {
+            lappend spare_buffers [$first getName]
+        }
+        continue
+    }
+    set direct 0
+    foreach iterm $loads {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
             set direct 1
         }
     }
-    if {$direct} {
+    if {$direct && [net_load_pf $net] > $gate_load_limit} {
         insert_buffer -buffer_cell $gate_buffer -net [$net getName] \
             -buffer_name gate_buffer_$gate_buffers -net_name gate_clock_$gate_buffers
         incr gate_buffers
     }
 }
+
+# An empty list would strip every buffer in the design, the tree included.
+if {[llength $spare_buffers] > 0} {
+    remove_buffers {*}$spare_buffers
+}
+puts [format "CTS gate_root_buffers_removed %d  gate_buffers_added %d" [llength $spare_buffers] $gate_buffers]
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -114,12 +190,26 @@ proc trunk_nets {port} {
 # root for each half of the die, then a chain of repeaters that runs north or south first
 # and then east or west to each SRAM. Repeaters keep its delay in cells, so that the advance
 # over the registers scales with theirs from corner to corner.
+# The tree's root buffer goes to the first row above the clock pin, in the pin's strap
+# gap, so that the trunk leaves it north on TopMetal1 between the straps.
 set root_net [[$block findBTerm clk] getNet]
+set pin_box  [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set tree_root ""
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] root_x root_y
+        set tree_root [$iterm getInst]
     }
 }
+if {$tree_root eq ""} {
+    error "cts: the clock pin drives no tree"
+}
+set site_step [expr {round($site_width * $dbu)}]
+set root_x [expr {$site_step * round(($pin_x - [[$tree_root getMaster] getWidth] / 2.0) / $site_step)}]
+set root_y [[$block getCoreArea] yMin]
+$tree_root setLocation $root_x $root_y
+$tree_root setPlacementStatus PLACED
+puts [format "CTS tree_root %s at %.2f %.2f um" [$tree_root getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
@@ -143,10 +233,24 @@ foreach half {north south} {
 }
 
 set index 0
+set sram_gate_nets {}
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] - pin_x pin_y
     set half [expr {$pin_y > $middle_y ? "north" : "south"}]
     set net [dict get $sram_roots $half]
+    set sram_name [[$iterm getInst] getName]
+    if {[dict exists $sram_gates $sram_name]} {
+        set gate [dict get $sram_gates $sram_name]
+        [$gate findITerm CLK] connect $net
+        $gate setLocation [expr {round($root_x)}] [expr {round($root_y)}]
+        $gate setPlacementStatus PLACED
+        set net [[$gate findITerm GCLK] getNet]
+        $net setSigType CLOCK
+        lappend sram_gate_nets [$net getName]
+
+        # The gate drives one repeater beside it, since it is too weak for the branch's wire.
+        set net [new_buffer sram_clock_${index}_0 $sram_buffer $root_x $root_y $net]
+    }
     set rise [expr {abs($pin_y - $root_y)}]
     set run  [expr {abs($pin_x - $root_x)}]
     set length [expr {($rise + $run) / double($dbu)}]
@@ -182,6 +286,13 @@ foreach entry $trunk {
     }
 }
 lappend trunk_net_names clk
+# The search above stops at the SRAM gates, so their branches are added by name.
+foreach net [$block getNets] {
+    if {[string match sram_clock_* [$net getName]] && [lsearch -exact $trunk_net_names [$net getName]] < 0} {
+        lappend trunk_net_names [$net getName]
+    }
+}
+lappend trunk_net_names {*}$sram_gate_nets
 foreach name $trunk_net_names {
     assign_ndr -ndr clock_trunk -net $name
 }

@@ -263,7 +263,18 @@ set north_x [expr {($lanes_urx + $fifo_x) / 2.0}]
 set north_half [expr {($fifo_x - $lanes_urx) / 2.0 - $macro_halo}]
 set_io_pin_constraint -pin_names [port_names $north_ports] \
     -region top:[format "%.2f-%.2f" [expr {$north_x - $north_half}] [expr {$north_x + $north_half}]]
-set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:[edge_span $south_x [llength $south_ports]]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $south_ports] clk] \
+    -region bottom:[edge_span $south_x [llength $south_ports]]
+
+# The clock pin stands in the middle of the TopMetal1 strap gap nearest the south pins,
+# where the trunk leaves it north between the straps.
+set strap_step [expr {$strap_pitch / 2.0}]
+set gap_first  [expr {$core_llx + $strap_offset + $strap_step / 2.0}]
+set clock_x    [expr {$gap_first + $strap_step * round(($south_x - $gap_first) / $strap_step)}]
+set clock_x    [expr {$track_pitch_x * round($clock_x / $track_pitch_x)}]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0.0] \
+    -pin_size $clock_pin_size -force_to_die_boundary
+puts [format "FLOORPLAN clock_pin_x_um   %10.2f" $clock_x]
 set_io_pin_constraint -pin_names [port_names $west_ports] -region left:[edge_span $middle [expr {2 * [llength $west_ports]}]]
 set_io_pin_constraint -pin_names [port_names $east_ports] \
     -region right:[format "%.2f-%.2f" [expr {$channel_lly + 2.0}] [expr {$channel_ury - 2.0}]]

@@ -30,5 +30,15 @@ foreach corner {slow fast} {
         [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
         [tcl::mathfunc::max {*}$times]]
 }
+
+# The insertion limit holds for the late arrival with the derate, which the
+# figures above, midway between early and late, leave out.
+set late 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+        set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    }
+}
+puts [format "REPORT %-5s late clk_latency_ns max %6.3f" $mode $late]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 stage_time report_$mode $start

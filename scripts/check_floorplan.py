@@ -445,11 +445,124 @@ def check_scan(report, design, settings):
         report.check(max(values) - min(values) <= 1, f"chain balance {clock}", f"{min(values)} to {max(values)} flops")
 
 
+# ----------------------------------------------------------------------------
+# Clock trunk on the routed layout
+# ----------------------------------------------------------------------------
+TRUNK_RULE = "clock_trunk"
+TRUNK_LAYERS = ("Metal5", "TopMetal1")
+# Wire below the trunk layers is allowed only as the way down to a cell pin.
+TRUNK_LOW_SHARE = 0.02
+
+
+def read_routed(path):
+    routed = {"dbu": None, "trunk": {}, "straps": [], "clock_pin": None}
+    section = None
+    text = []
+
+    def finish(statement):
+        if section == "NETS" and "NONDEFAULTRULE " + TRUNK_RULE in statement:
+            routed["trunk"][statement.split()[1]] = segments(statement)
+        elif section == "SPECIALNETS":
+            for width, x1, y1, x2, y2 in re.findall(
+                    r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", statement):
+                routed["straps"].append((float(x1), float(width)))
+        elif section == "PINS" and statement.split()[1] == "clk":
+            match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+            routed["clock_pin"] = float(match.group(1)) if match else None
+
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                routed["dbu"] = float(words[3])
+            if words[0] in ("PINS", "NETS", "SPECIALNETS") and section is None:
+                section = words[0]
+                continue
+            if section and words[0] == "END" and len(words) > 1 and words[1] == section:
+                if text:
+                    finish(" ".join(text))
+                section, text = None, []
+                continue
+            if section:
+                if words[0] == "-" and text:
+                    finish(" ".join(text))
+                    text = []
+                text.append(line.strip())
+    return routed
+
+
+def segments(statement):
+    found = []
+    for part in re.split(r"\+ ROUTED|\bNEW\b|\+ FIXED|\+ COVER", statement)[1:]:
+        layer = part.split()[0]
+        x = y = None
+        for px, py in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", part):
+            nx = x if px == "*" else float(px)
+            ny = y if py == "*" else float(py)
+            if x is not None:
+                found.append((layer, x, y, nx, ny))
+            x, y = nx, ny
+    return found
+
+
+def check_trunk(report, routed, settings):
+    dbu = routed["dbu"]
+    trunk = routed["trunk"]
+    report.check(bool(trunk), "trunk nets", f"{len(trunk)} nets with rule {TRUNK_RULE}")
+    if not trunk:
+        return
+    totals = defaultdict(float)
+    for net, pieces in trunk.items():
+        for layer, x1, y1, x2, y2 in pieces:
+            totals[layer] += (abs(x2 - x1) + abs(y2 - y1)) / dbu
+    length = sum(totals.values())
+    for layer in sorted(totals):
+        print(f"INFO  trunk wire {layer:<10}       {totals[layer]:9.1f} um  {100 * totals[layer] / length:5.1f}%")
+    low = sum(value for layer, value in totals.items() if layer not in TRUNK_LAYERS)
+    report.check(low <= TRUNK_LOW_SHARE * length, "trunk layers",
+                 f"{length - low:.0f} of {length:.0f} um on {' and '.join(TRUNK_LAYERS)}, {low:.0f} um below")
+
+    # Every TopMetal1 run of the trunk keeps clear of the TopMetal1 straps.
+    straps = routed["straps"]
+    strap_half = max((width for _, width in straps), default=0.0) / 2.0
+    inside = 0
+    for net, pieces in trunk.items():
+        for layer, x1, y1, x2, y2 in pieces:
+            if layer == "TopMetal1" and x1 == x2 and y1 != y2:
+                if any(abs(x1 - centre) < strap_half for centre, _ in straps):
+                    inside += 1
+    report.check(bool(straps) and inside == 0, "trunk between straps",
+                 f"{inside} TopMetal1 runs on a strap, {len(straps)} straps")
+
+    # The trunk leaves the clock pin north on TopMetal1 in the pin's own gap.
+    pin_x = routed["clock_pin"]
+    centres = sorted(centre for centre, _ in straps)
+    if pin_x is None or not centres:
+        report.check(False, "clock pin gap", "no clock pin or no straps")
+        return
+    left = max((centre for centre in centres if centre <= pin_x), default=None)
+    right = min((centre for centre in centres if centre > pin_x), default=None)
+    if left is None or right is None or pin_x - left < strap_half or right - pin_x < strap_half:
+        report.check(False, "clock pin gap", f"pin at {pin_x / dbu:.2f} um is not between two straps")
+        return
+    vertical = [(abs(y2 - y1), x1) for net in ("clk",) + tuple(n for n in trunk if n.startswith("clknet_0_"))
+                for layer, x1, y1, x2, y2 in trunk.get(net, []) if layer == "TopMetal1" and x1 == x2]
+    longest = max(vertical, default=(0.0, None))
+    in_gap = longest[1] is not None and left + strap_half < longest[1] < right - strap_half
+    report.check(in_gap, "trunk in the pin's gap",
+                 f"gap {(left + strap_half) / dbu:.2f} to {(right - strap_half) / dbu:.2f} um, "
+                 f"longest TopMetal1 run of the root {longest[0] / dbu:.0f} um at x "
+                 f"{'none' if longest[1] is None else f'{longest[1] / dbu:.2f}'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan targets.")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--start", help="DEF of the database that placement starts from")
     parser.add_argument("--settings", default="flow/config.tcl", help="flow settings")
+    parser.add_argument("--routed", help="routed DEF, for the clock trunk")
     arguments = parser.parse_args()
 
     report = Report()
@@ -463,9 +576,14 @@ def main():
         check_macros(report, design, sizes, core, settings)
         check_pins(report, design, settings)
         check_scan(report, design, settings)
+        if arguments.routed:
+            check_trunk(report, read_routed(arguments.routed), settings)
     except (OSError, KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
         print(f"FAIL  check did not complete: {type(error).__name__} {error}")
         return 1
+    if arguments.routed is None:
+        print("FAIL  clock trunk not checked: no --routed DEF")
+        report.failures += 1
     if arguments.start is None:
         print("FAIL  starting utilization not checked: no --start DEF")
         report.failures += 1
