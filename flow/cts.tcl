@@ -207,8 +207,13 @@ if {$tree_root eq ""} {
 set site_step [expr {round($site_width * $dbu)}]
 set root_x [expr {$site_step * round(($pin_x - [[$tree_root getMaster] getWidth] / 2.0) / $site_step)}]
 set root_y [[$block getCoreArea] yMin]
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $root_y} {
+        $tree_root setOrient [$row getOrient]
+    }
+}
 $tree_root setLocation $root_x $root_y
-$tree_root setPlacementStatus PLACED
+$tree_root setPlacementStatus FIRM
 puts [format "CTS tree_root %s at %.2f %.2f um" [$tree_root getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -232,36 +237,49 @@ foreach half {north south} {
     dict set sram_roots $half [new_buffer sram_clock_root_$half $tree_root_buffer $root_x $root_y $root_net]
 }
 
+# Each branch starts in a strap gap of its own beside the root, so that the
+# branches do not crowd the root's gap and leave their layers there.
 set index 0
 set sram_gate_nets {}
+set gap_step [expr {round($strap_pitch / 2.0 * $dbu)}]
+set by_x {}
+foreach iterm $sram_pins {
+    lappend by_x [list $iterm [lindex [$iterm getAvgXY] 1]]
+}
+set sram_pins {}
+foreach entry [lsort -integer -index 1 $by_x] {
+    lappend sram_pins [lindex $entry 0]
+}
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] - pin_x pin_y
     set half [expr {$pin_y > $middle_y ? "north" : "south"}]
     set net [dict get $sram_roots $half]
+    set start_x [expr {$root_x + round(($index - ([llength $sram_pins] - 1) / 2.0) * $gap_step)}]
+    set start_y $root_y
     set sram_name [[$iterm getInst] getName]
     if {[dict exists $sram_gates $sram_name]} {
         set gate [dict get $sram_gates $sram_name]
         [$gate findITerm CLK] connect $net
-        $gate setLocation [expr {round($root_x)}] [expr {round($root_y)}]
+        $gate setLocation $start_x $start_y
         $gate setPlacementStatus PLACED
         set net [[$gate findITerm GCLK] getNet]
         $net setSigType CLOCK
         lappend sram_gate_nets [$net getName]
 
         # The gate drives one repeater beside it, since it is too weak for the branch's wire.
-        set net [new_buffer sram_clock_${index}_0 $sram_buffer $root_x $root_y $net]
+        set net [new_buffer sram_clock_${index}_0 $sram_buffer $start_x $start_y $net]
     }
-    set rise [expr {abs($pin_y - $root_y)}]
-    set run  [expr {abs($pin_x - $root_x)}]
+    set rise [expr {abs($pin_y - $start_y)}]
+    set run  [expr {abs($pin_x - $start_x)}]
     set length [expr {($rise + $run) / double($dbu)}]
     set count [expr {max(1, int(ceil($length / $sram_repeater_step)))}]
     for {set step 1} {$step <= $count} {incr step} {
         set along [expr {($rise + $run) * $step / double($count)}]
         if {$along <= $rise} {
-            set x $root_x
-            set y [expr {$root_y + ($pin_y > $root_y ? $along : -$along)}]
+            set x $start_x
+            set y [expr {$start_y + ($pin_y > $start_y ? $along : -$along)}]
         } else {
-            set x [expr {$root_x + ($pin_x > $root_x ? $along - $rise : $rise - $along)}]
+            set x [expr {$start_x + ($pin_x > $start_x ? $along - $rise : $rise - $along)}]
             set y $pin_y
         }
         set net [new_buffer sram_clock_${index}_$step $sram_buffer $x $y $net]
