@@ -157,9 +157,13 @@ sources: $(BUILD_DIR)/final.def
 # Sign-off and the project's own checks
 # ----------------------------------------------------------------------------
 include scripts/checks/checks.mk
+include scripts/docs.mk
+include scripts/views.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 SIGNOFF_DIR   = build/signoff/txe
 POWER_DIR     = build/power
 
@@ -178,13 +182,19 @@ check-power-ratio:
 	    --idle $(POWER_DIR)/idle/report.json --quarter $(POWER_DIR)/quarter/report.json
 
 # Every check runs, and the target fails if sign-off or any own check failed.
+# The hand-off views are built first, since sign-off compares the committed
+# ones with them.
 signoff: layout gds
 	status=0; \
-	$(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory power-runs || status=1; \
 	$(MAKE) --no-print-directory check-power-ratio || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-views-sdc || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory report-sram || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -6,17 +6,34 @@
 include = ["signoff/txe.limits.toml", "signoff/txe.sources.toml"]
 design  = "design.json"
 
-# About 100,000 cells flat with nine macros: every tool gets twice its time
+# About 100,000 cells flat with ten SRAM macros: every tool gets twice its time
 patience = 2
 
 [vars]
 activity = "test=workload"
 window   = "workload"
+layout   = "build/txe"
 
 [files]
-synth = "build/txe/synth.v"
-def   = "build/txe/final.def"
-gds   = "build/txe/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, rebuilt by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -74,3 +74,19 @@ check-clock-latency: $(FINAL_DEF)
 	    grep -E '^(PASS|FAIL)  clock latency' $$log || { echo "FAIL  clock latency $$corner: no verdict in $$log"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# SRAM clock advance, read time and input hold, one session a corner
+# ----------------------------------------------------------------------------
+SRAM_CORNERS = slow fast
+
+.PHONY: report-sram
+report-sram: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in $(SRAM_CORNERS); do \
+	    log=$(CHECKS_DIR)/sram_timing_$$corner.log; \
+	    TXE_DEF=$(FINAL_DEF) TXE_CORNER=$$corner \
+	        $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/checks/sram_timing.tcl > $$log 2>&1 \
+	        || { tail -5 $$log; exit 1; }; \
+	    grep -E '^(corner|sram|u_)' $$log; \
+	done

@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_views.py
+# Hand-off views against the routed layout and flat timing
+# ----------------------------------------------------------------------------
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent / "views"))
+from slack_table import PORT_GROUPS, port_group, read_slacks  # noqa: E402
+
+
+# ----------------------------------------------------------------------------
+# Abstract against the routed DEF
+# ----------------------------------------------------------------------------
+
+def read_def_pins(path):
+    """Die size and {pin: sorted [(layer, x0, y0, x1, y1)]} in database units."""
+    units = die = None
+    pins = {}
+    name = layers = None
+    with open(path) as lines:
+        section = False
+        for line in lines:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif line.startswith("PINS "):
+                section = True
+            elif line.startswith("END PINS"):
+                break
+            elif section:
+                words = line.split()
+                if words[:1] == ["-"]:
+                    name = words[1]
+                    pins[name] = []
+                    layers = []
+                elif words[:2] == ["+", "LAYER"]:
+                    numbers = [int(value) for value in re.findall(r"-?\d+", line.split(None, 3)[3])]
+                    layers.append((words[2], *numbers))
+                elif words[:1] == ["+"] and words[1] in ("FIXED", "PLACED"):
+                    x, y = int(words[3]), int(words[4])
+                    if words[6] != "N":
+                        raise ValueError(f"{path}: pin {name} has orientation {words[6]}")
+                    for layer, x0, y0, x1, y1 in layers:
+                        pins[name].append((layer, x + x0, y + y0, x + x1, y + y1))
+                    layers = []
+    if units is None or die is None or not pins:
+        raise ValueError(f"{path}: no units, die area or pins")
+    return units, die, {pin: sorted(rects) for pin, rects in pins.items()}
+
+
+def read_lef(path, units):
+    """Size, {pin: sorted rects} and the set of obstruction layers, in database units."""
+    size = None
+    pins = {}
+    obstructions = set()
+    drawn = set()
+    pin = layer = None
+    in_obs = False
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = (round(float(words[1]) * units), round(float(words[3]) * units))
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = []
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "OBS":
+                in_obs = True
+            elif words[0] == "END" and in_obs and len(words) == 1:
+                in_obs = False
+            elif words[0] == "LAYER" and words[-1] == ";" and len(words) == 3:
+                layer = words[1]
+            elif words[0] == "RECT":
+                values = [round(float(value) * units) for value in words[1:5]]
+                drawn.add(layer)
+                if in_obs:
+                    obstructions.add(layer)
+                elif pin:
+                    pins[pin].append((layer, *values))
+    if size is None or not pins:
+        raise ValueError(f"{path}: no SIZE or no pins")
+    return size, {name: sorted(rects) for name, rects in pins.items()}, obstructions, drawn
+
+
+def check_lef(lef_path, def_path, block_layers, free_layers):
+    units, die, def_pins = read_def_pins(def_path)
+    size, lef_pins, obstructions, drawn = read_lef(lef_path, units)
+    faults = []
+    die_size = (die[2] - die[0], die[3] - die[1])
+    if size != die_size:
+        faults.append(f"size {size} against the DEF's {die_size} (database units)")
+    for name in sorted(set(def_pins) - set(lef_pins)):
+        faults.append(f"pin {name} is in the DEF only")
+    for name in sorted(set(lef_pins) - set(def_pins)):
+        faults.append(f"pin {name} is in the LEF only")
+    for name in sorted(set(def_pins) & set(lef_pins)):
+        if def_pins[name] != lef_pins[name]:
+            only_def = sorted(set(def_pins[name]) - set(lef_pins[name]))[:2]
+            only_lef = sorted(set(lef_pins[name]) - set(def_pins[name]))[:2]
+            faults.append(f"pin {name}: DEF {only_def} against LEF {only_lef}")
+    for layer in block_layers:
+        if layer not in obstructions:
+            faults.append(f"no obstruction on {layer}")
+    for layer in free_layers:
+        if layer in drawn:
+            faults.append(f"geometry on {layer}, which must stay free")
+    print(f"LEF {lef_path}: size {size[0] / units:.2f} x {size[1] / units:.2f} um, {len(lef_pins)} pins, "
+          f"obstructions on {', '.join(sorted(obstructions))}")
+    for fault in faults[:20]:
+        print(f"FAIL LEF {fault}")
+    if len(faults) > 20:
+        print(f"FAIL LEF and {len(faults) - 20} more")
+    return not faults
+
+
+# ----------------------------------------------------------------------------
+# Model against flat timing
+# ----------------------------------------------------------------------------
+
+FIGURES = [
+    ("input setup", "max", "input"),
+    ("input hold", "min", "input"),
+    ("output setup", "max", "output"),
+    ("output hold", "min", "output"),
+]
+
+
+def port_figures(table):
+    """Worst slack per (group, figure) from an endpoint table of either run."""
+    worst = {}
+    for (side, role, pin), (slack, start, is_port, clock) in table.items():
+        if is_port:
+            direction, port = "output", pin.split("/")[-1]
+        else:
+            direction, port = "input", start.split("/")[-1]
+        group = port_group(port)
+        if group is None or group == "reset":
+            continue
+        for figure, figure_side, figure_direction in FIGURES:
+            if side == figure_side and direction == figure_direction:
+                key = (group, figure)
+                worst[key] = min(worst.get(key, slack), slack)
+    return worst
+
+
+def model_table(path):
+    """The wrapper's endpoints, with the instance prefix taken off."""
+    table = {}
+    for (side, role, pin), (slack, start, is_port, clock) in read_slacks(path).items():
+        start = start[len("u_txe/"):] if start.startswith("u_txe/") else start
+        table[(side, role, pin)] = (slack, start, is_port, clock)
+    return table
+
+
+def check_model(runs, relative, absolute):
+    ok = True
+    failures = []
+    print(f"{'corner':<16} {'port group':<18} {'figure':<13} {'model':>10} {'flat':>10} {'difference':>11}")
+    for corner, model_path, flat_path in runs:
+        model = port_figures(model_table(model_path))
+        flat = port_figures(read_slacks(flat_path))
+        for group, _ in PORT_GROUPS:
+            if group == "reset":
+                continue
+            for figure, _, _ in FIGURES:
+                key = (group, figure)
+                if key not in flat and key not in model:
+                    continue
+                if key not in flat or key not in model:
+                    ok = False
+                    print(f"FAIL {corner} {group} {figure}: only in the "
+                          f"{'model' if key in model else 'flat'} timing")
+                    continue
+                difference = model[key] - flat[key]
+                limit = max(absolute, relative * abs(flat[key]))
+                verdict = "" if abs(difference) <= limit else f"  over {limit:.4f}"
+                print(f"{corner:<16} {group:<18} {figure:<13} {model[key]:10.4f} {flat[key]:10.4f} "
+                      f"{difference:11.4f}{verdict}")
+                if verdict:
+                    ok = False
+                    failures.append(f"FAIL {corner} {group} {figure}: model {model[key]:.4f} ns, "
+                                    f"flat {flat[key]:.4f} ns, limit {limit:.4f} ns")
+    for failure in failures:
+        print(failure)
+    return ok
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--lef")
+parser.add_argument("--def", dest="def_file")
+parser.add_argument("--block-layers", default="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1")
+parser.add_argument("--free-layers", default="TopMetal2")
+parser.add_argument("--model", nargs=3, action="append", default=[],
+                    metavar=("CORNER", "MODEL_TSV", "FLAT_TSV"),
+                    help="the wrapper's endpoint slacks and sign-off's sta.tsv of one corner")
+parser.add_argument("--relative", type=float, default=0.01)
+parser.add_argument("--absolute", type=float, default=0.0005, help="ns")
+args = parser.parse_args()
+
+if not args.lef and not args.model:
+    sys.exit("check_views: nothing to check")
+passed = True
+if args.lef:
+    if not args.def_file:
+        sys.exit("check_views: --lef needs --def")
+    passed = check_lef(args.lef, args.def_file, args.block_layers.split(), args.free_layers.split()) and passed
+if args.model:
+    passed = check_model(args.model, args.relative, args.absolute) and passed
+print("check_views: " + ("PASS" if passed else "FAIL"))
+sys.exit(0 if passed else 1)

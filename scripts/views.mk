@@ -1,0 +1,205 @@
+# ----------------------------------------------------------------------------
+# views.mk
+# Hand-off views of the routed block and their checks
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Inputs and outputs
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR       ?= build/views
+VIEWS_LAYOUT    ?= $(BUILD_DIR)
+VIEWS_ODB       ?= $(VIEWS_LAYOUT)/final.odb
+VIEWS_DEF       ?= $(VIEWS_LAYOUT)/final.def
+VIEWS_GDS       ?= $(VIEWS_LAYOUT)/final.gds
+VIEWS_SIGNOFF   ?= build/signoff/views
+VIEWS_SPEF_DIR  ?= $(VIEWS_SIGNOFF)/parasitics
+VIEWS_TIMING    ?= $(VIEWS_SIGNOFF)/timing
+VIEWS_THREADS   ?= 2
+VIEWS_COMMITTED ?= views
+VIEWS_WORK       = $(VIEWS_DIR)/work
+
+# Short names of the sign-off corners
+CORNER_slow = slow_1p08V_125C
+CORNER_typ  = typ_1p20V_25C
+CORNER_fast = fast_1p32V_m40C
+
+VIEWS_MODES        = func shift
+VIEWS_TIME_CORNERS = slow fast
+
+VIEWS_SDC  = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIME_CORNERS),$(VIEWS_DIR)/txe_top_$(mode)_$(corner).sdc))
+VIEWS_LIB  = $(foreach corner,$(VIEWS_TIME_CORNERS),$(VIEWS_DIR)/txe_top_$(corner)_late.lib $(VIEWS_DIR)/txe_top_$(corner)_early.lib)
+VIEWS_SPEF = $(foreach corner,slow typ fast,$(VIEWS_DIR)/txe_top_$(corner).spef)
+VIEWS_TEXT = $(VIEWS_DIR)/txe_top.lef $(VIEWS_LIB) $(VIEWS_SDC)
+VIEWS_ALL  = $(VIEWS_DIR)/txe_top.gds $(VIEWS_DIR)/txe_top.v $(VIEWS_DIR)/txe_top.pg.v $(VIEWS_SPEF) $(VIEWS_TEXT)
+
+# Timing sessions run in the open timer that sign-off runs, since the layout
+# tool's mean-arrival helper picked other reference registers than sign-off
+# did. The open timer can't read the layout tool's database, so they read
+# the routed DEF.
+VIEWS_TIMER = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+timing_env  = TXE_VIEWS_SIGNOFF=$(VIEWS_TIMING)/$(1) TXE_VIEWS_CORNER=$(CORNER_$(2)) \
+              TXE_VIEWS_DEF=$(VIEWS_DEF) TXE_VIEWS_SPEF=$(VIEWS_DIR)/txe_top_$(2).spef
+
+.PHONY: views views-signoff-inputs views-commit check-views check-views-sdc check-views-fault
+
+views: $(VIEWS_ALL)
+
+# ----------------------------------------------------------------------------
+# Sign-off parasitics and timing
+# ----------------------------------------------------------------------------
+# The views take sign-off's own extraction, libraries and reference registers,
+# so a sign-off run of the parasitics and slack checks alone goes first, in a
+# folder of its own. A failed slack check is judged by the whole run, and
+# here only the files that the views read must be there.
+SIGNOFF ?= signoff
+VIEWS_SIGNOFF_STAMP = $(VIEWS_SIGNOFF)/report.json
+VIEWS_SIGNOFF_FILES = $(foreach corner,slow typ fast,$(VIEWS_SPEF_DIR)/$(CORNER_$(corner)).spef) \
+                      $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIME_CORNERS),\
+                          $(VIEWS_TIMING)/$(mode)/$(CORNER_$(corner))/sta.tcl $(VIEWS_TIMING)/$(mode)/$(CORNER_$(corner))/sta.tsv))
+
+views-signoff-inputs: $(VIEWS_SIGNOFF_STAMP)
+
+$(VIEWS_SIGNOFF_STAMP): $(VIEWS_DEF) $(VIEWS_GDS) $(SDC_FILES) signoff/txe.toml
+	$(SIGNOFF) run signoff/txe.toml --only parasitics,slack -D layout=$(VIEWS_LAYOUT) \
+	    --out $(VIEWS_SIGNOFF) -j $(VIEWS_THREADS) || echo "views: sign-off parasitics and slack did not pass, see $(VIEWS_SIGNOFF)"
+	@for file in $(VIEWS_SIGNOFF_FILES); do \
+	    test -s $$file || { echo "views: sign-off did not write $$file"; rm -f $@; exit 1; }; \
+	done
+	@test -s $@ || { echo "views: sign-off did not write $@"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout, netlists and parasitics
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/txe_top.gds: $(VIEWS_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_WORK)/txe_top.lef $(VIEWS_DIR)/txe_top.v $(VIEWS_DIR)/txe_top.pg.v &: $(VIEWS_ODB) flow/views.tcl
+	@mkdir -p $(VIEWS_WORK)
+	TXE_VIEWS_ODB=$(VIEWS_ODB) TXE_VIEWS_OUT=$(VIEWS_WORK) $(PNR) flow/views.tcl \
+	    > $(VIEWS_WORK)/views.log 2>&1 || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+	mv $(VIEWS_WORK)/txe_top.v $(VIEWS_WORK)/txe_top.pg.v $(VIEWS_DIR)/
+
+$(VIEWS_DIR)/txe_top.v $(VIEWS_DIR)/txe_top.pg.v $(VIEWS_WORK)/txe_top.lef: PNR_THREADS = $(VIEWS_THREADS)
+
+$(VIEWS_DIR)/txe_top.lef: $(VIEWS_WORK)/txe_top.lef scripts/views/lef_view.py
+	$(PYTHON) scripts/views/lef_view.py $< --out $@
+
+# The parasitics are sign-off's own extraction. A layout newer than them was
+# never extracted, so the copy stops there.
+define views_spef
+$(VIEWS_DIR)/txe_top_$(1).spef: $(VIEWS_SIGNOFF_STAMP)
+	@mkdir -p $$(dir $$@)
+	@test ! $(VIEWS_DEF) -nt $(VIEWS_SPEF_DIR)/$(CORNER_$(1)).spef \
+	    || { echo "views: $(VIEWS_DEF) is newer than sign-off's extraction, so run sign-off first"; exit 1; }
+	cp $(VIEWS_SPEF_DIR)/$(CORNER_$(1)).spef $$@
+endef
+$(foreach corner,slow typ fast,$(eval $(call views_spef,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Constraints and timing models
+# ----------------------------------------------------------------------------
+
+define views_sdc
+$(VIEWS_DIR)/txe_top_$(1)_$(2).sdc: $(VIEWS_DEF) $(VIEWS_DIR)/txe_top_$(2).spef $(SDC_FILES) flow/handoff_sdc.tcl \
+        flow/views_common.tcl scripts/views/handoff_sdc.py
+	@mkdir -p $(VIEWS_WORK)
+	$(call timing_env,$(1),$(2)) SIGNOFF_MODE=$(1) TXE_VIEWS_OUT=$(VIEWS_WORK)/txe_top_$(1)_$(2) \
+	    $(VIEWS_TIMER) flow/handoff_sdc.tcl > $(VIEWS_WORK)/txe_top_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/txe_top_$(1)_$(2).log; exit 1; }
+	$(PYTHON) scripts/views/handoff_sdc.py $(VIEWS_WORK)/txe_top_$(1)_$(2).raw --out $$@ --mode $(1) --corner $(CORNER_$(2))
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIME_CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
+
+$(VIEWS_WORK)/txe_top_func_%_model.sdc: $(VIEWS_DIR)/txe_top_func_%.sdc scripts/views/handoff_sdc.py
+	$(PYTHON) scripts/views/handoff_sdc.py $(VIEWS_WORK)/txe_top_func_$*.raw --out $@ --mode func --corner $(CORNER_$*) \
+	    --no-driving-cell --slews $(VIEWS_WORK)/txe_top_func_$*.slew
+
+# Both models of a corner come from one session: the model without derates
+# and the flat port timing with and without them, which corrects its arcs.
+$(VIEWS_DIR)/txe_top_%_late.lib $(VIEWS_DIR)/txe_top_%_early.lib: $(VIEWS_WORK)/txe_top_func_%_model.sdc flow/liberty.tcl \
+        scripts/views/liberty_view.py
+	$(call timing_env,func,$*) TXE_VIEWS_SDC=$< TXE_VIEWS_OUT=$(VIEWS_WORK)/txe_top_$* \
+	    $(VIEWS_TIMER) flow/liberty.tcl > $(VIEWS_WORK)/txe_top_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/txe_top_$*.log; exit 1; }
+	$(PYTHON) scripts/views/liberty_view.py $(VIEWS_WORK)/txe_top_$*.raw --timing $(VIEWS_WORK)/txe_top_$*.timing \
+	    --sdc $< --corner $(CORNER_$*) --late $(VIEWS_DIR)/txe_top_$*_late.lib --early $(VIEWS_DIR)/txe_top_$*_early.lib
+
+.SECONDARY: $(VIEWS_WORK)/txe_top_func_slow_model.sdc $(VIEWS_WORK)/txe_top_func_fast_model.sdc
+
+# ----------------------------------------------------------------------------
+# Committed copies
+# ----------------------------------------------------------------------------
+
+# Views of an earlier naming are removed, since sign-off compares every
+# committed view with a built one.
+views-commit: $(VIEWS_TEXT)
+	@mkdir -p $(VIEWS_COMMITTED)
+	rm -f $(VIEWS_COMMITTED)/*.lef $(VIEWS_COMMITTED)/*.lib $(VIEWS_COMMITTED)/*.sdc
+	cp $(VIEWS_TEXT) $(VIEWS_COMMITTED)/
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+VIEWS_CHECK = $(VIEWS_DIR)/check
+
+# The hand-off SDC, read alone on the routed netlist with the sign-off
+# parasitics, against sign-off's slack at every endpoint
+define views_sdc_slack
+$(VIEWS_CHECK)/sdc_$(1)_$(2).tsv: $(VIEWS_DIR)/txe_top_$(1)_$(2).sdc flow/endpoint_slack.tcl
+	@mkdir -p $$(dir $$@)
+	$(call timing_env,$(1),$(2)) TXE_VIEWS_SDC=$$< TXE_VIEWS_OUT=$$@ \
+	    $(VIEWS_TIMER) flow/endpoint_slack.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIME_CORNERS),$(eval $(call views_sdc_slack,$(mode),$(corner)))))
+
+check-views-sdc: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIME_CORNERS),$(VIEWS_CHECK)/sdc_$(mode)_$(corner).tsv))
+	$(PYTHON) scripts/views/check_sdc.py \
+	    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIME_CORNERS),\
+	        --run $(mode)_$(corner) $(VIEWS_CHECK)/sdc_$(mode)_$(corner).tsv $(VIEWS_TIMING)/$(mode)/$(CORNER_$(corner))/sta.tsv)) \
+	    > $(VIEWS_CHECK)/sdc.rpt; status=$$?; cat $(VIEWS_CHECK)/sdc.rpt; exit $$status
+
+# Arguments: corner, late model, output, early model
+define model_timing
+	@mkdir -p $(dir $(3))
+	$(PYTHON) scripts/views/model_wrapper.py --netlist $(VIEWS_DIR)/txe_top.v --sdc $(VIEWS_DIR)/txe_top_func_$(1).sdc \
+	    --model $(2) --verilog $(basename $(3)).v --out-sdc $(basename $(3)).sdc
+	TXE_VIEWS_SIGNOFF=$(VIEWS_TIMING)/func TXE_VIEWS_CORNER=$(CORNER_$(1)) TXE_VIEWS_MODEL=$(2) TXE_VIEWS_MODEL_EARLY=$(4) \
+	    TXE_VIEWS_LEF=$(VIEWS_DIR)/txe_top.lef \
+	    TXE_VIEWS_WRAPPER=$(basename $(3)).v TXE_VIEWS_SDC=$(basename $(3)).sdc TXE_VIEWS_OUT=$(3) \
+	    $(VIEWS_TIMER) flow/model_timing.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+endef
+
+$(VIEWS_CHECK)/model_%.tsv: $(VIEWS_DIR)/txe_top_%_late.lib $(VIEWS_DIR)/txe_top_%_early.lib $(VIEWS_DIR)/txe_top.lef \
+        $(VIEWS_DIR)/txe_top.v $(VIEWS_DIR)/txe_top_func_%.sdc flow/model_timing.tcl scripts/views/model_wrapper.py
+	$(call model_timing,$*,$<,$@,$(VIEWS_DIR)/txe_top_$*_early.lib)
+
+check-views: $(VIEWS_DIR)/txe_top.lef $(VIEWS_CHECK)/model_slow.tsv $(VIEWS_CHECK)/model_fast.tsv
+	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/txe_top.lef --def $(VIEWS_DEF) \
+	    $(foreach corner,$(VIEWS_TIME_CORNERS),\
+	        --model $(corner) $(VIEWS_CHECK)/model_$(corner).tsv $(VIEWS_TIMING)/func/$(CORNER_$(corner))/sta.tsv) \
+	    > $(VIEWS_CHECK)/views.rpt; status=$$?; cat $(VIEWS_CHECK)/views.rpt; exit $$status
+
+# The DMA stream's clock-to-output arcs of the slow late model and one pin
+# rectangle of the abstract are changed, and the check must fail on each.
+VIEWS_FAULT = $(VIEWS_DIR)/fault
+
+check-views-fault: $(VIEWS_DIR)/txe_top_slow_late.lib $(VIEWS_DIR)/txe_top.lef $(VIEWS_CHECK)/model_slow.tsv
+	@mkdir -p $(VIEWS_FAULT)
+	$(PYTHON) scripts/views/change_view.py arc $(VIEWS_DIR)/txe_top_slow_late.lib $(VIEWS_FAULT)/txe_top_slow_late.lib
+	$(call model_timing,slow,$(VIEWS_FAULT)/txe_top_slow_late.lib,$(VIEWS_FAULT)/model_slow.tsv,$(VIEWS_DIR)/txe_top_slow_early.lib)
+	$(PYTHON) scripts/views/change_view.py pin $(VIEWS_DIR)/txe_top.lef $(VIEWS_FAULT)/txe_top.lef
+	$(call expect_failure,FAIL slow DMA stream output setup,$(VIEWS_FAULT)/model.rpt,\
+	    --model slow $(VIEWS_FAULT)/model_slow.tsv $(VIEWS_TIMING)/func/$(CORNER_slow)/sta.tsv)
+	$(call expect_failure,FAIL LEF pin s_pix_tdata[0],$(VIEWS_FAULT)/lef.rpt,\
+	    --lef $(VIEWS_FAULT)/txe_top.lef --def $(VIEWS_DEF))
+	@echo "check-views-fault: both changed views failed as expected"
+
+# Arguments: expected line, report, options of the check
+define expect_failure
+	if $(PYTHON) scripts/check_views.py $(3) > $(2) 2>&1; then cat $(2); echo "check-views-fault: $(2) passed"; exit 1; fi
+	cat $(2)
+	grep -qF '$(1)' $(2) || { echo "check-views-fault: $(2) does not say '$(1)'"; exit 1; }
+endef

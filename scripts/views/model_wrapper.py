@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# model_wrapper.py
+# One-instance wrapper of txe_top and its constraints
+# ----------------------------------------------------------------------------
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True, help="routed netlist, for the port list")
+parser.add_argument("--sdc", required=True, help="func hand-off SDC of the corner")
+parser.add_argument("--model", required=True, help="Liberty model, whose header gives the reference arrivals")
+parser.add_argument("--model-cell", default="txe_top")
+parser.add_argument("--verilog", required=True)
+parser.add_argument("--out-sdc", required=True)
+args = parser.parse_args()
+
+# Ports of txe_top
+ports = []
+with open(args.netlist) as netlist:
+    in_top = False
+    for line in netlist:
+        if line.startswith("module txe_top "):
+            in_top = True
+        elif in_top and line.startswith("endmodule"):
+            break
+        elif in_top:
+            match = re.match(r"\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);", line)
+            if match:
+                ports.append((match.group(1), (match.group(2) or "").strip(), match.group(3)))
+if not ports:
+    sys.exit(f"model_wrapper: no ports of txe_top in {args.netlist}")
+
+with open(args.verilog, "w") as out:
+    out.write("module txe_wrapper (\n    " + ",\n    ".join(name for _, _, name in ports) + ");\n")
+    for direction, width, name in ports:
+        out.write(f"  {direction} {width + ' ' if width else ''}{name};\n")
+    out.write(f"  {args.model_cell} u_txe (\n    ")
+    out.write(",\n    ".join(f".{name}({name})" for _, _, name in ports))
+    out.write(");\nendmodule\n")
+
+# Reference arrivals inside the block, by clock, as the model's header states them
+reference = {}
+header = open(args.model).read().split("*/", 1)[0]
+for clock, early, late in re.findall(r"^\s+(\w+)\s+\S+\s+early (-?[0-9.]+) ns, late (-?[0-9.]+) ns$", header, re.M):
+    reference[clock] = (float(early), float(late))
+if not reference:
+    sys.exit(f"model_wrapper: no reference arrivals in the header of {args.model}")
+
+# Commands of the hand-off SDC, continuation lines joined
+commands = []
+pending = ""
+for line in open(args.sdc):
+    line = line.rstrip("\n")
+    if line.startswith("#") or not line.strip():
+        continue
+    if line.endswith("\\"):
+        pending += line[:-1] + " "
+        continue
+    commands.append(pending + line)
+    pending = ""
+
+delay = re.compile(r"^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) -add_delay "
+                   r"-reference_pin \[get_pins \{[^}]+\}\] (.*)$")
+kept = []
+for command in commands:
+    word = command.split()[0]
+    match = delay.match(command)
+    if match:
+        # The budget counts from the reference register, which the model
+        # reaches through its clock pin and the arrival measured inside. The
+        # timer takes a reference pin's late arrival for max delays and its
+        # early one for min delays, at inputs and outputs alike.
+        kind, value, clock, side, target = match.groups()
+        early, late = reference[clock]
+        arrival = late if side == "-max" else early
+        value = float(value) + arrival if kind == "set_input_delay" else float(value) - arrival
+        clock_pin = "clk" if clock == "clk" else "axil_clk"
+        kept.append(f"{kind} {value:.6f} -clock [get_clocks {{{clock}}}] {side} -add_delay "
+                    f"-reference_pin [get_pins {{u_txe/{clock_pin}}}] {target}")
+        continue
+    if word == "current_design":
+        continue
+    if "get_cells" in command or "get_pins" in command:
+        continue
+    kept.append(command)
+
+# The model's arcs already carry the derates, so only the port drivers get them
+kept.append(f"set_timing_derate -early 1.0 -cell_delay [get_lib_cells {{*/{args.model_cell}}}]")
+kept.append(f"set_timing_derate -late 1.0 -cell_delay [get_lib_cells {{*/{args.model_cell}}}]")
+
+with open(args.out_sdc, "w") as out:
+    out.write("\n".join(kept) + "\n")
+print(f"model_wrapper: {len(ports)} ports, {len(kept)} constraints")
