@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# docs.mk
+# Generated tables of the power and integration documents
+# ----------------------------------------------------------------------------
+
+PYTHON ?= python3
+
+# Commit that the layout, sign-off and power runs were made on
+DOC_COMMIT      ?= $(shell git rev-parse --short HEAD)
+
+DOC_SIGNOFF_DIR ?= build/signoff/txe
+DOC_POWER_DIR   ?= build/power
+DOC_LAYOUT_DIR  ?= build/txe
+DOC_VIEWS_DIR   ?= build/views
+
+# The pin tables read the LEF once the views are built, and the routed DEF before.
+DOC_LEF         ?= $(wildcard $(DOC_VIEWS_DIR)/txe_top.lef)
+DOC_ABSTRACT     = $(if $(DOC_LEF),--lef $(DOC_LEF))
+
+# --draft writes the integration tables although hand-off views are missing.
+DOC_FLAGS       ?=
+
+.PHONY: power-doc
+
+power-doc:
+	$(PYTHON) scripts/power_tables.py --commit $(DOC_COMMIT) \
+	    --full $(DOC_SIGNOFF_DIR) --quarter $(DOC_POWER_DIR)/quarter --idle $(DOC_POWER_DIR)/idle \
+	    --layout $(DOC_LAYOUT_DIR)/final.def --out doc/power_tables.rst
+	$(PYTHON) scripts/integration_tables.py --commit $(DOC_COMMIT) $(DOC_ABSTRACT) $(DOC_FLAGS) \
+	    --report $(DOC_SIGNOFF_DIR)/report.json --checks $(DOC_LAYOUT_DIR)/checks \
+	    --stitch-log $(DOC_LAYOUT_DIR)/5_scan_stitch.log --sources signoff/txe.sources.toml \
+	    --def $(DOC_LAYOUT_DIR)/final.def --views $(DOC_VIEWS_DIR) --committed-views views \
+	    --out doc/integration_tables.rst
