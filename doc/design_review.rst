@@ -13,7 +13,10 @@ Sitgeso-TXE text-block encoder: design review
 The plan was checked against the requirements by working concrete cases
 through it and recomputing its budgets. Only faults with a failing case are
 kept. Rows R1 to R9 come from the review of the first plan, and rows S1 and S2
-from the review of the corrected plan. The table gives each failing case, its
+from the review of the corrected plan. Rows C1 to C9 come from an independent
+review of the clock and gating structure after the unit and SRAM gates were
+added, which was given the requirements and the plan only and read the RTL and
+the clock tree stage of the flow. The table gives each failing case, its
 severity, the change made and the run or check that covers it. Bench runs are
 named by their ``+test=`` value.
 
@@ -90,6 +93,50 @@ S2    The first frame after a core    Med.  The request is held closed      ``co
                                             rises the current registers
                                             are loaded and a new request
                                             opens.
+C1    Insertion over the cap: the     High  The routed report gives the     ``make
+      first layout with unit and            late, derated arrival. The      check-clock-latency``,
+      SRAM gates reached 2.740 ns           third gate level is gone (C2)   run record 09
+      late and derated at the slow          and the tree uses
+      corner, while the flow                ``sg13g2_buf_8`` and
+      reported the mean of early and        ``sg13g2_buf_16`` alone.
+      late (2.571 ns).
+C2    Third gate level in every       Med.  The upper half of the read      Bench, sign-off
+      lane: the upper half of the           register has a gate of its      equivalence
+      store's read register loads           own, clocked from the lane
+      only on a read, so synthesis          clock.
+      put a gate behind the read
+      gate for 24 flops a lane.
+C3    An SRAM gate at the branch      Med.  A ``sg13g2_buf_16`` repeater    ``make
+      root drove the first repeater         stands beside each SRAM gate.   report-sram``, sign-off
+      700 um away (59 to 94 fF, 0.4                                         hold at the SRAM
+      to 0.6 ns slew), the advance                                          inputs
+      fell to 0.66 ns, and SRAM
+      input hold failed by 23 ps.
+C4    Enables into the root-placed    Low   Kept at the root, where the     Sign-off setup at
+      SRAM gates cross up to 3 mm           gate stops the whole branch     the gate enables
+      against a clock 2.3 ns                at idle. The enables are timed
+      earlier than their registers.         by sign-off like other paths.
+C5    The SRAM branches lost the      Med.  Every ``sram_clock_*`` net is   Floorplan and scan
+      trunk's rule and layers,              added to the trunk by name.     check, trunk layers
+      because the search for trunk
+      nets stopped at the gates.
+C6    Copies of gates with over 64    Low   Dropped: routed insertion       Run record 09
+      sinks add sinks on the free           rose (2.583 and 2.556 ns at
+      clock and unchecked loads.            limits of 64 and 32 sinks).
+C7    The specification said every    Low   Section 14.1 gives the rule as  Specification,
+      gate drives a buffer, the flow        built: a gate drives up to 27   section 14.1
+      keeps one only above 27 fF.           fF itself.
+C8    The lane gate's enable has no   Low   No change. In silicon the       Gate-level runs of
+      reset term, so a simulation           reset is asynchronous, and the  sign-off from random
+      with the reset held from time         gate-level runs start from      starts
+      zero leaves lane registers at         random states and pass.
+      their start values until the
+      lane clock runs.
+C9    Idle losses: the status         Low   No change. Idle cell power is   ``make
+      snapshot reloads 194 flops            well inside its limit (run      check-power-ratio``
+      every handshake round, and the        record 09).
+      FIFO and staging SRAM clocks
+      run while data waits.
 ====  ==============================  ====  ==============================  ======================
 
 2. Protocol model findings

@@ -26,15 +26,15 @@ CHIP_LAYER = "TopMetal2"
 VIEWS = [
     ("GDS", "*.gds", False, "Layout of the block with the SRAMs merged in, for the chip's GDS merge"),
     ("LEF", "*.lef", True, "Outline, pins, supply straps and obstructions, for placement and routing"),
-    ("Liberty, slow", "*slow*.lib", True, "Chip timing at the slow corner (setup)"),
-    ("Liberty, fast", "*fast*.lib", True, "Chip timing at the fast corner (hold)"),
+    ("Liberty, slow", "*slow*.lib", True, "Chip timing at the slow corner, late and early models"),
+    ("Liberty, fast", "*fast*.lib", True, "Chip timing at the fast corner, late and early models"),
     ("Netlist", "*.v", False, "Gate-level simulation and equivalence"),
     ("Netlist, supply pins", "*pg*.v", False, "LVS at the chip level and power-aware tools"),
     ("SPEF, slow", "*slow*.spef", False, "Flat timing of the block inside the chip, slow corner"),
     ("SPEF, typical", "*typ*.spef", False, "Power analysis at the typical corner"),
     ("SPEF, fast", "*fast*.spef", False, "Flat timing of the block inside the chip, fast corner"),
-    ("SDC, func", "*func*.sdc", True, "Constraints of the functional mode, for flat timing"),
-    ("SDC, shift", "*shift*.sdc", True, "Constraints of scan shift, for flat timing"),
+    ("SDC, func", "*func*.sdc", True, "Constraints of the functional mode, one for each corner"),
+    ("SDC, shift", "*shift*.sdc", True, "Constraints of scan shift, one for each corner"),
 ]
 
 
