@@ -159,6 +159,7 @@ sources: $(BUILD_DIR)/final.def
 include scripts/checks/checks.mk
 include scripts/docs.mk
 include scripts/views.mk
+include tools/mutants.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
