@@ -629,9 +629,10 @@ Macro                                Count  Use                  Size (um)
 ===================================  =====  ===================  ================
 
 The macros take 581,300 um2 (0.581 mm2) in all. Read data leaves an SRAM
-about 5.3 ns after its clock at the slow corner with realistic slews
-(estimate), against a 6.667 ns period. Every SRAM output is therefore captured
-by a register with no logic in between, and the SRAM clock is advanced
+5.42 to 5.58 ns after its clock at the slow corner and 1.98 to 2.04 ns at the
+fast corner, by the PDK's Liberty tables at the slews and loads of the signed-off
+layout (section 14.2), against a 6.667 ns period. Every SRAM output is therefore
+captured by a register with no logic in between, and the SRAM clock is advanced
 (section 14).
 
 13. Floorplan
@@ -723,14 +724,24 @@ registers.
 14.1 Structure
 --------------
 
-The ``clk`` tree runs from the south pin north on TopMetal1, in a gap between
-supply straps, to the spine, and east and west along the spine on Metal5. The
-first three buffer levels below the pin are routed with double width and
-spacing. The tree builder clusters at most 8 sinks under a buffer, and every
-clock gate that it leaves driving registers directly gets a ``sg13g2_buf_4``.
-The cluster span is chosen by trial builds at 100, 120 and 140 um, and the
-span with the earliest last arrival is kept, because the tree's depth jumps
-between close spans.
+The clock pin stands in the middle of the TopMetal1 strap gap nearest the
+south pins, and the tree's root buffer is fixed in the first row above it. The
+trunk leaves the root north on TopMetal1 in that gap and runs east and west on
+Metal5. The first three buffer levels below the pin and the SRAM branches are
+routed with double width and spacing on Metal5 and TopMetal1, and the
+floorplan and scan check (``make check-floorplan``) reads the routed DEF and
+fails if over 2% of their wire lies below Metal5, if a TopMetal1 run of theirs
+lies on a strap, or if the root's run leaves the pin's gap. The tree is built
+of ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with at most 8 sinks under a
+buffer. The cluster span is chosen by trial builds at 100, 120 and 140 um, and
+the span with the earliest last arrival is kept, because the tree's depth
+jumps between close spans.
+
+The tree builder gives every gate a root buffer of its own. Where the gate can
+drive that buffer's load itself, up to 27 fF (about 0.19 ns of slew at the slow
+corner and 0.12 ns at the typical one), the buffer is removed, and a gate left
+driving more than that directly gets a ``sg13g2_buf_4``. The plan's rule that
+every gate drives a buffer is therefore kept only where the load needs it.
 
 Every clock gate is either a ``txe_clock_gate`` instance (``sg13g2_slgcp_1``,
 with ``scan_en`` as test enable, so that every gate is open in scan shift) or
@@ -738,8 +749,10 @@ a gate that synthesis infers from a register enable. Gates sit at two levels.
 At the upper level each lane (``u_lane_gate``) and each unit outside the lanes
 that can idle (``u_unit_gate``, output ``unit_clk``) has one gate at the root
 of its subtree. The leaf level holds the RTL's own group gates and the
-inferred gates, clocked by the lane or unit clock. Outside the lanes no
-register is behind more than these two levels.
+inferred gates, clocked by the lane or unit clock. No register is behind
+more than these two levels. The upper half of each lane's store read register
+has a gate of its own for this reason, because it loads only on a read while
+the lower half also shifts.
 
 A unit's enable must be high in every cycle in which any of its registers
 could change. It is the OR of the unit's own valid and busy flags, the valids
@@ -820,7 +833,7 @@ wrapper checks. The macro ignores a clock edge while ``A_MEN`` is low and
 holds ``A_DOUT``, as the PDK's model shows, so a stopped clock reads the same.
 The table lists the inputs. The layout places each SRAM gate at the root of
 its branch beside the clock root (section 14.2), where the enable is sampled
-about 1.5 ns ahead of the registers' clock, so it is kept to registers and a
+about 1.7 ns ahead of the registers' clock, so it is kept to registers and a
 small OR after them.
 
 ===================  ================================================
@@ -853,28 +866,52 @@ Total                                       2.2
 Limit                                       2.7
 ==========================================  ==========
 
-The lane and unit gates add a level to their branches. The insertion in
-section 19 was measured with the lane gates alone, before the unit and SRAM
-gates were added, and kept over 0.3 ns in hand. Registers on port paths are
-balanced to within 300 ps of the mean arrival.
+The lane and unit gates add a gate and its root buffer, about 0.45 ns, to
+their branches, and the tree builder pads the other branches to the same
+depth. The measured insertion (section 19) keeps 0.34 ns in hand. Registers on
+port paths are balanced to within 300 ps of the mean arrival.
 
 14.2 SRAM clocks
 ----------------
 
 The SRAM clock pins are taken off the tree and fed by branches of their own.
-A root buffer beside the tree's root serves each half of the die, and a chain
-of ``sg13g2_buf_16`` repeaters, at most 700 um apart, runs north or south and
-then east or west to each SRAM. Keeping the branch delay in cells makes the
-advance over the registers follow them from corner to corner.
+A root buffer beside the tree's root serves each half of the die. Each SRAM's
+gate (section 14.1) is placed in a strap gap of its own beside the root, with
+a ``sg13g2_buf_16`` repeater next to it, and a chain of ``sg13g2_buf_16``
+repeaters, at most 700 um apart, runs north or south and then east or west to
+the SRAM. Keeping the branch delay in cells makes the advance over the
+registers follow them from corner to corner. The gate stops the whole branch
+while its SRAM has no access pending, and costs about 0.25 ns of advance
+against an ungated branch.
 
-The SRAM clock pins arrive 1.22 to 1.72 ns ahead of the register mean at the
-slow corner, by the clock tree stage's estimate at commit 732c659 (about 1 ns
-was planned), and 0.56 to 0.70 ns ahead at the fast corner in the routed run
-at commit 1e14c82. The advance gives the read path the same time and covers the hold
-requirement of the SRAM inputs, which reaches 0.91 ns on the address and
-1.06 ns on the data inputs at the slow corner (estimate). Their setup, which
-is negative, keeps over 4 ns of slack. Pins still short of hold get delay
-cells.
+The advance gives the read path the same time and covers the hold requirement
+of the SRAM inputs, which the PDK's tables make large at the slow corner. The
+table gives, for each SRAM of the signed-off layout, the advance over the
+register mean arrival, the read time, the library hold requirement at the
+worst address or control pin and at the worst data pin, and the worst hold
+slack there, all from the sign-off SPEF with the 5% derates
+(``make report-sram``, run as given in section 19).
+
+================  =======  =======  =====  =====  ==========  ==========  ==========  ==========
+SRAM              Advance  Advance  Read   Read   Hold,       Hold,       Hold slack  Hold slack
+                  slow     fast     slow   fast   address     data        address     data
+                  (ns)     (ns)     (ns)   (ns)   slow (ns)   slow (ns)   fast (ns)   fast (ns)
+================  =======  =======  =====  =====  ==========  ==========  ==========  ==========
+Cache, lane 0     0.955    0.395    5.456  1.994  2.012       2.103       0.115       0.081
+Cache, lane 1     1.111    0.473    5.420  1.982  1.849       1.950       0.168       0.138
+Cache, lane 2     1.138    0.479    5.472  1.998  1.924       1.907       0.231       0.145
+Cache, lane 3     1.328    0.553    5.418  1.982  1.685       1.739       0.242       0.226
+Cache, lane 4     1.486    0.628    5.417  1.982  1.520       1.556       0.298       0.301
+Cache, lane 5     1.464    0.618    5.424  1.984  1.564       1.611       0.350       0.281
+Cache, lane 6     1.313    0.543    5.421  1.983  1.688       1.735       0.229       0.205
+Staging 0         1.125    0.461    5.577  2.036  1.939       2.111       0.221       0.369
+Staging 1         1.117    0.459    5.576  2.036  1.944       2.123       0.219       0.351
+Output FIFO       0.979    0.403    5.444  1.991  2.077       2.308       0.133       0.044
+================  =======  =======  =====  =====  ==========  ==========  ==========  ==========
+
+The worst SRAM hold slack is 0.390 ns on an address or control pin and
+0.232 ns on a data pin at the slow corner, and 0.115 ns and 0.044 ns at the
+fast corner. Pins short of hold got delay cells from the flow's hold repair.
 
 15. Power grid
 ==============
@@ -964,31 +1001,27 @@ The models settled these points of the design.
 19. Layout status
 =================
 
-The layout flow has been carried through detailed routing at seven lanes. The
-table gives the figures of the routed run at commit ``732c659``, from the
-flow's own final report (``final_timing.rpt``) with the flow's own extraction,
-and the power of that layout from the sign-off power check with the bench's
-activity. The sign-off figures of the same layout are given in the README and
-the run records.
+The level is signed off at release 1.0. The table gives the figures of the
+signed-off layout from the sign-off run that ``make signoff`` started from a
+clean checkout of commit ``6209392``, with the sign-off extraction and the 5%
+derates, and from the project's own checks of that run. Run record 10 lists
+the run.
 
 ===================================  =========================================
-Quantity                             Routed run at commit 732c659
+Quantity                             Signed-off layout, commit 6209392
 ===================================  =========================================
-Cells                                124,764 (8,374 clock buffers)
-Utilization                          0.673
+Cells, routed                        123,839 (7,316 clock buffers, 1,104 gates)
+Cell area, utilization               2,666,671 um2, 0.687
 Router violations                    0
-Setup slack, ``func``, slow corner   +0.118 ns
-Hold slack, ``func``, fast corner    +0.053 ns
-``clk`` insertion, slow corner       2.140 min, 2.275 mean, 2.370 max (ns)
-``clk`` insertion, fast corner       0.950 min, 1.018 mean, 1.069 max (ns)
-Power, full load                     73.43 mW, of which 11.21 mW in the SRAMs
-Power, idle                          9.65 mW, of which 0.46 mW in the SRAMs
-Power, quarter rate                  26.44 mW, of which 3.30 mW in the SRAMs
+Setup slack, ``func``                +0.274 ns slow, +1.595 ns typical, +2.100 ns fast
+Hold slack, ``func``                 +0.296 ns slow, +0.171 ns typical, +0.082 ns fast
+``clk`` insertion, late, derated     2.358 ns slow, 1.016 ns fast (maximum)
+Cell power, full load                66.59 mW (77.00 mW with the SRAMs)
+Cell power, idle                     2.74 mW, 4.1% of full load
+Cell power, quarter rate             21.85 mW, 32.8% of full load
+Static IR drop                       0.117% (VDD), 0.106% (VSS)
 ===================================  =========================================
 
-The largest insertion, 2.370 ns at the slow corner, is 0.33 ns below the
-2.7 ns limit. Standard-cell power at idle is 14.8% of full load (limit 15%)
-and at quarter rate 37.2% (limit 40%). The idle figure passes by 0.14 mW, far
-from the 5% that section 11 expects: free-running tree buffers take about
-4.5 mW, the SRAM clock branches 1.1 mW, the roughly 450 leaf gates outside the
-lanes 1.1 mW, and flops 2.4 mW, of which the control unit takes 1.1 mW.
+The largest insertion, 2.358 ns at the slow corner, is 0.342 ns below the
+2.7 ns limit. The power report (``doc/power.rst``) gives the three power runs
+by group and unit with their activity sources.

@@ -33,6 +33,10 @@ Run  Lanes  Stage reached               Commit   WNS (ns)  TNS (ns)  Hold (ns)  
 15   7      detailed route, lane gates  732c659  +0.118    0         +0.053     0         0    2,602,525
 16   7      sign-off, SIGNOFF PASS      732c659  +0.337    0         +0.091     0         0    2,602,525
 17   7      make signoff, all pass      96bd854  +0.337    0         +0.091     0         0    2,602,525
+18   7      trials of record 09         trial    see 09    0         see 09     0         0    n/a
+19   7      detailed route, unit gates  3bea2e9  +0.121    0         +0.091     0         0    2,666,671
+20   7      sign-off, stale GDS         3bea2e9  +0.274    0         +0.082     0         0    2,666,671
+21   7      make signoff, clean         6209392  +0.274    0         +0.082     0         0    2,666,671
 ===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
 
 Notes on the table:
@@ -45,6 +49,12 @@ Notes on the table:
   not kept.
 * Run 13 is a trial of a lane-level clock gate, in a separate tree and not
   kept, described in ``07_signoff_second.rst``.
+* Runs 18 are the clock tree trials of ``09_clock_structure.rst``, each to
+  detailed routing in a build folder of its own and not kept.
+* Run 20 read a GDS written before the last layout run, so its DRC and LVS
+  failed on the difference between the GDS and the database. Run 21 rebuilt
+  everything from a clean checkout, and LVS passed on the same layout's fresh
+  GDS in a run of its own as well.
 * Overflow is the number of global-route edges over the raw capacity. Every
   run had some edges over the adjusted capacity (for example 59 edges by 127
   tracks in run 04), all with free tracks.
@@ -60,6 +70,8 @@ followed:
 * ``06_signoff_first.rst``: the first whole sign-off run
 * ``07_signoff_second.rst``: the second whole sign-off run and the power ratios
 * ``08_lane_gate.rst``: lane-level clock gates, the power ratios and RTL freeze
+* ``09_clock_structure.rst``: unit and SRAM gates, the clock trunk and the insertion
+* ``10_release.rst``: hand-off views, the clean sign-off and release 1.0
 * ``signoff_excerpt.rst``: verdict lines and worst path of the signed-off run
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, as the
