@@ -66,6 +66,14 @@ Coverage, lines and branches    99.7%, 99.1%
 Mutants caught, all, control    86.7% (2 more proved), 80%
 ==============================  ==========================================
 
+The release run of the sign-off command (``--release``, where nothing may be
+pending) ran on commit ``b594c01``, which holds the recorded figures, in the
+same checkout and build folder. It gave ``SIGNOFF PASS`` with 31 checks
+passed, the recorded figures among them (26 of 26 within their limits), and
+frozen, levels and faults not applicable, in 24 minutes. ``make ci`` passed on
+clean clones of ``6209392`` and ``b594c01`` with an empty home folder, in 12
+and 11 minutes.
+
 Left open
 =========
 

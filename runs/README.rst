@@ -37,6 +37,7 @@ Run  Lanes  Stage reached               Commit   WNS (ns)  TNS (ns)  Hold (ns)  
 19   7      detailed route, unit gates  3bea2e9  +0.121    0         +0.091     0         0    2,666,671
 20   7      sign-off, stale GDS         3bea2e9  +0.274    0         +0.082     0         0    2,666,671
 21   7      make signoff, clean         6209392  +0.274    0         +0.082     0         0    2,666,671
+22   7      release run                 b594c01  +0.274    0         +0.082     0         0    2,666,671
 ===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
 
 Notes on the table:

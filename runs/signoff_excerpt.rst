@@ -73,3 +73,46 @@ floorplan and scan check)::
     corner slow  worst SRAM hold slack: address and controls 0.390 ns, data 0.232 ns
     corner fast  worst SRAM hold slack: address and controls 0.115 ns, data 0.044 ns
     PASS  0 failed
+
+2. Release
+==========
+
+The lines below are copied from ``signoff run signoff/txe.toml --release -j
+8`` on commit ``b594c01``, in the same checkout and build folder as the make
+run above, after its recorded figures were committed::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  bench        16 of 16 items passed, 43 s
+    PASS  placement    3 of 3 items passed, 55 s
+    PASS  structure    7 of 7 items passed, 113 s
+    PASS  grid         7 of 7 items passed, 113 s
+    PASS  antenna      1 of 1 items passed, 131 s
+    PASS  crossings    6 of 6 items passed, 201 s
+    PASS  equiv        6 of 6 items passed, 258 s
+    PASS  parasitics   3 of 3 items passed, 279 s
+    PASS  electrical   19 of 19 items passed, 280 s
+    PASS  corners      12 of 12 items passed, 305 s
+    PASS  slack        39 of 39 items passed, 307 s
+    PASS  coverage     3 of 3 items passed, 330 s
+    PASS  macros       15 of 15 items passed, 525 s
+    PASS  exceptions   3 of 3 items passed, 526 s
+    PASS  constrained  19 of 19 items passed, 528 s
+    PASS  clocks       16 of 16 items passed, 530 s
+    PASS  sdc          23 of 23 items passed, 530 s
+    PASS  gatesim      24 of 24 items passed, 623 s
+    PASS  power        4 of 4 items passed, 711 s
+    PASS  rtl          6 of 6 items passed, 1128 s
+    PASS  routing      6 of 6 items passed, 1193 s
+    PASS  drc          3 of 3 items passed, 1276 s
+    PASS  ir           2 of 2 items passed, 1302 s
+    PASS  lvs          12 of 12 items passed, 1370 s
+    PASS  mutants      2 of 2 items passed, 1416 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS txe: 31 passed; not applicable: frozen, levels, faults
