@@ -182,9 +182,10 @@ Addresses are word aligned. The rules are the following.
 5.2 Configuration in effect
 ---------------------------
 
-A write to ``CTRL`` or ``THRESH`` reaches the core by a transfer (the
-specification, section 9), and ``STATUS.CFG_BUSY`` is 1 until that transfer
-has completed its handshake. The table gives the latencies measured in the
+A write to ``CTRL`` or ``THRESH``, and a write of 1 to
+``STATUS.FRAMING_ERROR`` (a clear, from release 1.1), reach the core by a
+transfer (the specification, section 9), and ``STATUS.CFG_BUSY`` is 1 until
+that transfer has completed its handshake. The table gives the latencies measured in the
 control unit's own simulations of the commit bb93874 RTL, counted from the
 edge at which the write takes effect.
 
@@ -201,9 +202,19 @@ SOF block was accepted, and its frame record carries that configuration. To appl
 see ``CFG_BUSY`` = 0 before that frame's SOF block is offered. The testbench
 does this for every frame, the first frame after a reset included.
 
-The counters and ``STATUS`` are copies of the core's values, refreshed
-continuously by the status transfer, so they lag the core by one transfer.
-All four values of one copy are taken in the same core cycle.
+The counters and ``STATUS.FRAMING_ERROR`` are copies of the core's values,
+refreshed continuously by the status transfer, so they lag the core by one
+transfer. All four values of one copy are taken in the same core cycle.
+
+A clear is a write to ``STATUS`` with ``wstrb[0]`` = 1 and ``wdata[2]`` = 1.
+The core clears its ``FRAMING_ERROR`` in the cycle in which it captures the
+transfer that carries the clear. ``CFG_BUSY`` then falls as for ``CTRL``, but
+``STATUS`` may still show the flag from a copy taken before the capture. A
+read of ``STATUS`` made 32 cycles of ``axil_clk`` (427 ns) or more after
+``CFG_BUSY`` has read 0 shows the cleared flag, unless the core has detected a
+new framing error. A ``STATUS`` write with bit 2 = 0 or ``wstrb[0]`` = 0
+changes nothing and does not set ``CFG_BUSY``. Every ``STATUS`` write gets an
+OKAY response.
 
 6. Concurrent requests
 ======================
@@ -243,6 +254,41 @@ with the same hash                   first's write.
 Palette entries repeating a color    With the cache on, every entry after the
 in one clustered block               first is sent as an index.
 Core and control resets together     Independent. Either may end first.
+Framing error detected in the core   The error wins. ``FRAMING_ERROR`` stays 1
+cycle in which a clear takes effect  and the clear is used up.
+Clear written while a transfer is    The open transfer keeps its data, so it
+open                                 clears only if it already carried a
+                                     clear. Dirty and the pending clear are
+                                     set, and the second transfer carries the
+                                     clear. ``CFG_BUSY`` stays 1 until the
+                                     second transfer has completed.
+Two clears before a transfer opens   They merge. One transfer carries one
+                                     clear.
+Clear followed by a ``CTRL`` write   Before the transfer opens, one transfer
+                                     carries both. Once the transfer with the
+                                     clear has opened, the ``CTRL`` write
+                                     goes by a second transfer without a
+                                     clear, so an error detected after the
+                                     first clear stays set.
+Control reset alone                  The core's ``FRAMING_ERROR`` is kept. A
+                                     clear not yet in an open transfer is
+                                     dropped. A clear in an open transfer is
+                                     applied if the core captured it before
+                                     the request fell, and dropped otherwise,
+                                     never later. ``STATUS`` reads 0 from the
+                                     reset until the first status copy after
+                                     it.
+Core reset during the transfer       The core reset clears ``FRAMING_ERROR``.
+that carries the clear               The control side drops the request and
+                                     the pending clear when ``CORE_READY``
+                                     falls, and the first transfer after the
+                                     reset carries no clear, so an error
+                                     detected after the reset stays set.
+Clear written while the core is in   Dropped, with an OKAY response.
+reset (``CORE_READY`` = 0)           ``FRAMING_ERROR`` is 0 in reset, and
+                                     ``CFG_BUSY`` is 1 as in every core reset.
+Clear and ``STATUS`` read taking     The read returns the value before the
+effect on the same edge              write, with ``CFG_BUSY`` as it was.
 ===================================  =========================================
 
 7. Resets at the ports

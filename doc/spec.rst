@@ -450,9 +450,9 @@ Offset   Name             Access  Reset         Fields
 0x004    ``INFO``         RO      0x00000007    3:0 lane count (``LANES``)
 0x008    ``CTRL``         RW      0x00000003    0 ``CACHE_EN``, 1 ``PASS2_EN``
 0x00C    ``THRESH``       RW      0x00000100    15:0 error threshold
-0x010    ``STATUS``       RO      0x00000002    0 ``CORE_READY``,
-                                                1 ``CFG_BUSY``,
-                                                2 ``FRAMING_ERROR``
+0x010    ``STATUS``       RO,     0x00000002    0 ``CORE_READY``,
+                          bit 2                 1 ``CFG_BUSY``,
+                          RW1C                  2 ``FRAMING_ERROR``
 0x014    ``FRAME_COUNT``  RO      0             start-of-frame blocks accepted
 0x018    ``BLOCK_COUNT``  RO      0             blocks dispatched to lanes
 0x01C    ``DCT_COUNT``    RO      0             DCT records merged
@@ -466,7 +466,12 @@ the core out of reset, which is two cycles of ``axil_clk`` after a control
 reset ends if the core is running. ``CFG_BUSY`` is 1 from a write to ``CTRL``
 or ``THRESH``, and from the end of a control reset, until the configuration
 transfer that follows has completed its handshake. ``FRAMING_ERROR`` is sticky
-in the core and is cleared only by a core reset.
+in the core. It is cleared by a core reset and, from release 1.1, by a write
+of 1 to ``STATUS`` bit 2 with ``wstrb[0]`` = 1, which reaches the core with the
+configuration transfer and sets ``CFG_BUSY`` as a ``CTRL`` write does. A
+framing error detected in the cycle of the clear wins. Release 1.0 ignores
+every ``STATUS`` write. The interface description, sections 5.2 and 6, gives
+the clear's timing and every case where it meets another request.
 
 The distributor latches the core's current configuration at each
 start-of-frame block and attaches it to every block of that frame and to the
@@ -485,10 +490,17 @@ when the synchronized request falls.
 
 The control side opens a request only when all of these hold: ``CORE_READY``
 is 1, its request is 0, its synchronized acknowledge is 0, and the
-configuration is dirty. A write to ``CTRL`` or ``THRESH``, the end of a control
-reset and the rise of ``CORE_READY`` set dirty, and loading the held data
-clears it. While ``CORE_READY`` is 0 the request is held at 0, an open request
-is dropped, and dirty is set again.
+configuration is dirty. A write to ``CTRL`` or ``THRESH``, a clear, the end of
+a control reset and the rise of ``CORE_READY`` set dirty, and loading the held
+data clears it. While ``CORE_READY`` is 0 the request is held at 0, an open
+request is dropped, and dirty is set again.
+
+A clear sets a pending flag on the control side as well. The held data carries
+the flag as one more bit, loaded with the registers, and loading clears the
+flag, so each transfer carries at most one clear and only the first transfer
+after the write carries it. While ``CORE_READY`` is 0 the pending flag is held
+at 0. In the cycle of its capture the core clears ``FRAMING_ERROR`` if the held
+bit is 1 and no framing error is detected in that cycle.
 
 The status and the three counters cross back in one held snapshot by the same
 scheme, running continuously. The control side copies the snapshot on the
