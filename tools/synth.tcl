@@ -80,7 +80,7 @@ link_design $top
 # The synth mode times the reset and test pins, without which no register
 # behind their clear would get a clock gate
 set ::SIGNOFF_MODE synth
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $sdc_file
 
 # ----------------------------------------------------------------------------
 # Synthesis
