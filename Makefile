@@ -5,6 +5,10 @@
 
 include tools/tools.mk
 
+# The sign-off command's SDC helper, read by the constraints outside sign-off
+SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
+export SIGNOFF_SDC_HELPER
+
 PYTHON    ?= python3
 OPENROAD  ?= openroad
 SHA       ?= sha256sum

@@ -74,7 +74,11 @@ set_load 0.020 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers once the tree
 # exists, and from the ideal clock before it.
-source /opt/signoff/sdc.tcl
+# The sign-off command loads its SDC helper ahead of the constraints. Other
+# sessions find it by SIGNOFF_SDC_HELPER, which the Makefile sets.
+if {![llength [info commands at_mean_arrival]]} {
+    source $::env(SIGNOFF_SDC_HELPER)
+}
 
 proc budget {reference delay inputs outputs} {
     if {[llength $inputs]} {

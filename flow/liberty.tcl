@@ -29,7 +29,7 @@ if {![llength $derate_lines]} {
 # Flat timing with and without the derates
 # ----------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
+source $::env(SIGNOFF_SDC_HELPER)
 
 proc reference_arrival {pin clock side} {
     set vertex [lindex [[get_pins $pin] vertices] 0]
