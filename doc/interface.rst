@@ -187,7 +187,9 @@ A write to ``CTRL`` or ``THRESH``, and a write of 1 to
 transfer (the specification, section 9), and ``STATUS.CFG_BUSY`` is 1 until
 that transfer has completed its handshake. The table gives the latencies measured in the
 control unit's own simulations of the commit bb93874 RTL, counted from the
-edge at which the write takes effect.
+edge at which the write takes effect, with an idle crossing. A first
+synchronizer stage that goes metastable adds up to one cycle of ``clk`` to the
+capture (53.3 ns at most). A clear takes the same path as a ``CTRL`` write.
 
 ======================================  ======================================
 Event                                   Time after the write takes effect
@@ -208,11 +210,26 @@ transfer. All four values of one copy are taken in the same core cycle.
 
 A clear is a write to ``STATUS`` with ``wstrb[0]`` = 1 and ``wdata[2]`` = 1.
 The core clears its ``FRAMING_ERROR`` in the cycle in which it captures the
-transfer that carries the clear. ``CFG_BUSY`` then falls as for ``CTRL``, but
-``STATUS`` may still show the flag from a copy taken before the capture. A
-read of ``STATUS`` made 32 cycles of ``axil_clk`` (427 ns) or more after
-``CFG_BUSY`` has read 0 shows the cleared flag, unless the core has detected a
-new framing error. A ``STATUS`` write with bit 2 = 0 or ``wstrb[0]`` = 0
+transfer that carries the clear, which removes every error detected before
+that cycle. An error detected in that cycle or later stays set. ``CFG_BUSY``
+then falls as for ``CTRL``, but ``STATUS`` may still show the flag from a
+copy taken before the capture. Count from the first read after the clear that
+returns ``CFG_BUSY`` = 0, with no reset in between: a read of ``STATUS`` made
+32 cycles of ``axil_clk`` (427 ns) or more later shows the cleared flag, unless
+the core has detected a new framing error. A status copy taken after the
+capture reaches the control side within two status round trips, each at most
+9 cycles of ``clk`` and 8 of ``axil_clk`` (167 ns), so 334 ns after the
+capture, and ``CFG_BUSY`` falls only after the capture.
+
+The bit therefore reads back with the status lag and is not a plain RW1C
+bit. Software must not clear it again on a 1 read before the 32-cycle point,
+because a second clear would also remove an error detected in between.
+Release 1.0 ignores every ``STATUS`` write. A driver can tell the releases
+apart by reading ``STATUS`` after a clear written while ``CFG_BUSY`` is 0:
+release 1.1 returns ``CFG_BUSY`` = 1 in the first read after the write's
+response, and release 1.0 returns 0.
+
+A ``STATUS`` write with bit 2 = 0 or ``wstrb[0]`` = 0
 changes nothing and does not set ``CFG_BUSY``. Every ``STATUS`` write gets an
 OKAY response.
 
@@ -256,6 +273,13 @@ in one clustered block               first is sent as an index.
 Core and control resets together     Independent. Either may end first.
 Framing error detected in the core   The error wins. ``FRAMING_ERROR`` stays 1
 cycle in which a clear takes effect  and the clear is used up.
+Clear written on the edge at which  Not in that transfer. Dirty and the
+a transfer loads its held data       pending clear stay set, so the next
+                                     transfer carries it. A ``CTRL`` or
+                                     ``THRESH`` write on that edge is handled
+                                     the same way. A transfer is open from
+                                     the edge that loads its held data until
+                                     its handshake completes.
 Clear written while a transfer is    The open transfer keeps its data, so it
 open                                 clears only if it already carried a
                                      clear. Dirty and the pending clear are
@@ -269,24 +293,34 @@ Clear followed by a ``CTRL`` write   Before the transfer opens, one transfer
                                      clear has opened, the ``CTRL`` write
                                      goes by a second transfer without a
                                      clear, so an error detected after the
-                                     first clear stays set.
-Control reset alone                  The core's ``FRAMING_ERROR`` is kept. A
-                                     clear not yet in an open transfer is
+                                     first clear took effect stays set.
+Control reset alone                  The core's ``FRAMING_ERROR`` is kept
+                                     unless the clear had reached the core.
+                                     A clear not yet in an open transfer is
                                      dropped. A clear in an open transfer is
-                                     applied if the core captured it before
-                                     the request fell, and dropped otherwise,
-                                     never later. ``STATUS`` reads 0 from the
-                                     reset until the first status copy after
-                                     it.
+                                     dropped by a reset asserted before its
+                                     request rises, and found applied after a
+                                     reset asserted 4 cycles of ``clk`` or
+                                     more after the request rises. In between
+                                     either outcome is correct. It is applied
+                                     at most once and never by a transfer
+                                     after the reset. ``STATUS.FRAMING_ERROR``
+                                     reads 0 from the reset until the first
+                                     status copy after it, even while the
+                                     core holds an error.
 Core reset during the transfer       The core reset clears ``FRAMING_ERROR``.
 that carries the clear               The control side drops the request and
                                      the pending clear when ``CORE_READY``
                                      falls, and the first transfer after the
                                      reset carries no clear, so an error
                                      detected after the reset stays set.
-Clear written while the core is in   Dropped, with an OKAY response.
-reset (``CORE_READY`` = 0)           ``FRAMING_ERROR`` is 0 in reset, and
-                                     ``CFG_BUSY`` is 1 as in every core reset.
+Clear written while the core is in   Dropped, with an OKAY response. The
+reset (``CORE_READY`` = 0)           core's ``FRAMING_ERROR`` is 0 in reset.
+                                     ``STATUS.FRAMING_ERROR`` keeps the last
+                                     copy until the first status copy after
+                                     the core reset. ``CFG_BUSY`` is 1 from
+                                     the cycle after ``CORE_READY`` first
+                                     reads 0.
 Clear and ``STATUS`` read taking     The read returns the value before the
 effect on the same edge              write, with ``CFG_BUSY`` as it was.
 ===================================  =========================================

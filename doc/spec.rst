@@ -465,7 +465,9 @@ copy a control reset clears. ``CORE_READY`` is 1 when the control side sees
 the core out of reset, which is two cycles of ``axil_clk`` after a control
 reset ends if the core is running. ``CFG_BUSY`` is 1 from a write to ``CTRL``
 or ``THRESH``, and from the end of a control reset, until the configuration
-transfer that follows has completed its handshake. ``FRAMING_ERROR`` is sticky
+transfer that follows has completed its handshake, whatever the write's
+strobes. After a core reset it is 1 from the cycle after ``CORE_READY`` first
+reads 0 until the first transfer after the reset has completed. ``FRAMING_ERROR`` is sticky
 in the core. It is cleared by a core reset and, from release 1.1, by a write
 of 1 to ``STATUS`` bit 2 with ``wstrb[0]`` = 1, which reaches the core with the
 configuration transfer and sets ``CFG_BUSY`` as a ``CTRL`` write does. A
@@ -972,7 +974,8 @@ cells, 25,477 of them registers.
 ===================
 
 The record order, the staging slots and the cache pipeline were checked with
-two Murphi models before their RTL was written. Both run at the smallest sizes
+two Murphi models before their RTL was written, and the ``FRAMING_ERROR``
+clear of release 1.1 with a third. Each runs at the smallest sizes
 at which requests collide. What they contain and leave out, and the
 counterexamples of their deliberately broken variants, are described in the
 protocol models document. The table gives the results of the models as
@@ -985,6 +988,8 @@ Model               Size                                   States      Result
                     2 words a slot
 ``cache_pipeline``  2 entries, 3 colors, palettes of 1 to   1,644,720   pass
                     3 entries, 3 queue entries
+``framing_clear``   1 clear bit, both clocks edge by edge,  1,278       pass
+                    both resets
 ==================  =====================================  ==========  ======
 
 The models settled these points of the design.
@@ -1016,8 +1021,9 @@ The models settled these points of the design.
 The level is signed off at release 1.0. The table gives the figures of the
 signed-off layout from the sign-off run that ``make signoff`` started from a
 clean checkout of commit ``6209392``, with the sign-off extraction and the 5%
-derates, and from the project's own checks of that run. Run record 10 lists
-the run.
+derates, and from the project's own checks of that run. The slack rows come
+from the release run of the sign-off command on commit ``b594c01``, which
+timed the same layout. Run record 10 lists both runs.
 
 ===================================  =========================================
 Quantity                             Signed-off layout, commit 6209392
@@ -1025,14 +1031,20 @@ Quantity                             Signed-off layout, commit 6209392
 Cells, routed                        123,839 (7,316 clock buffers, 1,104 gates)
 Cell area, utilization               2,666,671 um2, 0.687
 Router violations                    0
-Setup slack, ``func``                +0.274 ns slow, +1.595 ns typical, +2.100 ns fast
-Hold slack, ``func``                 +0.296 ns slow, +0.171 ns typical, +0.082 ns fast
+Setup slack, ``func``                +0.274 ns slow (setup), +0.868 ns typical and +1.081 ns fast (output setup to ``scan_out``)
+Hold slack, ``func``                 +0.296 ns slow, +0.171 ns typical, +0.082 ns fast (hold)
+Setup and hold slack, ``shift``      +1.748 ns slow (recovery from ``rst_n``), +0.110 ns fast (hold)
 ``clk`` insertion, late, derated     2.358 ns slow, 1.016 ns fast (maximum)
 Cell power, full load                66.59 mW (77.00 mW with the SRAMs)
 Cell power, idle                     2.74 mW, 4.1% of full load
 Cell power, quarter rate             21.85 mW, 32.8% of full load
 Static IR drop                       0.117% (VDD), 0.106% (VSS)
 ===================================  =========================================
+
+Setup slack is the sign-off figure, the worst of the setup, output setup and
+recovery checks, and hold slack is the worst of the hold, output hold and
+removal checks. The check that sets each figure is named in parentheses, and
+section 3 of ``runs/signoff_excerpt.rst`` gives every check with its path.
 
 The largest insertion, 2.358 ns at the slow corner, is 0.342 ns below the
 2.7 ns limit. The power report (``doc/power.rst``) gives the three power runs
