@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------------
 .. protocol_models.rst
-.. Murphi models of ordering, slots and cache
+.. Murphi models of ordering, slots, cache and clear
 .. ----------------------------------------------------------------------------
 
 =================================================
@@ -13,7 +13,9 @@ Sitgeso-TXE text-block encoder: protocol models
 Two rules of the block decide whether its output can be decoded at all: code
 records and DCT blocks must leave in dispatch order with every staging slot
 owned by one block at a time, and every cache index must name the color that
-the decoder holds. Both are checked by Murphi models in ``model/murphi``.
+the decoder holds. Both are checked by Murphi models in ``model/murphi``. A
+third model checks the ``FRAMING_ERROR`` clear of release 1.1, which reaches
+the core through the configuration transfer.
 
 =======================  ====================================================
 Model                    Content
@@ -24,6 +26,9 @@ Model                    Content
 ``cache_pipeline.m``     One lane's cache lookups cycle by cycle (read,
                          capture, compare, write-back, valid bits, frame
                          clear) against the decoder's mirror
+``framing_clear.m``      Both sides of the configuration transfer with the
+                         pending clear, the core's ``FRAMING_ERROR``, both
+                         resets and software writes
 =======================  ====================================================
 
 ``make model`` translates each model with Rumur, compiles the verifier with
@@ -163,7 +168,158 @@ The model leaves out the other lanes' caches (they are independent), the real
 hash and its width, pixels, clustering, the record format and resets after
 power-up. The reference model and the ``cache`` bench run cover the hash.
 
-4. Decisions
+4. Framing error clear
+======================
+
+4.1 Content
+-----------
+
+The model holds the control side and the core side of the configuration
+transfer flop by flop, as the specification, section 9, describes them with the
+clear of release 1.1. One rule is one edge of ``axil_clk`` or of ``clk``, and
+the checker interleaves the edges of the two clocks freely, which covers any
+frequency ratio and phase. A synchronizer is two flops of the receiving
+domain, so a signal reaches the far side after a delay that the interleaving
+chooses. A first stage that samples a changing signal takes either value,
+which covers metastability that resolves either way. The table lists the
+state.
+
+======================  =====================================================
+Side                    Flops
+======================  =====================================================
+Control (``axil_clk``)  ``CORE_READY`` synchronizer, acknowledge
+                        synchronizer, dirty, pending clear, loaded, request,
+                        held clear bit
+Core (``clk``)          request synchronizer, acknowledge, alive flag,
+                        configuration valid, ``FRAMING_ERROR``
+======================  =====================================================
+
+Each ``axil_clk`` edge may carry one write: a clear, a write to ``CTRL`` (which
+stands for ``THRESH`` too, because both only set dirty), or none. Each ``clk``
+edge may detect a framing error. The held data is reduced to the clear bit,
+because the register values take no part in the clear. The held bit has no
+reset and is undefined at power-up, so the checker also fails if the core
+ever reads it before a load.
+
+Both resets are asserted at any time and start asserted. The minimum reset
+length is modelled by the rule that releases a reset. A core reset is released
+only when the control side has seen ``CORE_READY`` fall and closed its
+request, and a control reset only when the core has seen the request fall and
+dropped its acknowledge. The environment may also fall quiet in any state.
+It then writes nothing, detects no error and asserts no reset until the
+transfer has settled.
+
+4.2 Checks
+----------
+
+The checker keeps its own record of the events that the specification names:
+accepted clears (written with ``CORE_READY`` = 1), loads, captures, detected
+errors, completed handshakes and resets. The table lists the checks.
+
+=================================  ==========================================
+Check                              Failing condition
+=================================  ==========================================
+Clear applied once, after its      The core captures a held clear that no
+write                              clear accepted before the transfer's load
+                                   asked for, or captures one transfer twice
+Clear delivered                    A transfer loaded after an accepted clear
+                                   reaches the core without it
+Later error kept                   A ``FRAMING_ERROR`` detected when no
+                                   accepted clear was still waiting for its
+                                   capture is cleared before a new clear is
+                                   written or the core is reset
+No clear in core reset             The core takes a held clear while
+                                   ``rst_n`` is asserted
+Clear after ``CORE_READY`` rose    The first transfer after ``CORE_READY``
+                                   rises carries a clear written before it
+                                   rose
+``CFG_BUSY`` held                  ``CFG_BUSY`` is 0 between an accepted
+                                   clear and the end of the handshake of the
+                                   transfer that carries it
+Held data stable                   A load while the core may still capture,
+                                   or a capture of a transfer not loaded
+No deadlock                        A quiet state from which no rule changes
+                                   the state (Rumur's deadlock check), or any
+                                   state from which no state is reachable
+                                   with both resets released, the core
+                                   configured, ``CFG_BUSY`` = 0 and no clear
+                                   waiting (liveness)
+=================================  ==========================================
+
+4.3 Left out
+------------
+
+The model leaves out the register values and their strobes, the AXI4-Lite
+channels and their timing, the status snapshot that copies ``FRAMING_ERROR``
+back to ``STATUS``, the counters and the reset synchronizers. It does not
+measure latency, so the 32-cycle wait after ``CFG_BUSY`` falls (the interface
+description, section 5.2) is not checked. The pytest cases of the reference
+model cover the register behaviour at transaction level, with ``STATUS``
+reads, strobes and the status copy.
+
+4.4 Findings
+------------
+
+The model passes, and it shows two points where the interface description,
+section 6, is looser than the design.
+
+#. A control reset drops the request, but a request that the core's first
+   synchronizer stage has already sampled still reaches the capture, up to two
+   ``clk`` cycles after the request fell. The held data has no reset, so a
+   clear in that transfer is applied. The rule "applied if the core captured
+   it before the request fell" holds only if "fell" is read as "was seen by
+   the core to fall". A clear is never applied by a later transfer.
+#. In the first ``axil_clk`` cycle in which ``CORE_READY`` reads 0 after a core
+   reset, ``CFG_BUSY`` can still read 0, because dirty is set on the next
+   edge. A clear written in that cycle is dropped as the specification
+   requires, and ``CFG_BUSY`` reads 1 from the next cycle on.
+
+4.5 Broken variants
+-------------------
+
+The model was run once on each of the deliberately broken copies in the table,
+which were not kept. Every one failed, on the check of section 4.2 that the
+table names. These runs used one thread, so the search and the state counts
+repeat exactly. The release 1.0 testbench has no case with a clear, so none
+of these counterexamples is covered by a bench run yet.
+
+==============================  ========================================  ======================
+Variant                         Counterexample                            Failing check, states
+==============================  ========================================  ======================
+Pending clear not cleared by    A clear is loaded and applied. A later    Clear applied once,
+the load                        ``CTRL`` write loads the still pending    1,181
+                                flag, and that transfer clears again.
+Clear applied while the         An error detected after the capture,      Later error kept, 771
+synchronized request is high,   with the request still high, is cleared.
+not only in the capture cycle
+Request synchronizer and        A request that rises while the core is    No clear in core
+acknowledge without core reset  in reset is captured in reset with the    reset, 1,023
+                                held clear.
+Pending clear set while         A clear written in core reset is carried  Clear after
+``CORE_READY`` is 0             by the first transfer after               ``CORE_READY`` rose,
+                                ``CORE_READY`` rises.                     51
+A ``CTRL`` write clears the     A clear followed by a ``CTRL`` write      Clear delivered, 996
+pending flag                    before the load is lost.
+``CFG_BUSY`` without the        ``CFG_BUSY`` falls with the request,      ``CFG_BUSY`` held, 852
+synchronized acknowledge        before the acknowledge is seen to fall.
+Clear sets the pending flag     ``CFG_BUSY`` stays 0 after a clear, and   ``CFG_BUSY`` held, 369
+but not dirty                   no transfer is loaded.
+Request kept high while dirty,  A clear written while a transfer is open  No deadlock, 309
+to merge writes into the open   keeps the request high, and the next
+transfer                        load waits for it to fall. With the
+                                deadlock check off, the liveness check
+                                fails on the same variant.
+Acknowledge as a one-cycle      The synchronized request is still high    Clear applied once,
+pulse                           after the pulse, and the core captures    240
+                                the same transfer again.
+Control reset released without  A stale request pulse is captured after   Held data stable, 266
+waiting for the core            release, as a transfer that was never
+                                loaded.
+Core request synchronizer       The pulse of a transfer dropped by a      Held data stable, 368
+without reset                   core reset is captured after release.
+==============================  ========================================  ======================
+
+5. Decisions
 ============
 
 The writer of the models had to decide the following.
@@ -184,12 +340,24 @@ The writer of the models had to decide the following.
    second grant can meet a lane that is already writing.
 #. The DCT data check uses the order of DCT records at the merger, which is
    the order in which the DMA stream delivers them to the DCT encoder.
+#. The clear model is clocked flop by flop and not message by message,
+   because its rules depend on which edge loads, captures and detects. The
+   checker's record of accepted clears follows the wording of the
+   specification, section 9, so the checks compare the flops against that
+   wording and against the order of events across the two clocks.
+#. The minimum reset length is a release condition and not a count of edges.
+   A count would multiply the states without adding an order of events.
+#. A handshake that waits forever can always be left by a reset, so
+   reachability alone would pass it. The quiet environment of section 4.1
+   removes that way out for the deadlock and liveness checks. A quiet state
+   that cannot settle stutters on its clock edges, which Rumur's default
+   deadlock check reports.
 
 The rules that the models settled for the design are listed in the
 specification, section 18. None of them contradicts the interfaces of the
 units.
 
-5. Results
+6. Results
 ==========
 
 The table gives the results of ``make model`` as committed. Times are wall
@@ -200,14 +368,16 @@ Model               States      Rules fired  Time (s)  Result
 ==================  ==========  ===========  ========  ======
 ``order_slots``     13,040,132  46,540,982   183       pass
 ``cache_pipeline``  1,644,720   3,857,834    42        pass
+``framing_clear``   1,278       5,890        below 1   pass
 ==================  ==========  ===========  ========  ======
 
-6. Broken variants
+7. Broken variants
 ==================
 
-Each model was also run once on deliberately broken copies, which were not
-kept. Every one failed, and every counterexample is covered by a bench run,
-as the table shows.
+The order and cache models were also run once on deliberately broken copies,
+which were not kept. Every one failed, and every counterexample is covered by
+a bench run, as the table shows. The variants of the clear model are given in
+section 4.5.
 
 =========================  ==============================  ====================
 Variant                    Counterexample                  Bench scenario

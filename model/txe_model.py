@@ -411,3 +411,229 @@ class Encoder:
 
 def encode(frames, lanes=DEFAULT_LANES):
     return Encoder(lanes).encode(frames)
+
+
+# ----------------------------------------------------------------------------
+# Control registers
+# ----------------------------------------------------------------------------
+
+ADDRESS_ID = 0x000
+ADDRESS_INFO = 0x004
+ADDRESS_CTRL = 0x008
+ADDRESS_THRESH = 0x00C
+ADDRESS_STATUS = 0x010
+ADDRESS_FRAME_COUNT = 0x014
+ADDRESS_BLOCK_COUNT = 0x018
+ADDRESS_DCT_COUNT = 0x01C
+
+ID_VALUE = 0x54584531
+STATUS_CORE_READY = 1 << 0
+STATUS_CFG_BUSY = 1 << 1
+STATUS_FRAMING_ERROR = 1 << 2
+RESPONSE_OKAY = 0
+
+
+def is_clear(address, data, strobe):
+    return address == ADDRESS_STATUS and bool(strobe & 1) and bool(data & STATUS_FRAMING_ERROR)
+
+
+@dataclass
+class Transfer:
+    config: Config
+    clear: bool
+    captured: bool = False
+
+
+class ControlRegisters:
+    """Registers and both crossings at the level of transfers.
+
+    Every method is one event. A write made in the cycle of a load is
+    modelled as a write right after transfer_load(), because the held data
+    takes the values from before that edge.
+    """
+
+    def __init__(self, lanes=DEFAULT_LANES):
+        self.lanes = lanes
+
+        # core side
+        self.core_in_reset = False
+        self.core_config = None
+        self.core_framing_error = False
+        self.core_counts = [0, 0, 0]
+
+        # control side, just after both resets with CORE_READY still 0
+        self.control_in_reset = False
+        self.core_ready = False
+        self.ctrl = DEFAULT_CTRL
+        self.thresh = DEFAULT_THRESH
+        self.dirty = True
+        self.pending_clear = False
+        self.transfer = None
+        self.framing_error_copy = False
+        self.count_copies = [0, 0, 0]
+
+    # ------------------------------------------------------------------
+    # Control port
+    # ------------------------------------------------------------------
+
+    @property
+    def cfg_busy(self):
+        return self.dirty or self.transfer is not None
+
+    @property
+    def status(self):
+        return (int(self.core_ready) * STATUS_CORE_READY
+                | int(self.cfg_busy) * STATUS_CFG_BUSY
+                | int(self.framing_error_copy) * STATUS_FRAMING_ERROR)
+
+    def read(self, address):
+        self._check_port()
+        values = {
+            ADDRESS_ID: ID_VALUE,
+            ADDRESS_INFO: self.lanes,
+            ADDRESS_CTRL: self.ctrl,
+            ADDRESS_THRESH: self.thresh,
+            ADDRESS_STATUS: self.status,
+            ADDRESS_FRAME_COUNT: self.count_copies[0],
+            ADDRESS_BLOCK_COUNT: self.count_copies[1],
+            ADDRESS_DCT_COUNT: self.count_copies[2],
+        }
+        return values.get(address, 0)
+
+    def write(self, address, data, strobe=0xF):
+        self._check_port()
+        if address == ADDRESS_CTRL:
+            if strobe & 1:
+                self.ctrl = data & 0x3
+            self.dirty = True
+        elif address == ADDRESS_THRESH:
+            if strobe & 1:
+                self.thresh = (self.thresh & 0xFF00) | (data & 0x00FF)
+            if strobe & 2:
+                self.thresh = (self.thresh & 0x00FF) | (data & 0xFF00)
+            self.dirty = True
+        elif is_clear(address, data, strobe) and self.core_ready:
+            self.dirty = True
+            self.pending_clear = True
+        return RESPONSE_OKAY
+
+    def access(self, read_address, write_address, data, strobe=0xF):
+        """Read and write taking effect on one edge: the read sees the old value."""
+        value = self.read(read_address)
+        return value, self.write(write_address, data, strobe)
+
+    def _check_port(self):
+        if self.control_in_reset:
+            raise RuntimeError("control port accepts nothing in reset")
+
+    # ------------------------------------------------------------------
+    # Configuration transfer
+    # ------------------------------------------------------------------
+
+    @property
+    def can_load(self):
+        return (not self.control_in_reset and self.core_ready and self.dirty
+                and self.transfer is None)
+
+    def transfer_load(self):
+        if not self.can_load:
+            return False
+        self.transfer = Transfer(Config.from_registers(self.ctrl, self.thresh),
+                                 self.pending_clear)
+        self.dirty = False
+        self.pending_clear = False
+        return True
+
+    def core_capture(self, framing_error=False):
+        """Capture of the open transfer, with a framing error detected in that cycle or not."""
+        if self.core_in_reset or self.transfer is None or self.transfer.captured:
+            return False
+        self.transfer.captured = True
+        self.core_config = self.transfer.config
+        if self.transfer.clear:
+            self.core_framing_error = False
+        if framing_error:
+            self.core_framing_error = True
+        return True
+
+    def transfer_complete(self):
+        if self.transfer is None or not self.transfer.captured:
+            return False
+        self.transfer = None
+        return True
+
+    def run_transfer(self, framing_error=False):
+        return (self.transfer_load() and self.core_capture(framing_error)
+                and self.transfer_complete())
+
+    # ------------------------------------------------------------------
+    # Core events and status copy
+    # ------------------------------------------------------------------
+
+    def framing_error_detected(self):
+        if self.core_in_reset:
+            raise RuntimeError("core detects nothing in reset")
+        self.core_framing_error = True
+
+    def count(self, frames=0, blocks=0, dcts=0):
+        if self.core_in_reset:
+            raise RuntimeError("core counts nothing in reset")
+        for index, amount in enumerate((frames, blocks, dcts)):
+            self.core_counts[index] = (self.core_counts[index] + amount) & 0xFFFFFFFF
+
+    def status_copy(self):
+        if self.control_in_reset:
+            return False
+        self.framing_error_copy = self.core_framing_error
+        self.count_copies = list(self.core_counts)
+        return True
+
+    # ------------------------------------------------------------------
+    # Resets. Each lasts until the other side has seen it.
+    # ------------------------------------------------------------------
+
+    def core_reset_begin(self):
+        self.core_in_reset = True
+        self.core_config = None
+        self.core_framing_error = False
+        self.core_counts = [0, 0, 0]
+        if not self.control_in_reset:
+            self._core_not_ready()
+
+    def core_reset_end(self, ready=True):
+        self.core_in_reset = False
+        if ready:
+            self.core_ready_rise()
+
+    def core_ready_rise(self):
+        if self.control_in_reset or self.core_in_reset:
+            raise RuntimeError("CORE_READY rises only with both sides out of reset")
+        self.core_ready = True
+
+    def core_reset(self):
+        self.core_reset_begin()
+        self.core_reset_end()
+
+    def control_reset_begin(self):
+        self.control_in_reset = True
+        self.ctrl = DEFAULT_CTRL
+        self.thresh = DEFAULT_THRESH
+        self.framing_error_copy = False
+        self.count_copies = [0, 0, 0]
+        self._core_not_ready()
+
+    def control_reset_end(self, ready=True):
+        self.control_in_reset = False
+        if ready and not self.core_in_reset:
+            self.core_ready_rise()
+
+    def control_reset(self):
+        self.control_reset_begin()
+        self.control_reset_end()
+
+    def _core_not_ready(self):
+        # the request falls, so a transfer the core has not captured is dropped
+        self.core_ready = False
+        self.dirty = True
+        self.pending_clear = False
+        self.transfer = None

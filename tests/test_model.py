@@ -13,9 +13,11 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from txe_decoder import DecodeError, decode  # noqa: E402
-from txe_model import (TYPE_CLUSTER, TYPE_DCT, TYPE_EXACT, TYPE_MASK1, Block, Config,  # noqa: E402
-                       Encoder, Frame, classify, color_hash, encode, histogram,
-                       refresh_component, select_seeds, stream_beats)
+from txe_model import (ADDRESS_CTRL, ADDRESS_STATUS, ADDRESS_THRESH, DEFAULT_THRESH,  # noqa: E402
+                       RESPONSE_OKAY, STATUS_CFG_BUSY, STATUS_CORE_READY,
+                       STATUS_FRAMING_ERROR, TYPE_CLUSTER, TYPE_DCT, TYPE_EXACT, TYPE_MASK1, Block,
+                       Config, ControlRegisters, Encoder, Frame, classify, color_hash, encode,
+                       histogram, refresh_component, select_seeds, stream_beats)
 
 
 def gray(level, cb=128, cr=128):
@@ -374,6 +376,330 @@ def test_encoder_keeps_state_across_calls():
     encoder.encode_frame(one_frame(blocks))
     encoder.encode_frame(one_frame(blocks))
     assert [result.hits for result in encoder.results] == [[False, False], [False, False]]
+
+
+# ----------------------------------------------------------------------------
+# STATUS and the FRAMING_ERROR clear
+# ----------------------------------------------------------------------------
+
+def running():
+    registers = ControlRegisters(7)
+    registers.core_ready_rise()
+    assert registers.run_transfer()
+    return registers
+
+
+def with_error():
+    registers = running()
+    registers.framing_error_detected()
+    registers.status_copy()
+    assert registers.read(ADDRESS_STATUS) == STATUS_CORE_READY | STATUS_FRAMING_ERROR
+    return registers
+
+
+def clear(registers):
+    return registers.write(ADDRESS_STATUS, STATUS_FRAMING_ERROR, 0x1)
+
+
+def test_status_after_power_up():
+    registers = ControlRegisters(7)
+    assert registers.read(ADDRESS_STATUS) == STATUS_CFG_BUSY
+    assert not registers.can_load
+    registers.core_ready_rise()
+    assert registers.read(ADDRESS_STATUS) == STATUS_CORE_READY | STATUS_CFG_BUSY
+    assert registers.run_transfer()
+    assert registers.read(ADDRESS_STATUS) == STATUS_CORE_READY
+    assert registers.core_config == Config()
+
+
+def test_clear_reaches_core_with_next_transfer():
+    registers = with_error()
+    assert clear(registers) == RESPONSE_OKAY
+    assert registers.read(ADDRESS_STATUS) == (STATUS_CORE_READY | STATUS_CFG_BUSY
+                                              | STATUS_FRAMING_ERROR)
+    assert registers.transfer_load() and registers.transfer.clear
+    assert registers.core_framing_error
+    assert registers.core_capture()
+    assert not registers.core_framing_error
+    assert registers.cfg_busy
+    assert registers.transfer_complete()
+
+    # the copy taken before the capture still shows the flag
+    assert registers.read(ADDRESS_STATUS) == STATUS_CORE_READY | STATUS_FRAMING_ERROR
+    registers.status_copy()
+    assert registers.read(ADDRESS_STATUS) == STATUS_CORE_READY
+
+
+@pytest.mark.parametrize("data, strobe", [
+    (0x00000000, 0xF),
+    (0x00000003, 0xF),
+    (0xFFFFFFFB, 0xF),
+    (0x00000004, 0xE),
+    (0x00000004, 0x0),
+    (0x00000400, 0x2),
+    (0x00040000, 0x4),
+    (0x04000000, 0x8),
+])
+def test_status_write_without_clear_changes_nothing(data, strobe):
+    registers = with_error()
+    assert registers.write(ADDRESS_STATUS, data, strobe) == RESPONSE_OKAY
+    assert registers.read(ADDRESS_STATUS) == STATUS_CORE_READY | STATUS_FRAMING_ERROR
+    assert not registers.can_load and not registers.pending_clear
+    assert registers.core_framing_error
+
+
+def test_error_in_capture_cycle_wins_and_uses_up_clear():
+    registers = with_error()
+    clear(registers)
+    assert registers.run_transfer(framing_error=True)
+    assert registers.core_framing_error
+
+    registers.write(ADDRESS_CTRL, 0x1)
+    assert registers.transfer_load() and not registers.transfer.clear
+    assert registers.core_capture() and registers.transfer_complete()
+    assert registers.core_framing_error
+
+
+def test_clear_while_transfer_without_clear_is_open():
+    registers = with_error()
+    registers.write(ADDRESS_CTRL, 0x2)
+    assert registers.transfer_load() and not registers.transfer.clear
+    clear(registers)
+    assert registers.core_capture() and registers.core_framing_error
+    assert registers.transfer_complete()
+    assert registers.cfg_busy and registers.pending_clear
+
+    assert registers.transfer_load() and registers.transfer.clear
+    assert registers.core_capture() and not registers.core_framing_error
+    assert registers.cfg_busy
+    assert registers.transfer_complete() and not registers.cfg_busy
+
+
+def test_clear_while_transfer_with_clear_is_open():
+    registers = with_error()
+    clear(registers)
+    assert registers.transfer_load() and registers.transfer.clear
+    clear(registers)
+    assert registers.core_capture() and not registers.core_framing_error
+    registers.framing_error_detected()
+    assert registers.transfer_complete() and registers.cfg_busy
+
+    # the second write clears the error detected after the first capture
+    assert registers.transfer_load() and registers.transfer.clear
+    assert registers.core_capture() and not registers.core_framing_error
+    assert registers.transfer_complete() and not registers.cfg_busy
+
+
+def test_two_clears_before_transfer_merge():
+    registers = with_error()
+    clear(registers)
+    clear(registers)
+    assert registers.run_transfer() and not registers.core_framing_error
+    assert not registers.cfg_busy
+    registers.framing_error_detected()
+
+    registers.write(ADDRESS_THRESH, 0x40)
+    assert registers.transfer_load() and not registers.transfer.clear
+    assert registers.core_capture() and registers.transfer_complete()
+    assert registers.core_framing_error
+
+
+def test_clear_then_ctrl_before_transfer_opens():
+    registers = with_error()
+    clear(registers)
+    registers.write(ADDRESS_CTRL, 0x0)
+    assert registers.run_transfer()
+    assert registers.core_config == Config(DEFAULT_THRESH, False, False)
+    assert not registers.core_framing_error and not registers.cfg_busy
+
+
+def test_ctrl_after_clear_transfer_opened_keeps_later_error():
+    registers = with_error()
+    clear(registers)
+    assert registers.transfer_load()
+    registers.write(ADDRESS_CTRL, 0x0)
+    assert registers.core_capture() and not registers.core_framing_error
+    registers.framing_error_detected()
+    assert registers.transfer_complete() and registers.cfg_busy
+
+    assert registers.transfer_load() and not registers.transfer.clear
+    assert registers.core_capture() and registers.transfer_complete()
+    assert registers.core_config == Config(DEFAULT_THRESH, False, False)
+    assert registers.core_framing_error and not registers.cfg_busy
+
+
+def test_clear_in_load_cycle_waits_for_next_transfer():
+    registers = with_error()
+    registers.write(ADDRESS_CTRL, 0x1)
+    assert registers.transfer_load()
+    clear(registers)
+    assert not registers.transfer.clear and registers.pending_clear
+    assert registers.core_capture() and registers.transfer_complete()
+    assert registers.core_framing_error
+    assert registers.run_transfer() and not registers.core_framing_error
+
+
+def test_control_reset_keeps_core_error():
+    registers = with_error()
+    registers.control_reset_begin()
+    assert registers.core_framing_error
+    registers.control_reset_end(ready=False)
+    assert registers.read(ADDRESS_STATUS) == STATUS_CFG_BUSY
+    registers.core_ready_rise()
+    assert registers.read(ADDRESS_STATUS) == STATUS_CORE_READY | STATUS_CFG_BUSY
+    registers.status_copy()
+    assert registers.read(ADDRESS_STATUS) & STATUS_FRAMING_ERROR
+
+
+def test_control_reset_drops_clear_not_yet_loaded():
+    registers = with_error()
+    clear(registers)
+    registers.control_reset()
+    assert not registers.pending_clear
+    assert registers.transfer_load() and not registers.transfer.clear
+    assert registers.core_capture() and registers.transfer_complete()
+    assert registers.core_framing_error
+
+
+def test_control_reset_after_capture_keeps_clear_applied():
+    registers = with_error()
+    clear(registers)
+    assert registers.transfer_load() and registers.core_capture()
+    registers.control_reset()
+    assert not registers.core_framing_error
+    assert registers.run_transfer() and not registers.core_framing_error
+
+
+def test_control_reset_before_capture_drops_clear():
+    registers = with_error()
+    clear(registers)
+    assert registers.transfer_load()
+    registers.control_reset_begin()
+    assert not registers.core_capture()
+    registers.control_reset_end()
+    assert registers.transfer_load() and not registers.transfer.clear
+    assert registers.core_capture() and registers.transfer_complete()
+    assert registers.core_framing_error
+
+
+def test_core_reset_during_clear_transfer():
+    registers = with_error()
+    clear(registers)
+    assert registers.transfer_load()
+    registers.core_reset_begin()
+    assert not registers.core_framing_error
+    assert registers.transfer is None and not registers.pending_clear
+    assert registers.read(ADDRESS_STATUS) == STATUS_CFG_BUSY | STATUS_FRAMING_ERROR
+    registers.core_reset_end()
+    registers.framing_error_detected()
+
+    assert registers.transfer_load() and not registers.transfer.clear
+    assert registers.core_capture() and registers.transfer_complete()
+    assert registers.core_framing_error
+
+
+@pytest.mark.parametrize("window", ["in reset", "before CORE_READY rises"])
+def test_clear_while_core_not_ready_is_dropped(window):
+    registers = with_error()
+    registers.core_reset_begin()
+    if window == "before CORE_READY rises":
+        registers.core_reset_end(ready=False)
+    assert clear(registers) == RESPONSE_OKAY
+    assert not registers.pending_clear and not registers.core_framing_error
+    assert registers.read(ADDRESS_STATUS) & STATUS_CFG_BUSY
+    if window == "in reset":
+        registers.core_reset_end(ready=False)
+    registers.framing_error_detected()
+    registers.core_ready_rise()
+
+    assert registers.transfer_load() and not registers.transfer.clear
+    assert registers.core_capture() and registers.transfer_complete()
+    assert registers.core_framing_error
+
+
+def test_clear_written_after_core_ready_rises_is_carried():
+    registers = with_error()
+    registers.core_reset()
+    registers.framing_error_detected()
+    clear(registers)
+    assert registers.run_transfer() and not registers.core_framing_error
+
+
+def test_clear_and_status_read_on_one_edge():
+    registers = with_error()
+    value, response = registers.access(ADDRESS_STATUS, ADDRESS_STATUS, STATUS_FRAMING_ERROR, 0x1)
+    assert response == RESPONSE_OKAY
+    assert value == STATUS_CORE_READY | STATUS_FRAMING_ERROR
+    assert registers.read(ADDRESS_STATUS) & STATUS_CFG_BUSY
+
+
+def test_transfer_carries_register_values_at_load():
+    registers = running()
+    registers.write(ADDRESS_THRESH, 0x1234, 0x1)
+    registers.write(ADDRESS_CTRL, 0x2)
+    assert registers.read(ADDRESS_THRESH) == 0x0134
+    assert registers.transfer_load()
+    registers.write(ADDRESS_THRESH, 0x5600, 0x2)
+    assert registers.core_capture() and registers.transfer_complete()
+    assert registers.core_config == Config(0x0134, False, True)
+    assert registers.run_transfer()
+    assert registers.core_config == Config(0x5634, False, True)
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_random_events_keep_clear_rules(seed):
+    rng = random.Random(seed)
+    registers = running()
+    unloaded = False        # accepted clear not yet in a loaded transfer
+    protected = False       # error that no written clear may reach
+    for _ in range(3000):
+        event = rng.randrange(10)
+        if registers.control_in_reset:
+            if event < 5:
+                registers.control_reset_end()
+            continue
+        if registers.core_in_reset:
+            if event < 5:
+                registers.core_reset_end(ready=rng.random() < 0.5)
+            continue
+        if event == 0:
+            clear(registers)
+            if registers.core_ready:
+                unloaded, protected = True, False
+        elif event == 1:
+            registers.write(ADDRESS_CTRL, rng.randrange(4))
+        elif event == 2:
+            was_clear_pending = unloaded
+            if registers.transfer_load():
+                assert registers.transfer.clear == was_clear_pending
+                unloaded = False
+        elif event == 3:
+            error = rng.random() < 0.3
+            transfer = registers.transfer
+            if registers.core_capture(error) and transfer.clear and not error:
+                assert not protected
+        elif event == 4:
+            registers.transfer_complete()
+        elif event == 5:
+            registers.framing_error_detected()
+            in_flight = registers.transfer is not None and registers.transfer.clear \
+                and not registers.transfer.captured
+            protected = not (unloaded or in_flight)
+        elif event == 6:
+            registers.status_copy()
+        elif event == 7 and not registers.core_ready:
+            registers.core_ready_rise()
+        elif event == 8 and rng.random() < 0.1:
+            registers.core_reset_begin()
+            unloaded = protected = False
+        elif event == 9 and rng.random() < 0.1:
+            registers.control_reset_begin()
+            unloaded = False
+
+        if protected:
+            assert registers.core_framing_error
+        if unloaded or (registers.transfer is not None and registers.transfer.clear):
+            assert registers.cfg_busy
 
 
 # ----------------------------------------------------------------------------

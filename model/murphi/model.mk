@@ -5,7 +5,7 @@
 
 MURPHI_DIR     ?= model/murphi
 MURPHI_BUILD   ?= build/murphi
-MURPHI_MODELS  ?= order_slots cache_pipeline
+MURPHI_MODELS  ?= order_slots cache_pipeline framing_clear
 MURPHI_THREADS ?= 4
 MURPHI_LIMIT_S ?= 300
 
