@@ -49,12 +49,18 @@ views equal to the rebuilt ones (``rebuilt``, 9 of 9), and the figures written
 to ``runs/signoff.csv``. Every own check passed after it, and the make run
 ended with status 0. ``runs/signoff_excerpt.rst`` holds the verdict lines.
 
+The table gives the figures of the run. Setup slack is the sign-off figure,
+the worst of the setup, output setup and recovery checks, and hold slack the
+worst of the hold, output hold and removal checks. The check that sets each
+figure is named in parentheses. The slack rows are read from the report of
+the release run below, which timed the same layout.
+
 ==============================  ==========================================
 Figure                          Value
 ==============================  ==========================================
-Setup slack, func               +0.274 ns slow, +1.595 typical, +2.100 fast
-Hold slack, func                +0.296 ns slow, +0.171 typical, +0.082 fast
-Setup and hold slack, shift     +2.478 ns slow, +0.110 ns fast
+Setup slack, func               +0.274 ns slow (setup), +0.868 typical and +1.081 fast (output setup)
+Hold slack, func                +0.296 ns slow, +0.171 typical, +0.082 fast (hold)
+Setup and hold slack, shift     +1.748 ns slow (recovery), +0.110 ns fast (hold)
 Insertion, late, derated        2.358 ns slow, 1.511 typical, 1.016 fast
 Port registers, spread          181 ps from the mean at the slow corner
 Clock slew at registers         117 ps at the typical corner
@@ -73,6 +79,18 @@ passed, the recorded figures among them (26 of 26 within their limits), and
 frozen, levels and faults not applicable, in 24 minutes. ``make ci`` passed on
 clean clones of ``6209392`` and ``b594c01`` with an empty home folder, in 12
 and 11 minutes.
+
+Section 3 of ``runs/signoff_excerpt.rst`` is written from this run's report by
+``make excerpt``. It gives the worst slack of every check by mode and corner,
+with its path, and the worst setup path of func at the slow corner, the worst
+hold path of func at the fast corner and the worst path of shift. At the
+typical and fast corners the worst func check is the output setup to
+``scan_out``, which keeps the 5.0 ns budget of the test ports in func as well
+(+0.868 and +1.081 ns, against +1.595 and +2.100 ns for the setup checks).
+The worst shift check is the recovery from ``rst_n`` at +1.748 ns. The setup
+check of shift, at the enable of the packer's clock gate, has +2.478 ns. In
+shift the reset pin reaches every register through the test_mode bypass and
+the SDC cuts hold from it, so that mode has no removal check.
 
 Left open
 =========

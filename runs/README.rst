@@ -73,7 +73,9 @@ followed:
 * ``08_lane_gate.rst``: lane-level clock gates, the power ratios and RTL freeze
 * ``09_clock_structure.rst``: unit and SRAM gates, the clock trunk and the insertion
 * ``10_release.rst``: hand-off views, the clean sign-off and release 1.0
-* ``signoff_excerpt.rst``: verdict lines and worst path of the signed-off run
+* ``signoff_excerpt.rst``: verdict lines of the signed-off run and the
+  release run, and the slack of every check with the worst paths of the
+  release run (section 3, written by ``make excerpt``)
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, as the
 sign-off command wrote them with ``--record``. It is compared with every

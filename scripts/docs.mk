@@ -20,7 +20,7 @@ DOC_ABSTRACT     = $(if $(DOC_LEF),--lef $(DOC_LEF))
 # --draft writes the integration tables although hand-off views are missing.
 DOC_FLAGS       ?=
 
-.PHONY: power-doc
+.PHONY: power-doc excerpt
 
 power-doc:
 	$(PYTHON) scripts/power_tables.py --commit $(DOC_COMMIT) \
@@ -31,3 +31,13 @@ power-doc:
 	    --stitch-log $(DOC_LAYOUT_DIR)/5_scan_stitch.log --sources signoff/txe.sources.toml \
 	    --def $(DOC_LAYOUT_DIR)/final.def --views $(DOC_VIEWS_DIR) --committed-views views \
 	    --out doc/integration_tables.rst
+
+# Slack tables and worst paths of one sign-off run
+EXCERPT_SIGNOFF_DIR ?= build/signoff/txe
+EXCERPT_TITLE       ?= 3. Slack and worst paths
+EXCERPT_COMMIT      ?= $(DOC_COMMIT)
+EXCERPT_OUT         ?= runs/signoff_excerpt.rst
+
+excerpt:
+	$(PYTHON) scripts/signoff_excerpt.py --signoff $(EXCERPT_SIGNOFF_DIR) --title "$(EXCERPT_TITLE)" \
+	    --commit $(EXCERPT_COMMIT) --out $(EXCERPT_OUT)
