@@ -23,6 +23,9 @@ TOOL_VERSIONS = gatesyn laypnr poppy eqcheck
 # The router's summary line on global-route congestion, kept in the logs' excerpts
 PNR_CONGESTION_MESSAGE = GRT-9010
 
+# Synthesis run: output folder, sources
+synth_command = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl $(1) $(2)
+
 # Simulation runs: file list, top, seed
 sim_rtl   = $(SIM) -f $(1) --top $(2) --seed $(3)
 sim_gates = $(SIM) -nospecify -f $(1) --top $(2) --seed $(3)
@@ -64,7 +67,7 @@ $(SYNTH_STAMP): FORCE
 synth: $(SYNTH_NET)
 
 $(SYNTH_NET): $(SYNTH_STAMP)
-	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl $(BUILD_DIR) $(RTL_FILES) \
+	$(call synth_command,$(BUILD_DIR),$(RTL_FILES)) \
 	    > $(SYNTH_LOG) 2>&1 || { tail -40 $(SYNTH_LOG); exit 1; }
 	grep -E 'FLOW-040|clock gates|synth.tcl:' $(SYNTH_LOG)
 
@@ -78,6 +81,7 @@ EQUIV_ROOT = $(realpath build)/txe
 comma     := ,
 EQUIV_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(CELL_LIB) $(MACRO_LIBS),'$(lib)'))
 LAYOUT_NET ?= $(BUILD_DIR)/final.v
+EQUIV_STAGES ?= $(BUILD_DIR)/synth_stages
 
 # Arguments: folder, netlist, extra options of the reference
 define equiv_run
@@ -86,7 +90,7 @@ define equiv_run
 	$(SYNTH) ref --top txe_top --lib $(CELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) $(3) \
 	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES)
 	@grep -h '^warning .*can pass the end' $(1)/in/findings.txt || true
-	cp -r $(BUILD_DIR)/synth_stages $(1)/in/stages
+	cp -r $(EQUIV_STAGES) $(1)/in/stages
 	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|^threads: .*|threads: $(EQUIV_THREADS)|' \
 	    tools/eqcheck/job.yaml > $(1)/job.yaml
 endef
