@@ -164,6 +164,7 @@ include scripts/checks/checks.mk
 include scripts/docs.mk
 include scripts/views.mk
 include tools/mutants.mk
+include scripts/eco.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -200,6 +201,7 @@ signoff: layout gds
 	$(MAKE) --no-print-directory check-views-sdc || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory report-sram || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

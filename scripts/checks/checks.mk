@@ -6,7 +6,10 @@
 PYTHON          ?= python3
 OPENROAD        ?= openroad
 
-CHECKS_DIR       = $(BUILD_DIR)/checks
+CHECKS_DIR      ?= $(BUILD_DIR)/checks
+CHECK_SYNTH_NET ?= $(SYNTH_NET)
+XCHECK_FILES    ?= tests/xcheck/files.f
+XCHECK_RTL      ?= $(RTL_FILES)
 FINAL_DEF       ?= $(BUILD_DIR)/final.def
 FINAL_NET       ?= $(BUILD_DIR)/final.v
 FINAL_GDS       ?= $(BUILD_DIR)/final.gds
@@ -28,7 +31,7 @@ own-checks:
 # ----------------------------------------------------------------------------
 # Clock gating share, on the synthesized and the final netlist
 # ----------------------------------------------------------------------------
-check-clock-gating: $(SYNTH_NET) $(FINAL_NET)
+check-clock-gating: $(CHECK_SYNTH_NET) $(FINAL_NET)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for netlist in $^; do \
@@ -42,11 +45,11 @@ check-clock-gating: $(SYNTH_NET) $(FINAL_NET)
 # Simulations
 # ----------------------------------------------------------------------------
 # The command lines come from tools.mk (sim_rtl and sim_gates).
-check-xcheck: $(RTL_FILES) tests/xcheck/files.f tests/xcheck/txe_xcheck_tb.sv
+check-xcheck: $(XCHECK_RTL) $(XCHECK_FILES) tests/xcheck/txe_xcheck_tb.sv
 	@mkdir -p $(CHECKS_DIR)
 	@test -n '$(value sim_rtl)' || { echo "FAIL  four-state: no sim_rtl command in tools.mk"; exit 2; }
 	$(PYTHON) scripts/checks/xcheck.py --log $(CHECKS_DIR)/xcheck.log -- \
-	    $(call sim_rtl,tests/xcheck/files.f,txe_xcheck_tb,1)
+	    $(call sim_rtl,$(XCHECK_FILES),txe_xcheck_tb,1)
 
 check-scan: $(FINAL_NET) tests/scan/files.f tests/scan/txe_scan_tb.sv
 	@mkdir -p $(CHECKS_DIR)
