@@ -220,5 +220,5 @@ ci-early: $(BUILD_DIR)/place.def
 ci-gate: layout
 	$(PYTHON) scripts/flow_gate.py $(BUILD_DIR)/final_timing.rpt
 
-ci: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout
-	@echo "CI: model tests, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed"
+ci: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout ci-eco1 eco1-layout equiv-eco1
+	@echo "CI: model tests, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed, and for ECO 1 sign-off lock/design/bench/mutants, the ECO layout and its equivalence"

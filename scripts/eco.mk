@@ -19,6 +19,9 @@ ECO1_PLAN_LIBS = $(addprefix --lib ,$(CELL_LIB) $(MACRO_LIBS))
 # patched layout with the new netlist is proved afterwards in any case.
 ECO1_EXACT     = u_csr.
 
+# The constraints' fanout limit, which the patch keeps on the nets it loads
+ECO1_MAX_FANOUT = 8
+
 .PHONY: eco1-src eco1-synth eco1-layout eco1-gds equiv-eco1 signoff-eco1 ci-eco1
 
 # A step runs again when the content of one of its inputs changes
@@ -66,8 +69,9 @@ eco1-synth: $(ECO1_DIR)/synth.v
 # ----------------------------------------------------------------------------
 $(ECO1_DIR)/eco_plan.txt: $(ECO1_DIR)/plan.inputs
 	cd scripts/eco && $(PYTHON) plan.py $(abspath $(ECO1_START_NET)) $(abspath $(ECO1_DIR)/synth.v) \
-	    $(ECO1_PLAN_LIBS) --prefix eco1 --exact $(ECO1_EXACT) --out $(abspath $@) \
-	    | tee $(abspath $(ECO1_DIR)/eco_plan.log)
+	    $(ECO1_PLAN_LIBS) --prefix eco1 --exact $(ECO1_EXACT) --max-fanout $(ECO1_MAX_FANOUT) --out $(abspath $@) \
+	    > $(abspath $(ECO1_DIR)/eco_plan.log) 2>&1 || { cat $(ECO1_DIR)/eco_plan.log; rm -f $@; exit 1; }
+	@cat $(ECO1_DIR)/eco_plan.log
 
 $(ECO1_DIR)/1_eco_patch.odb: $(ECO1_DIR)/1_eco_patch.inputs
 	$(ECO1_ENV) SIGNOFF_MODE=flow TXE_ECO_START=$(ECO1_START) TXE_ECO_PLAN=$(ECO1_DIR)/eco_plan.txt \

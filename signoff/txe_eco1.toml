@@ -32,14 +32,14 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "gates of the old cones that the FRAMING_ERROR clear replaces"
 except = ["_110255_", "_073813_", "_110106_", "_089647_"]
 
-# Targets of the ECO's plan: 20 gates and 2 scan flops added, the 4 gates
-# above removed, no cell moved. The patch changes the pins of 55 nets, 4 nets
+# Targets of the ECO's plan: 22 gates and 2 scan flops added, the 4 gates
+# above removed, no cell moved. The patch changes the pins of 56 nets, 4 nets
 # go with the removed gates, and in the plan's trial route the router moved
-# 18 neighbouring nets as well, so at most 77 nets are rerouted.
+# 21 neighbouring nets as well, so at most 81 nets are rerouted.
 [[goal]]
 figure = "cells_added"
-min    = 22
-max    = 22
+min    = 24
+max    = 24
 
 [[goal]]
 figure = "cells_removed"
@@ -52,7 +52,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 77
+max    = 81
 
 # ----------------------------------------------------------------------------
 # Hand-off views of release 1.1, rebuilt by make views-eco1

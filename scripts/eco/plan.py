@@ -17,6 +17,7 @@ parser.add_argument("--width", type=int, default=16384)
 parser.add_argument("--exact", action="append", default=[],
                     help="register prefix whose next state is compared over every input pattern")
 parser.add_argument("--exact-inputs", type=int, default=22)
+parser.add_argument("--max-fanout", type=int, default=8)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -282,8 +283,10 @@ def layout_net(net):
             return mapped[net]
     value = new_sim.value(net)
     if value in by_value and (key is not None or same_function(net, by_value[value])):
-        mapped[net] = by_value[value]
-        return mapped[net]
+        # A gate already at its fanout limit is copied rather than loaded further
+        if key is not None or fanout(by_value[value]) < args.max_fanout - 1:
+            mapped[net] = by_value[value]
+            return mapped[net]
     if key is not None:
         sys.exit(f"plan: leaf {key} of the new netlist has no net in the layout")
     driver, pin = new.drivers[net]
@@ -299,6 +302,13 @@ def layout_net(net):
         emit("connect", cell, input_pin, net_word(layout_net(input_net)))
     emit("connect", cell, pin, output)
     return output
+
+
+added_loads = {}
+
+
+def fanout(net):
+    return len(layout.loads.get(net, [])) + added_loads.get(net, 0)
 
 
 def net_support(netlist, net):
@@ -340,6 +350,8 @@ def same_function(new_net, layout_net_name):
 def net_word(net):
     if isinstance(net, tuple):
         return new.cells[new_registers[net[1]]][1][net[2]]
+    if net in layout.drivers or net in layout.loads:
+        added_loads[net] = added_loads.get(net, 0) + 1
     return net
 
 
@@ -414,6 +426,14 @@ while stack:
             stack.append(input_net)
 for name in dead:
     emit("removed", name, layout.cells[name][0])
+
+# Loads that the patch adds to nets of the layout, less those of removed gates
+for net, extra in sorted(added_loads.items()):
+    removed_loads = sum(1 for name, _ in layout.loads.get(net, []) if name in dead)
+    removed_loads += sum(1 for name, pin in replaced if layout.cells[name][1][pin] == net)
+    total = len(layout.loads.get(net, [])) + extra - removed_loads
+    if total > args.max_fanout:
+        sys.exit(f"plan: net {net} would drive {total} pins, over the limit of {args.max_fanout}")
 
 summary = (f"PLAN registers_added {len(added)} registers_changed {len(data_targets)} "
            f"gates_changed {len(gate_targets)} cells_added {count['cell'] + len(added)} "
