@@ -16,7 +16,10 @@ kept. Rows R1 to R9 come from the review of the first plan, and rows S1 and S2
 from the review of the corrected plan. Rows C1 to C9 come from an independent
 review of the clock and gating structure after the unit and SRAM gates were
 added, which was given the requirements and the plan only and read the RTL and
-the clock tree stage of the flow. The table gives each failing case, its
+the clock tree stage of the flow. Rows E1 to E9 come from an independent
+review of the ``FRAMING_ERROR`` clear of release 1.1, given only the
+specification and the change before its RTL was written, and row E10
+from writing its testbench. The table gives each failing case, its
 severity, the change made and the run or check that covers it. Bench runs are
 named by their ``+test=`` value.
 
@@ -137,6 +140,58 @@ C9    Idle losses: the status         Low   No change. Idle cell power is   ``ma
       every handshake round, and the        record 09).
       FIFO and staging SRAM clocks
       run while data waits.
+E1    Write on the load edge: a       High  A write on the load edge is     ``clear`` (clear moved
+      clear (or CTRL write) on the          not in that transfer. Dirty     over the load edge),
+      edge at which a queued                and the pending clear stay      model tests,
+      transfer loads its held data          set, and the next transfer      ``framing_clear``
+      was in no rule, and if the            carries it (interface
+      load won, the clear was lost          description, section 6).
+      while CFG_BUSY still fell.
+E2    Control reset while the         High  The outcome is given by time:   ``clear_reset``
+      clear's request is high: the          dropped if the reset comes      (control reset at each
+      core can still capture it from        before the request rises,       core cycle of the
+      its first synchronizer stage          applied if 4 cycles of ``clk``  transfer),
+      after the request fell, so            or more after, either in        ``framing_clear``
+      "applied if captured before           between, never later.
+      the request fell" was wrong.
+E3    "STATUS reads 0" after a        High  The row says                    ``clear_reset``
+      control reset contradicted the        ``STATUS.FRAMING_ERROR`` reads
+      reset value 0x00000002.               0 until the first status copy.
+E4    An error detected between the   Med.  A clear removes every error     ``clear`` (malformed
+      clear's write and its capture         detected before its capture     beat swept one cycle
+      is cleared, which the rule "an        cycle. One detected in that     at a time)
+      error after the first clear           cycle or later stays set.
+      stays set" did not say.
+E5    STATUS during a core reset and  Med.  Both are stated. ``CFG_BUSY``   ``clear_reset``,
+      CFG_BUSY while ``CORE_READY``         is 1 from the cycle after       ``framing_clear``
+      is 0 were not given.                  ``CORE_READY`` first reads 0.
+                                            ``FRAMING_ERROR`` keeps the
+                                            last copy or reads 0 (E10).
+E6    The 32-cycle rule named no      Med.  It counts from the first read   ``clear``
+      reference read.                       after the clear that returns
+                                            ``CFG_BUSY`` = 0, with no
+                                            reset between, and is derived
+                                            from the status round trip.
+E7    RW1C read-back lags, and a      Low   Stated, with the rule for       Interface description,
+      second clear on a stale 1 can         software.                       section 5.2
+      remove an error detected in
+      between.
+E8    A driver cannot tell release    Low   No new field. Release 1.1       ``clear`` (fails on
+      1.0 from 1.1 by ``ID`` or             returns ``CFG_BUSY`` = 1 after  release 1.0 at
+      ``INFO``.                             a clear, release 1.0 does not.  "CFG_BUSY should be
+                                                                            1")
+E9    The clear's latencies were      Low   The capture bound includes the  ``clear``
+      taken from release 1.0                extra cycle (53.3 ns), and the
+      measurements without a                ``clear`` run measures the
+      metastable cycle.                     transfer length.
+E10   Found by the testbench: during  Med.  Release 1.0 behaviour, kept:    ``clear_reset``
+      a core reset the core reloads         ``STATUS`` then reads 0 or the  (accepts either value)
+      the status snapshot with reset        last copy, both allowed. A
+      values, so a copy in flight           torn copy in that window is
+      when the reset begins can take        listed as open. A later change
+      them, and the held data               would stop the load while the
+      changes while the control side        core is in reset.
+      may capture it.
 ====  ==============================  ====  ==============================  ======================
 
 2. Protocol model findings

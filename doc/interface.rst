@@ -317,8 +317,10 @@ that carries the clear               The control side drops the request and
 Clear written while the core is in   Dropped, with an OKAY response. The
 reset (``CORE_READY`` = 0)           core's ``FRAMING_ERROR`` is 0 in reset.
                                      ``STATUS.FRAMING_ERROR`` keeps the last
-                                     copy until the first status copy after
-                                     the core reset. ``CFG_BUSY`` is 1 from
+                                     copy, or reads 0 if a copy in flight
+                                     when the reset began took the reset
+                                     values, until the first status copy
+                                     after the core reset. ``CFG_BUSY`` is 1 from
                                      the cycle after ``CORE_READY`` first
                                      reads 0.
 Clear and ``STATUS`` read taking     The read returns the value before the

@@ -509,8 +509,11 @@ scheme, running continuously. The control side copies the snapshot on the
 rising edge of its synchronized request.
 
 Because neither held data register has a reset, a reset on either side drops
-only a request or an acknowledge and never changes data that the other side
-may be capturing. Every crossing path is constrained to at most 6.667 ns.
+only a request or an acknowledge. One exception is known: while the core is
+in reset its status snapshot is loaded with the reset values on every cycle,
+so a copy that the control side takes within two cycles of ``axil_clk`` of a
+core reset's start can hold reset values, or a mix of old and reset values.
+The copy is right again after the first transfer that follows the reset. Every crossing path is constrained to at most 6.667 ns.
 
 10. Resets
 ==========
