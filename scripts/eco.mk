@@ -33,7 +33,7 @@ $(ECO1_DIR)/$(1).inputs: $(2) FORCE
 endef
 
 $(eval $(call eco1_stamp,src,$(ECO1_SOURCES)))
-$(eval $(call eco1_stamp,synth,$(ECO1_SRC)/design.json $(ECO1_RTL) $(SDC_FILES) tools/synth.tcl))
+$(eval $(call eco1_stamp,synth,$(ECO1_RTL) $(SDC_FILES) tools/synth.tcl))
 $(eval $(call eco1_stamp,plan,$(ECO1_START_NET) $(ECO1_DIR)/synth.v scripts/eco/plan.py scripts/eco/netlist.py))
 $(eval $(call eco1_stamp,1_eco_patch,$(ECO1_START) $(ECO1_DIR)/eco_plan.txt $(FLOW_SETUP) $(FLOW_DIR)/eco_patch.tcl))
 $(eval $(call eco1_stamp,final,$(ECO1_DIR)/1_eco_patch.odb $(FLOW_SETUP) $(FLOW_DIR)/eco_route.tcl))
@@ -54,6 +54,8 @@ $(ECO1_SRC)/design.json: $(ECO1_DIR)/src.inputs
 	$(PYTHON) scripts/eco/design_paths.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1_DIR)/design.json
 	sed -e 's|^rtl/|$(ECO1_SRC)/rtl/|' -e 's|^tests/|$(ECO1_SRC)/tests/|' \
 	    $(ECO1_SRC)/tests/xcheck/files.f > $(ECO1_DIR)/xcheck_files.f
+
+$(ECO1_RTL) $(ECO1_DIR)/design.json $(ECO1_DIR)/xcheck_files.f: $(ECO1_SRC)/design.json ;
 
 eco1-src: $(ECO1_SRC)/design.json
 
