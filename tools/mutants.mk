@@ -20,7 +20,10 @@
 # tests/mutants/lockstep/ run prove_lockstep.py, which first proves the
 # invariants that the header names on the original RTL and then a miter that
 # compares every register, with those invariants assumed. Its engines, from
-# the header, are tried in turn, each with the full time-out.
+# the header, are tried in turn, each with the full time-out. Patches in
+# tests/mutants/window/ run prove_window.py, which proves with both clocks
+# free that the ports differ only where the harness allows, then finds a
+# trace in which they do.
 
 MUTANT_DIR            = build/mutant_proofs
 MUTANT_TIMEOUT       ?= 2400
@@ -29,9 +32,10 @@ MUTANT_LOCKSTEP_JOBS ?= 2
 
 MUTANT_PATCHES          = $(sort $(wildcard tests/mutants/*.patch))
 MUTANT_LOCKSTEP_PATCHES = $(sort $(wildcard tests/mutants/lockstep/*.patch))
-MUTANT_OPEN_PATCHES     = $(sort $(wildcard tests/mutants/open/*.patch))
+MUTANT_WINDOW_PATCHES   = $(sort $(wildcard tests/mutants/window/*.patch))
 MUTANT_SANITY_PATCHES   = $(sort $(wildcard tests/mutants/sanity/*.patch))
 MUTANT_LOCKSTEP_SANITY  = $(sort $(wildcard tests/mutants/lockstep/sanity/*.patch))
+MUTANT_WINDOW_SANITY    = $(sort $(wildcard tests/mutants/window/sanity/*.patch))
 
 # Arguments: script, patches, folder, result line that passes, parallel jobs
 define mutant_run
@@ -48,17 +52,15 @@ define mutant_run
 	exit $$status
 endef
 
-.PHONY: mutant-proofs mutant-proofs-open mutant-proofs-sanity
+.PHONY: mutant-proofs mutant-proofs-sanity
 
 mutant-proofs:
 	$(call mutant_run,prove.py,$(MUTANT_PATCHES),$(MUTANT_DIR),PROOF PASS,$(MUTANT_JOBS))
 	$(call mutant_run,prove_lockstep.py,$(MUTANT_LOCKSTEP_PATCHES),$(MUTANT_DIR)/lockstep,PROOF PASS,$(MUTANT_LOCKSTEP_JOBS))
-
-# These have no finished proof, so they fail until one finishes
-mutant-proofs-open:
-	$(call mutant_run,prove_lockstep.py,$(MUTANT_OPEN_PATCHES),$(MUTANT_DIR)/open,PROOF PASS,$(MUTANT_LOCKSTEP_JOBS))
+	$(call mutant_run,prove_window.py,$(MUTANT_WINDOW_PATCHES),$(MUTANT_DIR)/window,PROOF PASS,$(MUTANT_LOCKSTEP_JOBS))
 
 # A flow that can tell a real difference must fail each of these
 mutant-proofs-sanity:
 	$(call mutant_run,prove.py,$(MUTANT_SANITY_PATCHES),$(MUTANT_DIR)/sanity,PROOF DIFFERENT,$(MUTANT_JOBS))
 	$(call mutant_run,prove_lockstep.py,$(MUTANT_LOCKSTEP_SANITY),$(MUTANT_DIR)/lockstep/sanity,PROOF DIFFERENT,$(MUTANT_LOCKSTEP_JOBS))
+	$(call mutant_run,prove_window.py,$(MUTANT_WINDOW_SANITY),$(MUTANT_DIR)/window/sanity,PROOF DIFFERENT,$(MUTANT_LOCKSTEP_JOBS))
