@@ -178,6 +178,9 @@ def main():
     top = fields['scope']
     cuts = fields.get('cut', '').split()
     invariants = [str(HERE / name) for name in fields.get('invariants', '').split()]
+    assumptions = [str(HERE / name) for name in fields.get('assumptions', '').split()]
+    invariant_top = fields.get('invariant-scope', top)
+    invariant_cuts = fields.get('invariant-cut', fields.get('cut', '')).split()
     observed = [str(HERE / name) for name in fields.get('observe', '').split()]
     unchecked = fields.get('except', '').split()
     engine = fields.get('engine', 'abc pdr')
@@ -204,29 +207,36 @@ def main():
     def sources(copy):
         return models + [str(work / copy / name) for name in design['files']]
 
-    def build(name, files, lower):
+    def build(name, files, lower, scope=top, scope_cuts=cuts):
         flat = work / f'{name}_flat.json'
-        if not run_yosys(work, f'{name}_flat', flatten_commands(top, files, macro_libs, constants, cuts, flat, lower)):
+        commands = flatten_commands(scope, files, macro_libs, constants, scope_cuts, flat, lower)
+        if not run_yosys(work, f'{name}_flat', commands):
             return False
         result = subprocess.run([sys.executable, str(HERE / 'gate_enables.py'), str(flat),
-                                 str(work / f'{name}.json'), top] + cuts, capture_output=True, text=True)
+                                 str(work / f'{name}.json'), scope] + scope_cuts, capture_output=True, text=True)
         if result.returncode != 0:
             print(result.stdout + result.stderr)
             return False
         return True
 
-    cut_cells = ' '.join(f't:{cut}*' for cut in cuts)
-    boxes = f'expose -evert t:RM_* t:txe_proof_array* {cut_cells}'.strip()
+    def box_command(scope_cuts):
+        cut_cells = ' '.join(f't:{cut}*' for cut in scope_cuts)
+        return f'expose -evert t:RM_* t:txe_proof_array* {cut_cells}'.strip()
 
-    # Step 1: the invariants hold on the original
-    if invariants:
-        if not build('invariants', sources('original') + invariants, 'assert'):
+    boxes = box_command(cuts)
+
+    # Step 1: the invariants hold on the original. Assumptions of the miter
+    # are bound into the module that the miter scopes, so at a wider
+    # invariant scope they are proven for every instance of it.
+    if invariants or assumptions:
+        if not build('invariants', sources('original') + invariants + assumptions, 'assert',
+                     invariant_top, invariant_cuts):
             print(f'PROOF FAIL {args.patch.name}: the invariants were not read')
             return 1
         script = [
             f'read_json {work / "invariants.json"}',
-            boxes,
-            f'rename {top} invariants',
+            box_command(invariant_cuts),
+            f'rename {invariant_top} invariants',
             'hierarchy -top invariants',
             'setundef -zero',
             'setundef -init -zero',
@@ -245,7 +255,10 @@ def main():
     # Step 2: both copies step alike under the invariants. Every register
     # and each observed wire is compared, so the miter's property is
     # inductive and needs no search for a pairing.
-    if not build('gold', sources('original') + invariants + observed, 'assume'):
+    # Invariants bound into a wider scope cannot be read at the miter's own
+    # scope. Their part at this scope is carried by the assumptions.
+    assumed = assumptions + (invariants if invariant_top == top else [])
+    if not build('gold', sources('original') + assumed + observed, 'assume'):
         print(f'PROOF FAIL {args.patch.name}: gold was not read')
         return 1
     if not build('gate', sources('mutated') + observed, 'assert'):
