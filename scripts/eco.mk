@@ -22,7 +22,7 @@ ECO1_EXACT     = u_csr.
 # The constraints' fanout limit, which the patch keeps on the nets it loads
 ECO1_MAX_FANOUT = 8
 
-.PHONY: eco1-src eco1-synth eco1-layout eco1-gds equiv-eco1 signoff-eco1 ci-eco1
+.PHONY: eco1-src eco1-synth eco1-layout eco1-gds eco1-picture equiv-eco1 signoff-eco1 ci-eco1
 
 # A step runs again when the content of one of its inputs changes
 define eco1_stamp
@@ -105,10 +105,14 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final_gds.inputs
 eco1-layout: $(ECO1_DIR)/final.def $(ECO1_DIR)/final_timing.rpt
 eco1-gds: $(ECO1_DIR)/final.gds
 
-$(ECO1_DIR)/final.png: $(ECO1_DIR)/final.def $(FLOW_DIR)/picture.tcl
-	TXE_DEF=$(ECO1_DIR)/final.def TXE_PNG=$(abspath $@) TXE_CLOCK=true QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_init $(FLOW_DIR)/picture.tcl > $(ECO1_DIR)/final_picture.log 2>&1 \
-	    || { tail -20 $(ECO1_DIR)/final_picture.log; exit 1; }
+# The new cells in red around the control unit, for doc/figures
+$(ECO1_DIR)/eco_cells.png: $(ECO1_DIR)/final.def scripts/eco/picture.py
+	$(PYTHON) scripts/eco/picture.py $(ECO1_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	    --new eco1_ --new u_csr.u_cfg_cdc.clear_pending --new u_csr.u_cfg_cdc.hold_clear \
+	    --area 1650 1320 2060 1750 --out $@
+
+eco1-picture: $(ECO1_DIR)/eco_cells.png
+	cp $< doc/figures/txe_eco1_cells.png
 
 # The routed netlist of the ECO against its patched RTL, from the new
 # synthesis's stages
