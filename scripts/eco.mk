@@ -22,7 +22,7 @@ ECO1_EXACT     = u_csr.
 # The constraints' fanout limit, which the patch keeps on the nets it loads
 ECO1_MAX_FANOUT = 8
 
-.PHONY: eco1-src eco1-synth eco1-layout eco1-gds eco1-picture equiv-eco1 signoff-eco1 ci-eco1
+.PHONY: eco1-src eco1-synth eco1-layout eco1-gds eco1-picture eco1-report equiv-eco1 signoff-eco1 ci-eco1
 
 # A step runs again when the content of one of its inputs changes
 define eco1_stamp
@@ -120,6 +120,25 @@ equiv-eco1: $(ECO1_DIR)/final.v $(ECO1_DIR)/synth.v
 	$(MAKE) --no-print-directory equiv-layout RTL_FILES="$(ECO1_RTL)" LAYOUT_NET=$(ECO1_DIR)/final.v \
 	    EQUIV_ROOT=$(realpath build)/txe_eco1 EQUIV_STAGES=$(ECO1_DIR)/synth_stages
 
+# Slack through the new gates and into the new and changed registers, with
+# the sign-off extraction of the ECO layout, one session for each corner
+ECO1_ENDPOINTS = u_csr.u_cfg_cdc.clear_pending*/D u_csr.u_cfg_cdc.hold_clear*/D u_csr.u_cfg_cdc.dirty*/D \
+                 u_csr.u_status_cdc.core_framing_error*/D u_csr.u_status_cdc.u_count_gate.u_cell/GATE
+
+eco1-report: $(ECO1_DIR)/final.odb
+	@mkdir -p $(ECO1_DIR)/checks
+	@status=0; \
+	for corner in slow fast; do \
+	    spef=$$(ls $(ECO1_SIGNOFF_DIR)/parasitics/$${corner}_*.spef) || exit 1; \
+	    for mode in func shift; do \
+	        log=$(ECO1_DIR)/checks/eco_slack_$${mode}_$$corner.log; \
+	        $(ECO1_ENV) SIGNOFF_MODE=$$mode TXE_CORNER=$$corner TXE_SPEF=$$spef TXE_ECO_PREFIX=eco1 \
+	            TXE_ECO_ENDPOINTS='$(ECO1_ENDPOINTS)' $(PNR) $(FLOW_DIR)/eco_report.tcl > $$log 2>&1 || status=1; \
+	        grep '^ECO_SLACK' $$log || { echo "FAIL  ECO slack: no figures in $$log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO
 # ----------------------------------------------------------------------------
@@ -145,6 +164,7 @@ signoff-eco1: eco1-layout eco1-gds
 	$(MAKE) --no-print-directory check-views-sdc-eco1 || status=1; \
 	$(MAKE) --no-print-directory check-views-eco1 || status=1; \
 	$(MAKE) --no-print-directory report-sram $(ECO1_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco1-report || status=1; \
 	exit $$status
 
 # CI: the ECO configuration's lock, design, bench and mutants on the patched sources
