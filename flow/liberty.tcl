@@ -47,54 +47,14 @@ foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\]
     dict set references $clock $pin
 }
 
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-set data_inputs {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clock_ports} {
-        lappend data_inputs [get_full_name $port]
-    }
-}
-set data_inputs [lsort $data_inputs]
-set data_outputs [lsort [lmap port [all_outputs] { get_full_name $port }]]
+lassign [data_port_names] data_inputs data_outputs
 
-# Per port and edge: worst slack at each input, and the latest and earliest
-# arrival at each output, which is the clock-to-output delay from the clock
-# pin since the clocks have no source latency.
-proc port_timing {label} {
-    set lines {}
-    foreach name $::data_inputs {
-        set port [get_ports $name]
-        foreach side {max min} {
-            foreach edge {rise fall} {
-                set slack [get_property $port slack_${side}_$edge]
-                if {abs($slack) < 1e6} {
-                    lappend lines [join [list input $name $side $edge $label [format %.6f $slack]] \t]
-                }
-            }
-        }
-    }
-    foreach name $::data_outputs {
-        set port [get_ports $name]
-        foreach side {max min} {
-            foreach edge {rise fall} {
-                set ends [sta::find_timing_paths -path_delay $side -${edge}_to $port \
-                    -group_path_count 1 -endpoint_path_count 1]
-                if {[llength $ends]} {
-                    set arrival [expr {[[lindex $ends 0] data_arrival_time] * 1e9}]
-                    lappend lines [join [list output $name $side $edge $label [format %.6f $arrival]] \t]
-                }
-            }
-        }
-    }
+proc port_timing {condition} {
+    set lines [port_timing_lines $condition $::data_inputs $::data_outputs]
     dict for {clock pin} $::references {
         set early [reference_arrival $pin $clock min]
         set late  [reference_arrival $pin $clock max]
-        lappend lines [join [list reference $clock $pin $label $early $late] \t]
+        lappend lines [join [list reference $clock $pin $condition $early $late] \t]
     }
     return $lines
 }
@@ -114,6 +74,29 @@ foreach line $derate_lines {
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 lappend lines {*}[port_timing derated]
+
+# ----------------------------------------------------------------------------
+# Derated port timing across the table axes
+# ----------------------------------------------------------------------------
+# The output tables are the flat arrival and slew at each outside load, and
+# the constraint tables follow the flat slack at each input slew. No input
+# reaches an output without a register, so the outputs are timed with the
+# last input slew left on the ports. A changed load leaves the delay of an
+# extracted net at the load that it was first timed with, so the
+# parasitics are read again at each load.
+
+set input_slews {0.010 0.050 0.100 0.200 0.400 0.800 1.600}
+foreach slew $input_slews {
+    set_input_transition $slew [get_ports $data_inputs]
+    lappend lines {*}[port_timing_lines slew=$slew $data_inputs {}]
+}
+
+set output_loads {0.000 0.005 0.010 0.020 0.040 0.080 0.160 0.300}
+foreach load $output_loads {
+    set_load -pin_load $load [get_ports $data_outputs]
+    read_signoff_spef $::env(TXE_VIEWS_SPEF)
+    lappend lines {*}[port_timing_lines load=$load {} $data_outputs]
+}
 
 # Leakage of the whole block, which the view script adds to the model
 with_output_to_variable power_report report_power

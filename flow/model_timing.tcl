@@ -21,4 +21,9 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
-write_endpoint_slack $::env(TXE_VIEWS_OUT)
+# Port timing at several loads and slews, or every endpoint under the SDC
+if {[info exists ::env(TXE_VIEWS_SWEEP)]} {
+    write_port_sweep $::env(TXE_VIEWS_OUT) $::env(TXE_VIEWS_SWEEP)
+} else {
+    write_endpoint_slack $::env(TXE_VIEWS_OUT)
+}

@@ -10,6 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent / "views"))
 from slack_table import PORT_GROUPS, port_group, read_slacks  # noqa: E402
+from liberty_tables import interpolation_bound, read_model  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -195,6 +196,162 @@ def check_model(runs, relative, absolute):
     return ok
 
 
+# ----------------------------------------------------------------------------
+# Model against flat timing at other loads and slews
+# ----------------------------------------------------------------------------
+# Figures of the port sweep: name, side, table kind and the Liberty side
+# whose tables the timer reads for it
+SWEEP_FIGURES = [
+    ("input setup", "input", "max", "setup_rising", "late"),
+    ("input hold", "input", "min", "hold_rising", "early"),
+    ("output setup", "output", "max", "rising_edge", "late"),
+    ("output hold", "output", "min", "rising_edge", "early"),
+    ("output slew max", "output", "max", "rising_edge", "late"),
+    ("output slew min", "output", "min", "rising_edge", "early"),
+]
+
+
+def read_sweep(path):
+    """{(direction, port, side, edge, condition): {"slack", "slew", "arrival"}}."""
+    table = {}
+    with open(path) as lines:
+        for line in lines:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "input" and len(fields) == 7:
+                table[tuple(fields[:5])] = {"slack": float(fields[5]), "slew": float(fields[6])}
+            elif fields[0] == "output" and len(fields) == 8:
+                table[tuple(fields[:5])] = {"arrival": float(fields[5]), "slew": float(fields[6]),
+                                            "slack": float(fields[7])}
+            elif line.strip():
+                raise ValueError(f"{path}: line not understood: {line.strip()}")
+    if not table:
+        raise ValueError(f"{path}: no port timing")
+    return table
+
+
+def condition_label(direction, condition):
+    slew, load = condition.split("/")
+    if direction == "input":
+        return "driver slew" if slew == "sdc" else f"slew {float(slew) * 1000:.0f} ps"
+    return f"load {float(load) * 1000:.0f} fF"
+
+
+def shown(direction, condition, port_load):
+    """Inputs are judged by slew at the SDC's port load, outputs by load at the SDC's slews."""
+    slew, load = condition.split("/")
+    if direction == "input":
+        return abs(float(load) - port_load) < 1e-9
+    return slew == "sdc"
+
+
+def interpolation_allowance(figure, direction, edge, port, record, condition, models):
+    """Tolerance of one port figure: the exact limit plus the table's interpolation bound."""
+    _, _, side, kind, model_side = figure
+    pin = models[model_side].get(port)
+    if pin is None:
+        return None
+    if direction == "input":
+        point = record["slew"]
+        tables = [f"{edge}_constraint"]
+    else:
+        point = float(condition.split("/")[1]) + pin["capacitance"]
+        tables = [f"{edge}_transition"] if figure[0].startswith("output slew") else [f"cell_{edge}"]
+    bound = 0.0
+    for table in tables:
+        arc = pin["arcs"].get((kind, table))
+        if arc is None:
+            return None
+        bound = max(bound, interpolation_bound(arc[0], arc[1], point))
+    return bound
+
+
+def unconstrained_input(key, models):
+    """An input without a constraint arc in the model. The timer gives such a port, unconnected in the
+    netlist, its input delay as slack."""
+    if key[0] != "input":
+        return False
+    pin = models["late"].get(key[1])
+    wanted = "setup_rising" if key[2] == "max" else "hold_rising"
+    return pin is None or not any(kind == wanted for kind, _ in pin["arcs"])
+
+
+def check_sweep(runs, relative, absolute, port_load):
+    ok = True
+    failures = []
+    print(f"{'corner':<7} {'port group':<17} {'figure':<16} {'condition':<13} {'model':>9} {'flat':>9} "
+          f"{'largest':>9} {'limit':>9} {'interp.':>9}")
+    for corner, model_path, flat_path, late_path, early_path in runs:
+        model = read_sweep(model_path)
+        flat = read_sweep(flat_path)
+        models = {"late": read_model(late_path), "early": read_model(early_path)}
+        conditions = sorted({key[4] for key in flat}, key=lambda c: (c.split("/")[0] != "sdc", c))
+        skipped = set()
+        for key in sorted(set(flat) ^ set(model)):
+            if unconstrained_input(key, models):
+                skipped.add(key[1])
+            if port_group(key[1]) in (None, "reset") or unconstrained_input(key, models):
+                continue
+            ok = False
+            failures.append(f"FAIL {corner} {key[1]} {key[2]} {key[3]} {key[4]}: only in the "
+                            f"{'model' if key in model else 'flat'} sweep")
+        rows = {}
+        for key in sorted(set(flat) & set(model)):
+            direction, port, side, edge, condition = key
+            group = port_group(port)
+            if group is None or group == "reset" or not shown(direction, condition, port_load):
+                continue
+            if unconstrained_input(key, models):
+                skipped.add(port)
+                continue
+            for figure in SWEEP_FIGURES:
+                name, figure_direction, figure_side, _, _ = figure
+                if figure_direction != direction or figure_side != side:
+                    continue
+                quantity = "slew" if name.startswith("output slew") else "slack"
+                ours, theirs = model[key][quantity], flat[key][quantity]
+                bound = interpolation_allowance(figure, direction, edge, port, model[key], condition, models)
+                if bound is None:
+                    ok = False
+                    failures.append(f"FAIL {corner} {group} {name} {condition_label(direction, condition)}: "
+                                    f"no {figure[3]} table for {port}")
+                    continue
+                limit = max(absolute, relative * abs(theirs)) + bound
+                difference = ours - theirs
+                row = rows.setdefault((group, name, condition), {"model": [], "flat": [], "worst": (0.0, None),
+                                                                 "limit": None, "bound": 0.0, "over": []})
+                row["model"].append(ours)
+                row["flat"].append(theirs)
+                if abs(difference) >= abs(row["worst"][0]):
+                    row["worst"] = (difference, port)
+                    row["limit"] = limit
+                row["bound"] = max(row["bound"], bound)
+                if abs(difference) > limit:
+                    row["over"].append((abs(difference) - limit, port, edge, ours, theirs, limit))
+        for group, _ in PORT_GROUPS:
+            for figure in SWEEP_FIGURES:
+                name, direction = figure[0], figure[1]
+                for condition in conditions:
+                    row = rows.get((group, name, condition))
+                    if row is None:
+                        continue
+                    pick = max if name.startswith("output slew") else min
+                    label = condition_label(direction, condition)
+                    if row["over"]:
+                        ok = False
+                        excess, port, edge, ours, theirs, limit = max(row["over"])
+                        failures.append(f"FAIL {corner} {group} {name} at {label}: {len(row['over'])} ports over, "
+                                        f"worst {port} {edge}, model {ours:.4f} ns, flat {theirs:.4f} ns, "
+                                        f"limit {limit:.4f} ns")
+                    print(f"{corner:<7} {group:<17} {name:<16} {label:<13} {pick(row['model']):9.4f} "
+                          f"{pick(row['flat']):9.4f} {row['worst'][0]:9.4f} {row['limit']:9.4f} "
+                          f"{row['bound']:9.4f}{'  over' if row['over'] else ''}")
+        if skipped:
+            print(f"{corner}: inputs without constraint arcs, not compared: {' '.join(sorted(skipped))}")
+    for failure in failures:
+        print(failure)
+    return ok
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef")
 parser.add_argument("--def", dest="def_file")
@@ -203,11 +360,15 @@ parser.add_argument("--free-layers", default="TopMetal2")
 parser.add_argument("--model", nargs=3, action="append", default=[],
                     metavar=("CORNER", "MODEL_TSV", "FLAT_TSV"),
                     help="the wrapper's endpoint slacks and sign-off's sta.tsv of one corner")
+parser.add_argument("--sweep", nargs=5, action="append", default=[],
+                    metavar=("CORNER", "MODEL_TSV", "FLAT_TSV", "LATE_LIB", "EARLY_LIB"),
+                    help="port timing of the wrapper and of the flat netlist at several loads and slews")
+parser.add_argument("--port-load", type=float, default=0.020, help="pF, the hand-off SDC's output load")
 parser.add_argument("--relative", type=float, default=0.01)
 parser.add_argument("--absolute", type=float, default=0.0005, help="ns")
 args = parser.parse_args()
 
-if not args.lef and not args.model:
+if not args.lef and not args.model and not args.sweep:
     sys.exit("check_views: nothing to check")
 passed = True
 if args.lef:
@@ -216,5 +377,7 @@ if args.lef:
     passed = check_lef(args.lef, args.def_file, args.block_layers.split(), args.free_layers.split()) and passed
 if args.model:
     passed = check_model(args.model, args.relative, args.absolute) and passed
+if args.sweep:
+    passed = check_sweep(args.sweep, args.relative, args.absolute, args.port_load) and passed
 print("check_views: " + ("PASS" if passed else "FAIL"))
 sys.exit(0 if passed else 1)

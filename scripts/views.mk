@@ -7,17 +7,21 @@
 # Inputs and outputs
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR       ?= build/views
+# A second layout takes the same recipes with its own five folders and
+# configuration (see Release 1.1 below).
 VIEWS_LAYOUT    ?= $(BUILD_DIR)
-VIEWS_ODB       ?= $(VIEWS_LAYOUT)/final.odb
-VIEWS_DEF       ?= $(VIEWS_LAYOUT)/final.def
-VIEWS_GDS       ?= $(VIEWS_LAYOUT)/final.gds
+VIEWS_CONFIG    ?= signoff/txe.toml
 VIEWS_SIGNOFF   ?= build/signoff/views
-VIEWS_SPEF_DIR  ?= $(VIEWS_SIGNOFF)/parasitics
-VIEWS_TIMING    ?= $(VIEWS_SIGNOFF)/timing
-VIEWS_THREADS   ?= 2
+VIEWS_DIR       ?= build/views
 VIEWS_COMMITTED ?= views
-VIEWS_WORK       = $(VIEWS_DIR)/work
+VIEWS_THREADS   ?= 2
+
+VIEWS_ODB       = $(VIEWS_LAYOUT)/final.odb
+VIEWS_DEF       = $(VIEWS_LAYOUT)/final.def
+VIEWS_GDS       = $(VIEWS_LAYOUT)/final.gds
+VIEWS_SPEF_DIR  = $(VIEWS_SIGNOFF)/parasitics
+VIEWS_TIMING    = $(VIEWS_SIGNOFF)/timing
+VIEWS_WORK      = $(VIEWS_DIR)/work
 
 # Short names of the sign-off corners
 CORNER_slow = slow_1p08V_125C
@@ -60,8 +64,8 @@ VIEWS_SIGNOFF_FILES = $(foreach corner,slow typ fast,$(VIEWS_SPEF_DIR)/$(CORNER_
 
 views-signoff-inputs: $(VIEWS_SIGNOFF_STAMP)
 
-$(VIEWS_SIGNOFF_STAMP): $(VIEWS_DEF) $(VIEWS_GDS) $(SDC_FILES) signoff/txe.toml
-	$(SIGNOFF) run signoff/txe.toml --only parasitics,slack -D layout=$(VIEWS_LAYOUT) \
+$(VIEWS_SIGNOFF_STAMP): $(VIEWS_DEF) $(VIEWS_GDS) $(SDC_FILES) $(VIEWS_CONFIG) signoff/txe_common.toml
+	$(SIGNOFF) run $(VIEWS_CONFIG) --only parasitics,slack -D layout=$(VIEWS_LAYOUT) \
 	    --out $(VIEWS_SIGNOFF) -j $(VIEWS_THREADS) || echo "views: sign-off parasitics and slack did not pass, see $(VIEWS_SIGNOFF)"
 	@for file in $(VIEWS_SIGNOFF_FILES); do \
 	    test -s $$file || { echo "views: sign-off did not write $$file"; rm -f $@; exit 1; }; \
@@ -161,41 +165,79 @@ check-views-sdc: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIME_COR
 	        --run $(mode)_$(corner) $(VIEWS_CHECK)/sdc_$(mode)_$(corner).tsv $(VIEWS_TIMING)/$(mode)/$(CORNER_$(corner))/sta.tsv)) \
 	    > $(VIEWS_CHECK)/sdc.rpt; status=$$?; cat $(VIEWS_CHECK)/sdc.rpt; exit $$status
 
-# Arguments: corner, late model, output, early model
+# Arguments: corner, late model, output, early model, SDC, port sweep
 define model_timing
 	@mkdir -p $(dir $(3))
-	$(PYTHON) scripts/views/model_wrapper.py --netlist $(VIEWS_DIR)/txe_top.v --sdc $(VIEWS_DIR)/txe_top_func_$(1).sdc \
+	$(PYTHON) scripts/views/model_wrapper.py --netlist $(VIEWS_DIR)/txe_top.v --sdc $(5) \
 	    --model $(2) --verilog $(basename $(3)).v --out-sdc $(basename $(3)).sdc
 	TXE_VIEWS_SIGNOFF=$(VIEWS_TIMING)/func TXE_VIEWS_CORNER=$(CORNER_$(1)) TXE_VIEWS_MODEL=$(2) TXE_VIEWS_MODEL_EARLY=$(4) \
-	    TXE_VIEWS_LEF=$(VIEWS_DIR)/txe_top.lef \
+	    TXE_VIEWS_LEF=$(VIEWS_DIR)/txe_top.lef $(if $(6),TXE_VIEWS_SWEEP="$(6)") \
 	    TXE_VIEWS_WRAPPER=$(basename $(3)).v TXE_VIEWS_SDC=$(basename $(3)).sdc TXE_VIEWS_OUT=$(3) \
 	    $(VIEWS_TIMER) flow/model_timing.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
 endef
 
 $(VIEWS_CHECK)/model_%.tsv: $(VIEWS_DIR)/txe_top_%_late.lib $(VIEWS_DIR)/txe_top_%_early.lib $(VIEWS_DIR)/txe_top.lef \
         $(VIEWS_DIR)/txe_top.v $(VIEWS_DIR)/txe_top_func_%.sdc flow/model_timing.tcl scripts/views/model_wrapper.py
-	$(call model_timing,$*,$<,$@,$(VIEWS_DIR)/txe_top_$*_early.lib)
+	$(call model_timing,$*,$<,$@,$(word 2,$^),$(VIEWS_DIR)/txe_top_func_$*.sdc)
 
-check-views: $(VIEWS_DIR)/txe_top.lef $(VIEWS_CHECK)/model_slow.tsv $(VIEWS_CHECK)/model_fast.tsv
+# Port timing at other loads and input slews, flat and from the models.
+# Both read the SDC that the models were written with, whose inputs have
+# set slews in place of driving cells, since a driving cell keeps its own
+# slew against set_input_transition. The SDC's own slews come first.
+VIEWS_SWEEP = sdc/0.005 sdc/0.020 sdc/0.100 0.300/0.020
+
+$(VIEWS_CHECK)/flat_sweep_%.tsv: $(VIEWS_WORK)/txe_top_func_%_model.sdc $(VIEWS_DIR)/txe_top_%.spef \
+        flow/endpoint_slack.tcl flow/views_common.tcl
+	@mkdir -p $(dir $@)
+	$(call timing_env,func,$*) TXE_VIEWS_SDC=$< TXE_VIEWS_SWEEP="$(VIEWS_SWEEP)" TXE_VIEWS_OUT=$@ \
+	    $(VIEWS_TIMER) flow/endpoint_slack.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+$(VIEWS_CHECK)/model_sweep_%.tsv: $(VIEWS_DIR)/txe_top_%_late.lib $(VIEWS_DIR)/txe_top_%_early.lib $(VIEWS_DIR)/txe_top.lef \
+        $(VIEWS_DIR)/txe_top.v $(VIEWS_WORK)/txe_top_func_%_model.sdc flow/model_timing.tcl flow/views_common.tcl \
+        scripts/views/model_wrapper.py
+	$(call model_timing,$*,$<,$@,$(word 2,$^),$(word 5,$^),$(VIEWS_SWEEP))
+
+views_sweep_options = $(foreach corner,$(VIEWS_TIME_CORNERS),--sweep $(corner) $(VIEWS_CHECK)/model_sweep_$(corner).tsv \
+    $(VIEWS_CHECK)/flat_sweep_$(corner).tsv $(VIEWS_DIR)/txe_top_$(corner)_late.lib $(VIEWS_DIR)/txe_top_$(corner)_early.lib)
+
+check-views: $(VIEWS_DIR)/txe_top.lef $(foreach corner,$(VIEWS_TIME_CORNERS),$(VIEWS_CHECK)/model_$(corner).tsv \
+        $(VIEWS_CHECK)/model_sweep_$(corner).tsv $(VIEWS_CHECK)/flat_sweep_$(corner).tsv)
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/txe_top.lef --def $(VIEWS_DEF) \
 	    $(foreach corner,$(VIEWS_TIME_CORNERS),\
 	        --model $(corner) $(VIEWS_CHECK)/model_$(corner).tsv $(VIEWS_TIMING)/func/$(CORNER_$(corner))/sta.tsv) \
-	    > $(VIEWS_CHECK)/views.rpt; status=$$?; cat $(VIEWS_CHECK)/views.rpt; exit $$status
+	    $(views_sweep_options) > $(VIEWS_CHECK)/views.rpt; status=$$?; cat $(VIEWS_CHECK)/views.rpt; exit $$status
 
-# The DMA stream's clock-to-output arcs of the slow late model and one pin
-# rectangle of the abstract are changed, and the check must fail on each.
-VIEWS_FAULT = $(VIEWS_DIR)/fault
+.SECONDARY: $(foreach corner,$(VIEWS_TIME_CORNERS),$(VIEWS_CHECK)/flat_sweep_$(corner).tsv)
 
-check-views-fault: $(VIEWS_DIR)/txe_top_slow_late.lib $(VIEWS_DIR)/txe_top.lef $(VIEWS_CHECK)/model_slow.tsv
-	@mkdir -p $(VIEWS_FAULT)
-	$(PYTHON) scripts/views/change_view.py arc $(VIEWS_DIR)/txe_top_slow_late.lib $(VIEWS_FAULT)/txe_top_slow_late.lib
-	$(call model_timing,slow,$(VIEWS_FAULT)/txe_top_slow_late.lib,$(VIEWS_FAULT)/model_slow.tsv,$(VIEWS_DIR)/txe_top_slow_early.lib)
+# The check must fail on each of four changed views:
+#   the DMA stream's clock-to-output arcs of the slow late model, 0.2 ns longer
+#   the DCT link's, steeper with load and equal at the SDC's load
+#   the front-end stream's setup constraints, scalars at the SDC's slew
+#   one pin rectangle of the abstract
+VIEWS_FAULT     = $(VIEWS_DIR)/fault
+SLOW_LATE       = $(VIEWS_DIR)/txe_top_slow_late.lib
+SLOW_EARLY      = $(VIEWS_DIR)/txe_top_slow_early.lib
+SLOW_MODEL_SDC  = $(VIEWS_WORK)/txe_top_func_slow_model.sdc
+SLOW_FLAT_SWEEP = $(VIEWS_CHECK)/flat_sweep_slow.tsv
+
+check-views-fault: $(SLOW_LATE) $(SLOW_EARLY) $(VIEWS_DIR)/txe_top.lef $(VIEWS_CHECK)/model_slow.tsv $(SLOW_FLAT_SWEEP)
+	@mkdir -p $(VIEWS_FAULT)/load $(VIEWS_FAULT)/slew
+	$(PYTHON) scripts/views/change_view.py arc $(SLOW_LATE) $(VIEWS_FAULT)/txe_top_slow_late.lib
+	$(call model_timing,slow,$(VIEWS_FAULT)/txe_top_slow_late.lib,$(VIEWS_FAULT)/model_slow.tsv,$(SLOW_EARLY),$(VIEWS_DIR)/txe_top_func_slow.sdc)
+	$(PYTHON) scripts/views/change_view.py load $(SLOW_LATE) $(VIEWS_FAULT)/load/txe_top_slow_late.lib
+	$(call model_timing,slow,$(VIEWS_FAULT)/load/txe_top_slow_late.lib,$(VIEWS_FAULT)/load/model_sweep_slow.tsv,$(SLOW_EARLY),$(SLOW_MODEL_SDC),$(VIEWS_SWEEP))
+	$(PYTHON) scripts/views/change_view.py slew $(SLOW_LATE) $(VIEWS_FAULT)/slew/txe_top_slow_late.lib --sdc $(SLOW_MODEL_SDC)
+	$(call model_timing,slow,$(VIEWS_FAULT)/slew/txe_top_slow_late.lib,$(VIEWS_FAULT)/slew/model_sweep_slow.tsv,$(SLOW_EARLY),$(SLOW_MODEL_SDC),$(VIEWS_SWEEP))
 	$(PYTHON) scripts/views/change_view.py pin $(VIEWS_DIR)/txe_top.lef $(VIEWS_FAULT)/txe_top.lef
 	$(call expect_failure,FAIL slow DMA stream output setup,$(VIEWS_FAULT)/model.rpt,\
 	    --model slow $(VIEWS_FAULT)/model_slow.tsv $(VIEWS_TIMING)/func/$(CORNER_slow)/sta.tsv)
+	$(call expect_failure,FAIL slow DCT link output setup at load 100 fF,$(VIEWS_FAULT)/load.rpt,\
+	    --sweep slow $(VIEWS_FAULT)/load/model_sweep_slow.tsv $(SLOW_FLAT_SWEEP) $(VIEWS_FAULT)/load/txe_top_slow_late.lib $(SLOW_EARLY))
+	$(call expect_failure,FAIL slow front-end stream input setup at slew 300 ps,$(VIEWS_FAULT)/slew.rpt,\
+	    --sweep slow $(VIEWS_FAULT)/slew/model_sweep_slow.tsv $(SLOW_FLAT_SWEEP) $(VIEWS_FAULT)/slew/txe_top_slow_late.lib $(SLOW_EARLY))
 	$(call expect_failure,FAIL LEF pin s_pix_tdata[0],$(VIEWS_FAULT)/lef.rpt,\
 	    --lef $(VIEWS_FAULT)/txe_top.lef --def $(VIEWS_DEF))
-	@echo "check-views-fault: both changed views failed as expected"
+	@echo "check-views-fault: all four changed views failed as expected"
 
 # Arguments: expected line, report, options of the check
 define expect_failure
@@ -203,3 +245,24 @@ define expect_failure
 	cat $(2)
 	grep -qF '$(1)' $(2) || { echo "check-views-fault: $(2) does not say '$(1)'"; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+# The ECO layout's views take the recipes above with its own folders and
+# sign-off configuration. views-eco1 builds them, and views-commit-eco1,
+# check-views-eco1, check-views-sdc-eco1 and check-views-fault-eco1 follow
+# their release 1.0 namesakes.
+ECO1_LAYOUT    ?= build/txe_eco1
+ECO1_CONFIG    ?= signoff/txe_eco1.toml
+ECO1_SIGNOFF   ?= build/signoff/views_eco1
+ECO1_VIEWS     ?= build/views_eco1
+ECO1_COMMITTED ?= views/eco1
+
+VIEWS_ECO1_TARGETS = views-eco1 views-commit-eco1 check-views-eco1 check-views-sdc-eco1 check-views-fault-eco1
+
+.PHONY: $(VIEWS_ECO1_TARGETS)
+
+$(VIEWS_ECO1_TARGETS):
+	$(MAKE) --no-print-directory $(patsubst %-eco1,%,$@) VIEWS_LAYOUT=$(ECO1_LAYOUT) VIEWS_CONFIG=$(ECO1_CONFIG) \
+	    VIEWS_SIGNOFF=$(ECO1_SIGNOFF) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_COMMITTED=$(ECO1_COMMITTED)

@@ -29,11 +29,11 @@ leakage = None
 for line in open(args.timing):
     fields = line.rstrip("\n").split("\t")
     if fields[0] == "input":
-        port, side, edge, label, slack = fields[1:6]
-        inputs[(port, side, edge, label)] = float(slack)
+        port, side, edge, label, slack, slew = fields[1:7]
+        inputs[(port, side, edge, label)] = (float(slack), float(slew))
     elif fields[0] == "output":
-        port, side, edge, label, arrival = fields[1:6]
-        outputs[(port, side, edge, label)] = float(arrival)
+        port, side, edge, label, arrival, slew = fields[1:7]
+        outputs[(port, side, edge, label)] = (float(arrival), float(slew))
     elif fields[0] == "reference":
         clock, pin, label, early, late = fields[1:6]
         references.setdefault(clock, {"pin": pin})[label] = (float(early), float(late))
@@ -44,6 +44,12 @@ if not inputs or not outputs or not references or leakage is None:
 for clock, reference in references.items():
     if "nominal" not in reference or "derated" not in reference:
         sys.exit(f"liberty_view: {args.timing} lacks a nominal or derated arrival of {clock}")
+
+# Table axes: the input slews and outside loads that the flat timing was swept over
+input_slews = sorted({float(key[3][len("slew="):]) for key in inputs if key[3].startswith("slew=")})
+output_loads = sorted({float(key[3][len("load="):]) for key in outputs if key[3].startswith("load=")})
+if len(input_slews) < 2 or len(output_loads) < 2:
+    sys.exit(f"liberty_view: {args.timing} lacks the slew or load sweep")
 
 
 # Inputs whose budget counts from a reference register. The others (the
@@ -63,15 +69,22 @@ def reference_shift(clock, side):
 # ----------------------------------------------------------------------------
 # Arc corrections
 # ----------------------------------------------------------------------------
-# A constraint moves by the change of the port's flat slack, less the move of
-# the reference arrival that its input delay counts from, since the model
-# counts from the clock pin.
+# At the SDC's input slew, a constraint moves by the change of the port's
+# flat slack, less the move of the reference arrival that its input delay
+# counts from, since the model counts from the clock pin. At every other
+# slew of the sweep it moves further by the change of the derated flat
+# slack from that at the SDC's slew.
 #
 # The writer's clock-to-output tables put the output buffer's lumped delay at
 # the port's wire capacitance plus the load, which lay up to 0.1 ns above the
-# flat arrival with the extracted wire, and above it for min analysis too.
-# Each table is therefore set to the flat derated arrival at the port load of
-# the SDC, and keeps the writer's change with load, scaled by the derate.
+# flat arrival with the extracted wire. Each table is therefore replaced by
+# the flat derated arrival and slew at each outside load of the sweep. The
+# port's wire lies inside these tables, so the output pins carry no
+# capacitance of their own.
+
+def format_axis(values):
+    return ", ".join(f"{value:.5f}" for value in values)
+
 
 def constraint_shift(port, kind, edge, clock):
     side = "max" if kind == "setup" else "min"
@@ -79,37 +92,36 @@ def constraint_shift(port, kind, edge, clock):
     derated = inputs.get((port, side, edge, "derated"))
     if nominal is None or derated is None:
         return None
+    shift = nominal[0] - derated[0]
     if port not in referenced:
-        return nominal - derated
+        return shift
     if kind == "setup":
-        return (nominal - derated) - reference_shift(clock, "late")
-    return (nominal - derated) + reference_shift(clock, "early")
+        return shift - reference_shift(clock, "late")
+    return shift + reference_shift(clock, "early")
 
 
-port_loads = {port: float(load) for load, port in
-              re.findall(r"^set_load -pin_load ([0-9.]+) \[get_ports \{([^}]+)\}\]$", open(args.sdc).read(), re.M)}
+def constraint_table(port, kind, edge, value):
+    """Index and values of a constraint over the input slew, from its value at the SDC's slew."""
+    side = "max" if kind == "setup" else "min"
+    slack, slew = inputs[(port, side, edge, "derated")]
+    points = {round(slew, 6): value}
+    for point in input_slews:
+        swept = inputs.get((port, side, edge, f"slew={point:.3f}"))
+        if swept is None:
+            return None
+        points.setdefault(round(point, 6), value - (swept[0] - slack))
+    index = sorted(points)
+    return index, [points[point] for point in index]
 
 
-def interpolate(index, values, point):
-    """Linear interpolation in a one-dimensional table, as the timer reads it."""
-    for lower in range(len(index) - 1):
-        if point <= index[lower + 1] or lower == len(index) - 2:
-            break
-    span = index[lower + 1] - index[lower]
-    return values[lower] + (values[lower + 1] - values[lower]) * (point - index[lower]) / span
-
-
-def output_table(port, edge, side, pin_capacitance, index, values):
-    nominal = outputs.get((port, "max", edge, "nominal"))
-    derated = outputs.get((port, side, edge, "derated"))
-    if nominal is None or derated is None:
-        return None
-    if port not in port_loads:
-        sys.exit(f"liberty_view: {args.sdc} sets no load on {port}")
-    load = pin_capacitance + port_loads[port]
-    anchor = interpolate(index, values, load)
-    ratio = derated / nominal
-    return [derated + (value - anchor) * ratio for value in values]
+def output_table(port, edge, side, quantity):
+    values = []
+    for load in output_loads:
+        flat = outputs.get((port, side, edge, f"load={load:.3f}"))
+        if flat is None:
+            return None
+        values.append(flat[0] if quantity == "delay" else flat[1])
+    return values
 
 
 def tree_ratio(clock, side):
@@ -123,42 +135,50 @@ def scaled(values, factor, offset=0.0):
 
 pin_pattern = re.compile(r'^    pin\("([^"]+)"\) \{\n.*?^    \}\n', re.M | re.S)
 timing_pattern = re.compile(r'^      timing\(\) \{\n.*?^      \}\n', re.M | re.S)
-table_pattern = re.compile(r'((cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\) \{\s*'
-                           r'(?:index_1\("([^"]*)"\);\s*)?values\(")([^"]*)("\))')
+table_pattern = re.compile(r'(?P<indent>[ ]*)(?P<name>cell_rise|cell_fall|rise_transition|fall_transition|'
+                           r'rise_constraint|fall_constraint)\((?P<template>\w+)\) \{\s*'
+                           r'(?:index_1\("(?P<index>[^"]*)"\);\s*)?values\("(?P<values>[^"]*)"\);\s*\}')
 
 
-def correct_timing(port, group, side, counts, missing, pin_capacitance):
+def table_text(indent, name, template, index, values):
+    return (f'{indent}{name}({template}) {{\n{indent}  index_1("{format_axis(index)}");\n'
+            f'{indent}  values("{",".join(f"{value:.5f}" for value in values)}");\n{indent}}}')
+
+
+def correct_timing(port, group, side, counts, missing):
     related = re.search(r'related_pin : "(\w+)";', group)
     kind = re.search(r"timing_type : (\w+);", group).group(1)
 
     def table(match):
-        name, index, values, tail = match.group(2), match.group(4), match.group(5), match.group(6)
-        edge = "rise" if name.endswith("_rise") or name.startswith("rise") else "fall"
+        name, values = match.group("name"), match.group("values")
+        edge = "rise" if "rise" in name else "fall"
         if kind in ("setup_rising", "hold_rising"):
             clock = related.group(1)
             if clock not in references:
                 sys.exit(f"liberty_view: no reference arrival for clock {clock} of {port}")
-            shift = constraint_shift(port, kind.split("_")[0], edge, clock)
-            if shift is None:
+            if match.group("template") != "scalar":
+                sys.exit(f"liberty_view: constraint {kind} of {port} is not a scalar")
+            check = kind.split("_")[0]
+            shift = constraint_shift(port, check, edge, clock)
+            swept = None if shift is None else constraint_table(port, check, edge, float(values) + shift)
+            if swept is None:
                 missing.append(f"{port} {kind} {edge}")
                 return match.group(0)
             counts[kind] += 1
-            return match.group(1) + scaled(values, 1.0, shift) + tail
+            return table_text(match.group("indent"), name, "input_slew", *swept)
         if kind == "rising_edge":
-            if index is None:
-                sys.exit(f"liberty_view: clock-to-output table of {port} has no index")
-            table = output_table(port, edge, "max" if side == "late" else "min", pin_capacitance,
-                                 [float(value) for value in index.split(",")],
-                                 [float(value) for value in values.split(",")])
-            if table is None:
-                missing.append(f"{port} {kind} {edge}")
+            quantity = "slew" if name.endswith("_transition") else "delay"
+            swept = output_table(port, edge, "max" if side == "late" else "min", quantity)
+            if swept is None:
+                missing.append(f"{port} {kind} {name}")
                 return match.group(0)
             counts[kind] += 1
-            return match.group(1) + ",".join(f"{value:.5f}" for value in table) + tail
+            return table_text(match.group("indent"), name, "output_load", output_loads, swept)
         if kind in ("min_clock_tree_path", "max_clock_tree_path"):
             counts[kind] += 1
-            return match.group(1) + scaled(values, tree_ratio(port, "early" if kind.startswith("min") else "late")) \
-                + tail
+            factor = tree_ratio(port, "early" if kind.startswith("min") else "late")
+            return f'{match.group("indent")}{name}(scalar) {{\n{match.group("indent")}  values("' \
+                   f'{scaled(values, factor)}");\n{match.group("indent")}}}'
         sys.exit(f"liberty_view: arc {kind} of {port} has no correction")
 
     return table_pattern.sub(table, group)
@@ -171,16 +191,29 @@ def corrected(side):
 
     def pin(match):
         port = match.group(1)
-        capacitance = re.search(r"^      capacitance : ([0-9.]+);", match.group(0), re.M)
-        pin_capacitance = float(capacitance.group(1)) if capacitance else 0.0
-        return timing_pattern.sub(lambda group: correct_timing(port, group.group(0), side, counts, missing,
-                                                               pin_capacitance),
+        body = timing_pattern.sub(lambda group: correct_timing(port, group.group(0), side, counts, missing),
                                   match.group(0))
+        if re.search(r"^      direction : output;", body, re.M):
+            body = re.sub(r"^(      capacitance : )[0-9.]+;", r"\g<1>0.0000;", body, count=1, flags=re.M)
+        return body
 
-    result = pin_pattern.sub(pin, text)
+    model = pin_pattern.sub(pin, text)
     if missing:
         sys.exit(f"liberty_view: no flat timing for {len(missing)} arc tables, first {missing[:3]}")
-    return result, counts
+
+    # Templates of the new tables in place of the writer's load template
+    template = re.compile(r"^  lu_table_template\((\w+)\) \{\n.*?^  \}\n", re.M | re.S)
+    found = template.findall(model)
+    if found != ["template_1"]:
+        sys.exit(f"liberty_view: {args.raw} has the templates {found}, not one load template")
+    templates = (f'  lu_table_template(input_slew) {{\n    variable_1 : constrained_pin_transition;\n'
+                 f'    index_1("{format_axis(input_slews)}");\n  }}\n'
+                 f'  lu_table_template(output_load) {{\n    variable_1 : total_output_net_capacitance;\n'
+                 f'    index_1("{format_axis(output_loads)}");\n  }}\n')
+    model = template.sub(lambda match: templates, model)
+    if "template_1" in model:
+        sys.exit(f"liberty_view: a table of {args.raw} still uses the writer's template")
+    return model, counts
 
 
 # ----------------------------------------------------------------------------
@@ -234,9 +267,11 @@ def finish(model, side, name):
         "   is corrected from the flat timing of the routed netlist with and without",
         "   the derates: setup and hold constraints by the change of each port's",
         "   slack, and the clock tree arcs by the ratio of the arrivals at the",
-        "   reference registers. Clock-to-output tables equal the flat derated",
-        "   arrival at the SDC's port load (20 fF), and keep the writer's change with",
-        "   load, scaled by the derate. Do not derate this cell again at the top.",
+        "   reference registers. Constraint tables follow the derated flat slack",
+        "   across the input slew. Clock-to-output delay and slew tables are the flat",
+        "   derated arrival and slew at each outside load, with the port's wire",
+        "   inside them, so output pins have no capacitance. Do not derate this cell",
+        "   again at the top.",
         "",
         f"   This model is for {use}.",
         f"   Its {other} twin holds the same constraints and clock tree arcs, and the",
