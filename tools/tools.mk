@@ -82,13 +82,14 @@ comma     := ,
 EQUIV_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(CELL_LIB) $(MACRO_LIBS),'$(lib)'))
 LAYOUT_NET ?= $(BUILD_DIR)/final.v
 EQUIV_STAGES ?= $(BUILD_DIR)/synth_stages
+EQUIV_RTL    ?= $(RTL_FILES)
 
 # Arguments: folder, netlist, extra options of the reference
 define equiv_run
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(SYNTH) ref --top txe_top --lib $(CELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) $(3) \
-	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES)
+	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(EQUIV_RTL)
 	@grep -h '^warning .*can pass the end' $(1)/in/findings.txt || true
 	cp -r $(EQUIV_STAGES) $(1)/in/stages
 	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|^threads: .*|threads: $(EQUIV_THREADS)|' \
