@@ -117,7 +117,7 @@ eco1-picture: $(ECO1_DIR)/eco_cells.png
 # The routed netlist of the ECO against its patched RTL, from the new
 # synthesis's stages
 equiv-eco1: $(ECO1_DIR)/final.v $(ECO1_DIR)/synth.v
-	$(MAKE) --no-print-directory equiv-layout RTL_FILES="$(ECO1_RTL)" LAYOUT_NET=$(ECO1_DIR)/final.v \
+	$(MAKE) --no-print-directory equiv-layout EQUIV_RTL="$(ECO1_RTL)" LAYOUT_NET=$(ECO1_DIR)/final.v \
 	    EQUIV_ROOT=$(realpath build)/txe_eco1 EQUIV_STAGES=$(ECO1_DIR)/synth_stages
 
 # Slack through the new gates and into the new and changed registers, with
