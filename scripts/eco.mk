@@ -146,7 +146,8 @@ ECO1_SIGNOFF_DIR = build/signoff/txe_eco1
 ECO1_POWER_DIR   = build/power_eco1
 ECO1_CHECKS      = CHECKS_DIR=$(ECO1_DIR)/checks CHECK_SYNTH_NET=$(ECO1_DIR)/synth.v \
                    FINAL_DEF=$(ECO1_DIR)/final.def FINAL_NET=$(ECO1_DIR)/final.v FINAL_GDS=$(ECO1_DIR)/final.gds \
-                   XCHECK_FILES=$(ECO1_DIR)/xcheck_files.f XCHECK_RTL="$(ECO1_RTL)"
+                   XCHECK_FILES=$(ECO1_DIR)/xcheck_files.f XCHECK_RTL="$(ECO1_RTL)" \
+                   CHECK_SPEF_DIR=$(ECO1_SIGNOFF_DIR)/parasitics
 
 signoff-eco1: eco1-layout eco1-gds
 	status=0; \

@@ -10,6 +10,7 @@ CHECKS_DIR      ?= $(BUILD_DIR)/checks
 CHECK_SYNTH_NET ?= $(SYNTH_NET)
 XCHECK_FILES    ?= tests/xcheck/files.f
 XCHECK_RTL      ?= $(RTL_FILES)
+CHECK_SPEF_DIR  ?= build/signoff/txe/parasitics
 FINAL_DEF       ?= $(BUILD_DIR)/final.def
 FINAL_NET       ?= $(BUILD_DIR)/final.v
 FINAL_GDS       ?= $(BUILD_DIR)/final.gds
@@ -70,7 +71,7 @@ check-clock-latency: $(FINAL_DEF)
 	@status=0; \
 	for corner in $(LATENCY_CORNERS); do \
 	    log=$(CHECKS_DIR)/clock_latency_$$corner.log; \
-	    TXE_DEF=$(FINAL_DEF) TXE_CORNER=$$corner \
+	    TXE_DEF=$(FINAL_DEF) TXE_CORNER=$$corner TXE_SPEF_DIR=$(CHECK_SPEF_DIR) \
 	        $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/checks/clock_latency.tcl > $$log 2>&1 \
 	        || status=1; \
 	    grep -E '^(corner|slow|typ|fast) ' $$log; \
@@ -88,7 +89,7 @@ report-sram: $(FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@for corner in $(SRAM_CORNERS); do \
 	    log=$(CHECKS_DIR)/sram_timing_$$corner.log; \
-	    TXE_DEF=$(FINAL_DEF) TXE_CORNER=$$corner \
+	    TXE_DEF=$(FINAL_DEF) TXE_CORNER=$$corner TXE_SPEF_DIR=$(CHECK_SPEF_DIR) \
 	        $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/checks/sram_timing.tcl > $$log 2>&1 \
 	        || { tail -5 $$log; exit 1; }; \
 	    grep -E '^(corner|sram|u_)' $$log; \
