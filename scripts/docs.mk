@@ -37,7 +37,8 @@ EXCERPT_SIGNOFF_DIR ?= build/signoff/txe
 EXCERPT_TITLE       ?= 3. Slack and worst paths
 EXCERPT_COMMIT      ?= $(DOC_COMMIT)
 EXCERPT_OUT         ?= runs/signoff_excerpt.rst
+EXCERPT_MARKER      ?= slack-and-paths
 
 excerpt:
 	$(PYTHON) scripts/signoff_excerpt.py --signoff $(EXCERPT_SIGNOFF_DIR) --title "$(EXCERPT_TITLE)" \
-	    --commit $(EXCERPT_COMMIT) --out $(EXCERPT_OUT)
+	    --commit $(EXCERPT_COMMIT) --out $(EXCERPT_OUT) --marker $(EXCERPT_MARKER)

@@ -340,12 +340,12 @@ def section(arguments, report, items):
     return "\n".join(parts)
 
 
-def write(path, text):
-    body = block(MARKER, text)
+def write(path, text, marker):
+    body = block(marker, text)
     if os.path.exists(path):
         with open(path) as handle:
             old = handle.read()
-        pattern = re.compile(rf"^\.\. begin {MARKER}\n.*?^\.\. end {MARKER}\n", re.S | re.M)
+        pattern = re.compile(rf"^\.\. begin {re.escape(marker)}\n.*?^\.\. end {re.escape(marker)}\n", re.S | re.M)
         if pattern.search(old):
             new = pattern.sub(lambda _: body, old, count=1)
         else:
@@ -363,6 +363,7 @@ def main():
     parser.add_argument("--title", required=True, help="section title, numbered as in the output file")
     parser.add_argument("--commit", required=True, help="commit that the sign-off run was made on")
     parser.add_argument("--out", required=True, help="document that receives the section")
+    parser.add_argument("--marker", default=MARKER, help="name of the section's begin and end comments")
     arguments = parser.parse_args()
 
     try:
@@ -374,7 +375,7 @@ def main():
         print(f"FAIL  signoff excerpt: {error}")
         return 1
 
-    write(arguments.out, text)
+    write(arguments.out, text, arguments.marker)
     print(f"signoff excerpt: {arguments.out} written from {arguments.signoff}, "
           f"{len(items)} slack items, {compared} inputs equal to commit {arguments.commit}")
     return 0
