@@ -133,8 +133,10 @@ def parse_section(design, section, body):
             place = (float(match.group(2)), float(match.group(3))) if match else None
             design["pins"][name] = (layers, place, use.group(1) if use else "SIGNAL")
         elif section == "NETS":
+            # A routed DEF gives wiring after the connections, with points in the same brackets
+            connections = statement.split(" + ", 1)[0]
             design["nets"][name] = [
-                (instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement)
+                (instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)
             ]
         elif section == "SPECIALNETS":
             design["special_layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\w+)", statement))
