@@ -73,6 +73,7 @@ followed:
 * ``08_lane_gate.rst``: lane-level clock gates, the power ratios and RTL freeze
 * ``09_clock_structure.rst``: unit and SRAM gates, the clock trunk and the insertion
 * ``10_release.rst``: hand-off views, the clean sign-off and release 1.0
+* ``11_eco1.rst``: functional ECO 1, the FRAMING_ERROR clear, and release 1.1
 * ``signoff_excerpt.rst``: verdict lines of the signed-off run and the
   release run, and the slack of every check with the worst paths of the
   release run (section 3, written by ``make excerpt``)

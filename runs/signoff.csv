@@ -23,3 +23,27 @@ txe,setup_slack_ns,0.273989
 txe,synth_cells,97964
 txe,timed_endpoints,114845
 txe,wire_length_um,8.53323e+06
+txe_eco1,bench_cycles,7900
+txe_eco1,bench_idle_end_ns,58897
+txe_eco1,bench_idle_start_ns,5524
+txe_eco1,bench_idle_status_reads,941
+txe_eco1,bench_lane_gap_max,224
+txe_eco1,bench_mpixels_per_s,300
+txe_eco1,bench_quarter_end_ns,204438
+txe_eco1,bench_quarter_mpixels_per_s,75.2
+txe_eco1,bench_quarter_start_ns,457
+txe_eco1,bench_workload_end_ns,53147
+txe_eco1,bench_workload_start_ns,457
+txe_eco1,cell_area_um2,2.66698e+06
+txe_eco1,core_area_um2,4.73041e+06
+txe_eco1,die_area_um2,4.82792e+06
+txe_eco1,excepted_endpoints,10489
+txe_eco1,exceptions,11
+txe_eco1,hold_slack_ns,0.081949
+txe_eco1,max_delays_ns,6.667
+txe_eco1,period_ns,6.667
+txe_eco1,power_mw,77.007
+txe_eco1,setup_slack_ns,0.27399
+txe_eco1,synth_cells,97939
+txe_eco1,timed_endpoints,114855
+txe_eco1,wire_length_um,8.53665e+06
