@@ -164,7 +164,6 @@ include scripts/checks/checks.mk
 include scripts/docs.mk
 include scripts/views.mk
 include tools/mutants.mk
-include scripts/eco.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -201,7 +200,6 @@ signoff: layout gds
 	$(MAKE) --no-print-directory check-views-sdc || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory report-sram || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -220,5 +218,5 @@ ci-early: $(BUILD_DIR)/place.def
 ci-gate: layout
 	$(PYTHON) scripts/flow_gate.py $(BUILD_DIR)/final_timing.rpt
 
-ci: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout ci-eco1 eco1-layout equiv-eco1
-	@echo "CI: model tests, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed, and for ECO 1 sign-off lock/design/bench/mutants, the ECO layout and its equivalence"
+ci: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout
+	@echo "CI: model tests, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed"

@@ -63,15 +63,15 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=exact",
-      "+test=cluster",
       "+test=cache",
       "+test=config",
       "+test=backpressure",
       "+test=core_reset",
       "+test=axil_reset",
       "+test=reset_length",
-      "+test=random"
+      "+test=random",
+      "+test=clear",
+      "+test=clear_reset"
     ]
   },
   "spec": "doc/spec.rst",

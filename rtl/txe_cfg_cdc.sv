@@ -8,6 +8,7 @@ module txe_cfg_cdc (
     input  logic        axil_clk,
     input  logic        axil_rst_n,
     input  logic        config_write,
+    input  logic        clear_write,
     input  logic [15:0] thresh,
     input  logic        cache_en,
     input  logic        pass2_en,
@@ -20,7 +21,8 @@ module txe_cfg_cdc (
     output logic        cfg_valid,
     output logic [15:0] cfg_thresh,
     output logic        cfg_cache_en,
-    output logic        cfg_pass2_en
+    output logic        cfg_pass2_en,
+    output logic        clear_framing_error
 );
 
     // ------------------------------------------------------------------------
@@ -37,6 +39,8 @@ module txe_cfg_cdc (
     logic [15:0] hold_thresh;
     logic        hold_cache_en;
     logic        hold_pass2_en;
+    logic        clear_pending;
+    logic        hold_clear;
 
     txe_sync u_core_ready_sync (
         .clk   (axil_clk),
@@ -56,21 +60,30 @@ module txe_cfg_cdc (
 
     // The request stays closed while the core is in reset and the registers
     // are marked dirty again, so the first transfer after a core reset never
-    // carries values older than the registers.
+    // carries values older than the registers. A clear pending then is
+    // dropped, since the core reset clears the error itself.
     always_ff @(posedge axil_clk or negedge axil_rst_n) begin
         if (!axil_rst_n) begin
-            dirty   <= 1'b1;
-            loaded  <= 1'b0;
-            request <= 1'b0;
+            dirty         <= 1'b1;
+            clear_pending <= 1'b0;
+            loaded        <= 1'b0;
+            request       <= 1'b0;
         end else if (!core_ready) begin
-            dirty   <= 1'b1;
-            loaded  <= 1'b0;
-            request <= 1'b0;
+            dirty         <= 1'b1;
+            clear_pending <= 1'b0;
+            loaded        <= 1'b0;
+            request       <= 1'b0;
         end else begin
             if (config_write) begin
                 dirty <= 1'b1;
             end else if (start_load) begin
                 dirty <= 1'b0;
+            end
+
+            if (clear_write) begin
+                clear_pending <= 1'b1;
+            end else if (start_load) begin
+                clear_pending <= 1'b0;
             end
 
             loaded <= start_load;
@@ -90,6 +103,7 @@ module txe_cfg_cdc (
             hold_thresh   <= thresh;
             hold_cache_en <= cache_en;
             hold_pass2_en <= pass2_en;
+            hold_clear    <= clear_pending;
         end
     end
 
@@ -109,7 +123,8 @@ module txe_cfg_cdc (
         .q     (request_sync)
     );
 
-    assign capture = request_sync & ~acknowledge;
+    assign capture             = request_sync & ~acknowledge;
+    assign clear_framing_error = capture & hold_clear;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -122,9 +122,13 @@ module txe_csr #(
     logic [15:0] thresh;
     logic        write_ctrl;
     logic        write_thresh;
+    logic        write_clear;
 
     assign write_ctrl   = write_effect & (write_address == WORD_CTRL);
     assign write_thresh = write_effect & (write_address == WORD_THRESH);
+
+    // FRAMING_ERROR is write-one-to-clear in byte 0
+    assign write_clear  = write_effect & (write_address == WORD_STATUS) & write_strobe[0] & write_data[2];
 
     always_ff @(posedge axil_clk or negedge axil_rst_n) begin
         if (!axil_rst_n) begin
@@ -157,11 +161,13 @@ module txe_csr #(
     logic [31:0] block_count;
     logic [31:0] dct_count;
     logic        framing_error;
+    logic        clear_framing_error;
 
     txe_cfg_cdc u_cfg_cdc (
         .axil_clk     (axil_clk),
         .axil_rst_n   (axil_rst_n),
-        .config_write (write_ctrl | write_thresh),
+        .config_write (write_ctrl | write_thresh | write_clear),
+        .clear_write  (write_clear),
         .thresh       (thresh),
         .cache_en     (ctrl_cache_en),
         .pass2_en     (ctrl_pass2_en),
@@ -172,7 +178,8 @@ module txe_csr #(
         .cfg_valid    (cfg_valid),
         .cfg_thresh   (cfg_thresh),
         .cfg_cache_en (cfg_cache_en),
-        .cfg_pass2_en (cfg_pass2_en)
+        .cfg_pass2_en (cfg_pass2_en),
+        .clear_framing_error (clear_framing_error)
     );
 
     txe_status_cdc u_status_cdc (
@@ -183,6 +190,7 @@ module txe_csr #(
         .inc_block         (inc_block),
         .inc_dct           (inc_dct),
         .set_framing_error (set_framing_error),
+        .clear_framing_error (clear_framing_error),
         .axil_clk          (axil_clk),
         .axil_rst_n        (axil_rst_n),
         .frame_count       (frame_count),

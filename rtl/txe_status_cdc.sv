@@ -12,6 +12,7 @@ module txe_status_cdc (
     input  logic        inc_block,
     input  logic        inc_dct,
     input  logic        set_framing_error,
+    input  logic        clear_framing_error,
 
     // control side
     input  logic        axil_clk,
@@ -39,7 +40,7 @@ module txe_status_cdc (
     // is open in reset, as the unit gates are.
     txe_clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (inc_frame | inc_block | inc_dct | set_framing_error | ~rst_n),
+        .enable      (inc_frame | inc_block | inc_dct | set_framing_error | clear_framing_error | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
     );
@@ -68,11 +69,14 @@ module txe_status_cdc (
         end
     end
 
+    // A framing error detected in the cycle of a clear wins
     always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             core_framing_error <= 1'b0;
         end else if (set_framing_error) begin
             core_framing_error <= 1'b1;
+        end else if (clear_framing_error) begin
+            core_framing_error <= 1'b0;
         end
     end
 

@@ -245,24 +245,3 @@ define expect_failure
 	cat $(2)
 	grep -qF '$(1)' $(2) || { echo "check-views-fault: $(2) does not say '$(1)'"; exit 1; }
 endef
-
-# ----------------------------------------------------------------------------
-# Release 1.1
-# ----------------------------------------------------------------------------
-# The ECO layout's views take the recipes above with its own folders and
-# sign-off configuration. views-eco1 builds them, and views-commit-eco1,
-# check-views-eco1, check-views-sdc-eco1 and check-views-fault-eco1 follow
-# their release 1.0 namesakes.
-ECO1_LAYOUT    ?= build/txe_eco1
-ECO1_CONFIG    ?= signoff/txe_eco1.toml
-ECO1_SIGNOFF   ?= build/signoff/views_eco1
-ECO1_VIEWS     ?= build/views_eco1
-ECO1_COMMITTED ?= views/eco1
-
-VIEWS_ECO1_TARGETS = views-eco1 views-commit-eco1 check-views-eco1 check-views-sdc-eco1 check-views-fault-eco1
-
-.PHONY: $(VIEWS_ECO1_TARGETS)
-
-$(VIEWS_ECO1_TARGETS):
-	$(MAKE) --no-print-directory $(patsubst %-eco1,%,$@) VIEWS_LAYOUT=$(ECO1_LAYOUT) VIEWS_CONFIG=$(ECO1_CONFIG) \
-	    VIEWS_SIGNOFF=$(ECO1_SIGNOFF) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_COMMITTED=$(ECO1_COMMITTED)

@@ -34,3 +34,14 @@ built     = "build/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built     = "build/views/*.sdc"
+
+# ----------------------------------------------------------------------------
+# Power at full load (release 1.2)
+# ----------------------------------------------------------------------------
+# Standard-cell power at most 56.6 mW, 15% below release 1.1's 66.60 mW, plus
+# release 1.1's 10.41 mW of SRAM power: the whole block's power of the
+# full-load run at the typical corner. make check-power-ratio holds the cell
+# power alone to 56.6 mW.
+[[goal]]
+figure = "power_mw"
+max = 67.0

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # txe_common.toml
-# Sign-off settings shared by release 1.0 and the ECO
+# Sign-off settings of the txe level, included by txe.toml
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------

@@ -232,13 +232,16 @@ module txe_tb;
     // ------------------------------------------------------------------------
 
     longint cycle = 0;
+    real    clk_edge_ns = 0.0;
     real    last_progress_ns = 0.0;
 
     // Inputs change a quarter period after each rising edge and outputs are
     // sampled on the falling edge before the rising edge that takes them, so
     // no sample races an update in any simulator.
-    always @(posedge clk)
-        cycle = cycle + 1;
+    always @(posedge clk) begin
+        cycle       = cycle + 1;
+        clk_edge_ns = $realtime;
+    end
 
     task automatic core_step();
         @(posedge clk);
@@ -577,6 +580,25 @@ module txe_tb;
     int  w_taken_cycle  = -1;
     int  ar_taken_cycle = -1;
 
+    // Core cycle count at the control edge that takes a write. A sweep arms
+    // the release of its held beat from that edge.
+    bit     write_edge_pending = 1'b0;
+    bit     release_armed      = 1'b0;
+    longint beat_release       = -1;
+    longint release_edge       = 0;
+    int     release_offset     = 0;
+
+    always @(posedge axil_clk) begin
+        if (write_edge_pending) begin
+            write_edge_pending = 1'b0;
+            if (release_armed) begin
+                release_edge  = cycle;
+                beat_release  = cycle + longint'(release_offset);
+                release_armed = 1'b0;
+            end
+        end
+    end
+
     always @(posedge axil_clk) begin
         axil_cycle = axil_cycle + 1;
         if (!axil_rst_n) begin
@@ -641,8 +663,10 @@ module txe_tb;
                 w_count       = w_count + 1;
                 w_taken_cycle = axil_cycle;
             end
-            if (s_axil_awvalid && s_axil_awready === 1'b1 || s_axil_wvalid && s_axil_wready === 1'b1)
-                write_taken_ns = $realtime + 0.5 * AXIL_PERIOD_NS;
+            if (s_axil_awvalid && s_axil_awready === 1'b1 || s_axil_wvalid && s_axil_wready === 1'b1) begin
+                write_taken_ns     = $realtime + 0.5 * AXIL_PERIOD_NS;
+                write_edge_pending = 1'b1;
+            end
             if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
                 b_count = b_count + 1;
                 last_progress_ns = $realtime;
@@ -899,8 +923,14 @@ module txe_tb;
     bit     stream_abort      = 1'b0;
     bit     sof_hold          = 1'b0;
     bit     check_occupancy   = 1'b0;
+    int     stream_block      = 0;
     int     framing_block     = -1;
+    int     framing_beat      = 15;
+    bit     framing_extra     = 1'b0;
     bit     framing_expected  = 1'b0;
+    bit     beat_hold         = 1'b0;
+    bit     beat_waiting      = 1'b0;
+    longint framing_accept_cycle = -1;
     bit     dropping          = 1'b0;
     int     beats_accepted    = 0;
     int     blocks_counted    = 0;
@@ -928,7 +958,7 @@ module txe_tb;
         logic [67:0] value;
         value = case_beats[block * 32 + beat];
         if (block == framing_block)
-            value[67] = beat == 15;
+            value[67] = beat == framing_beat || framing_extra && value[67];
         s_pix_tvalid = 1'b1;
         s_pix_tdata  = value[47:0];
         s_pix_tuser  = value[66:48];
@@ -970,6 +1000,7 @@ module txe_tb;
         for (int block = first; block <= last; block++) begin
             if (stream_abort)
                 return;
+            stream_block = block;
 
             // Configuration
             if (beat_sof(block) && !(preprogrammed && block == first)) begin
@@ -998,6 +1029,19 @@ module txe_tb;
                     idle_stream(random_range(RNG_FRONT, 1, 3));
                 if (stream_abort)
                     return;
+
+                // Malformed beat held for the core cycle that a sweep names
+                if (beat_hold && block == framing_block && beat == framing_beat) begin
+                    s_pix_tvalid = 1'b0;
+                    beat_waiting = 1'b1;
+                    while (beat_release < 0 && !stream_abort)
+                        core_step();
+                    while (cycle + 1 < beat_release && !stream_abort)
+                        core_step();
+                    beat_waiting = 1'b0;
+                    if (stream_abort)
+                        return;
+                end
                 present_beat(block, beat);
                 if (beat == 0)
                     offer_cycle[block] = cycle + 1;
@@ -1012,6 +1056,8 @@ module txe_tb;
                         last_accept_cycle = cycle + 1;
                         if (beat == 0)
                             accept_cycle[block] = cycle + 1;
+                        if (block == framing_block && beat == framing_beat)
+                            framing_accept_cycle = cycle + 1;
                     end
                     core_step();
                     if (stream_abort)
@@ -1660,6 +1706,710 @@ module txe_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Framing error clear
+    // ------------------------------------------------------------------------
+
+    localparam logic [31:0] CLEAR_VALUE    = 32'h0000_0004;
+    localparam int          SETTLE_CYCLES  = 32;
+    localparam int          SWEEP_LIMIT    = 64;
+    localparam int          MALFORMED_BEAT = 4;
+
+    localparam int WRITE_NONE        = -1;
+    localparam int WRITE_CTRL        = 0;
+    localparam int WRITE_CLEAR       = 1;
+    localparam int WRITE_BIT2_ZERO   = 2;
+    localparam int WRITE_UPPER_BYTES = 3;
+    localparam int WRITE_NO_STROBE   = 4;
+    localparam int WRITE_BYTE_1      = 5;
+    localparam int WRITE_BYTE_2      = 6;
+    localparam int WRITE_BYTE_3      = 7;
+
+    localparam int SWEEP_CLEAR      = 0;
+    localparam int SWEEP_CLEAR_OPEN = 1;
+    localparam int SWEEP_CTRL_AFTER = 2;
+
+    int next_block = 0;
+    int idle_edge  = 0;
+
+    // Address and data offered together, so one edge takes both and the
+    // monitor's record of that edge belongs to this write.
+    task automatic write_together(input logic [11:0] address, input logic [31:0] data,
+                                  input logic [3:0] strobe);
+        bit          write_done;
+        bit          read_done;
+        logic [31:0] unused_data;
+        axil_acquire();
+        axil_step();
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr  = address;
+        s_axil_wvalid  = 1'b1;
+        s_axil_wdata   = data;
+        s_axil_wstrb   = strobe;
+        axil_transfer(1'b1, address, data, strobe, 1'b0, 12'h000, 1'b1,
+                      write_done, unused_data, read_done);
+        axil_lock = 1'b0;
+        if (!write_done)
+            report_error($sformatf("write of %08h (strobe %h) to %03h did not complete", data, strobe, address));
+        else if (aw_taken_cycle != w_taken_cycle)
+            report_error($sformatf("address and data of a write to %03h taken on control edges %0d and %0d",
+                                   address, aw_taken_cycle, w_taken_cycle));
+    endtask
+
+    task automatic write_code(input int code);
+        case (code)
+            WRITE_CTRL:        write_together(REG_CTRL, shadow_ctrl, 4'hF);
+            WRITE_CLEAR:       write_together(REG_STATUS, CLEAR_VALUE, 4'h1);
+            WRITE_BIT2_ZERO:   write_together(REG_STATUS, 32'hFFFF_FFFB, 4'hF);
+            WRITE_UPPER_BYTES: write_together(REG_STATUS, 32'hFFFF_FFFF, 4'hE);
+            WRITE_NO_STROBE:   write_together(REG_STATUS, 32'hFFFF_FFFF, 4'h0);
+            WRITE_BYTE_1:      write_together(REG_STATUS, 32'hFFFF_FFFF, 4'h2);
+            WRITE_BYTE_2:      write_together(REG_STATUS, 32'hFFFF_FFFF, 4'h4);
+            WRITE_BYTE_3:      write_together(REG_STATUS, 32'hFFFF_FFFF, 4'h8);
+            default: ;
+        endcase
+    endtask
+
+    // Reads STATUS back to back, one read every three control cycles, until
+    // CFG_BUSY reads 0. idle_edge keeps the edge of the last read. A
+    // first_busy of -1 leaves the first read unchecked.
+    task automatic poll_idle(input int first_busy, input string what, output logic [31:0] status);
+        int reads;
+        axil_acquire();
+        axil_step();
+        s_axil_rready = 1'b1;
+        reads = 0;
+        do begin
+            s_axil_arvalid = 1'b1;
+            s_axil_araddr  = REG_STATUS;
+            do
+                @(negedge axil_clk);
+            while (s_axil_arready !== 1'b1 && !axil_abort);
+            axil_step();
+            s_axil_arvalid = 1'b0;
+            do
+                @(negedge axil_clk);
+            while (s_axil_rvalid !== 1'b1 && !axil_abort);
+            status = s_axil_rdata;
+            axil_step();
+            if (reads == 0 && first_busy >= 0 && status[STATUS_CFG_BUSY] !== 1'(first_busy))
+                report_error($sformatf("%s: first STATUS read gives %08h, CFG_BUSY should be %0d",
+                                       what, status, first_busy));
+            if (status[STATUS_CORE_READY] !== 1'b1 && status[STATUS_CFG_BUSY] !== 1'b1 || status[31:3] !== '0)
+                report_error($sformatf("%s: STATUS reads %08h while polling CFG_BUSY", what, status));
+            reads = reads + 1;
+        end while (!axil_abort && status[STATUS_CFG_BUSY] !== 1'b0 && reads < 200);
+        s_axil_rready = 1'b0;
+        axil_lock     = 1'b0;
+        idle_edge     = ar_taken_cycle;
+        if (status[STATUS_CFG_BUSY] !== 1'b0) begin
+            report_error($sformatf("%s: CFG_BUSY stays 1", what));
+            stop_run();
+        end
+    endtask
+
+    // STATUS read taking effect a given number of control cycles after the
+    // read that saw CFG_BUSY = 0
+    task automatic settle_read(input int delay, output logic [31:0] status);
+        while (axil_cycle < idle_edge + delay - 1)
+            axil_step();
+        axil_read(REG_STATUS, status);
+        if (ar_taken_cycle - idle_edge < delay)
+            report_error($sformatf("STATUS read only %0d cycles after CFG_BUSY read 0", ar_taken_cycle - idle_edge));
+    endtask
+
+    task automatic expect_framing(input bit expected, input string what);
+        logic [31:0] status;
+        settle_read(SETTLE_CYCLES, status);
+        if (status[STATUS_FRAMING_ERROR] !== expected || status[1:0] !== 2'b01)
+            report_error($sformatf("%s: STATUS reads %08h %0d cycles after CFG_BUSY read 0, expected FRAMING_ERROR %0d",
+                                   what, status, ar_taken_cycle - idle_edge, expected));
+        framing_expected = expected;
+    endtask
+
+    // Next block of the restart case. A new pass starts a new frame once
+    // the outputs of the previous pass are complete.
+    task automatic next_restart_block(output int block);
+        if (next_block >= block_total) begin
+            wait_outputs();
+            dma_index  = 0;
+            dct_index  = 0;
+            next_block = 0;
+        end
+        block      = next_block;
+        next_block = next_block + 1;
+    endtask
+
+    task automatic finish_pass();
+        if (next_block < block_total)
+            drive_blocks(next_block, block_total - 1, 1'b0);
+        next_block = block_total;
+        wait_outputs();
+    endtask
+
+    // One block of the restart case with tlast also on beat 4, which the
+    // core detects as a framing error. STATUS is read until it shows it.
+    task automatic raise_framing_error();
+        logic [31:0] status;
+        int          block;
+        int          reads;
+        next_restart_block(block);
+        framing_block = block;
+        framing_beat  = MALFORMED_BEAT;
+        framing_extra = 1'b1;
+        drive_blocks(block, block, 1'b0);
+        framing_block = -1;
+        reads = 0;
+        do begin
+            axil_read(REG_STATUS, status);
+            reads = reads + 1;
+        end while (status[STATUS_FRAMING_ERROR] !== 1'b1 && reads < 40);
+        if (status[STATUS_FRAMING_ERROR] !== 1'b1)
+            report_error($sformatf("malformed block %0d did not set FRAMING_ERROR, STATUS %08h", block, status));
+        framing_expected = 1'b1;
+    endtask
+
+    // Control cycles from the edge that takes the first write to the read
+    // that sees CFG_BUSY = 0
+    task automatic busy_span(input int first, input int second, input int third,
+                             input string what, output int span);
+        logic [31:0] status;
+        int          start;
+        write_code(first);
+        start = aw_taken_cycle;
+        write_code(second);
+        write_code(third);
+        // A transfer may already be over when a STATUS write without a
+        // clear follows it, so the first read is left unchecked there.
+        if (second >= WRITE_BIT2_ZERO)
+            poll_idle(-1, what, status);
+        else
+            poll_idle(first == WRITE_CTRL || first == WRITE_CLEAR, what, status);
+        span = idle_edge - start;
+        $display("%s: CFG_BUSY for %0d control cycles", what, span);
+    endtask
+
+    task automatic expect_span(input int span, input int low, input int high, input string what);
+        if (span < low || span > high)
+            report_error($sformatf("%s: CFG_BUSY for %0d control cycles, expected %0d to %0d",
+                                   what, span, low, high));
+    endtask
+
+    // The malformed beat of one block is held until the given core cycle
+    // after the edge that takes the first write of the sequence.
+    task automatic malformed_point(input int kind, input int offset, output int actual, output bit outcome);
+        logic [31:0] early;
+        logic [31:0] late;
+        int          block;
+
+        next_restart_block(block);
+        framing_block        = block;
+        framing_beat         = MALFORMED_BEAT;
+        framing_extra        = 1'b1;
+        framing_accept_cycle = -1;
+        beat_release         = -1;
+        beat_hold            = 1'b1;
+        stream_start(block, block, 1'b0);
+        while (!beat_waiting && stream_busy)
+            @(posedge clk);
+        if (!beat_waiting) begin
+            report_error($sformatf("block %0d sent without holding beat %0d", block, MALFORMED_BEAT));
+            stop_run();
+        end
+
+        release_offset = offset;
+        release_armed  = 1'b1;
+        if (kind == SWEEP_CLEAR_OPEN) begin
+            write_code(WRITE_CTRL);
+            write_code(WRITE_CLEAR);
+        end else begin
+            write_code(WRITE_CLEAR);
+            if (kind == SWEEP_CTRL_AFTER)
+                write_code(WRITE_CTRL);
+        end
+        poll_idle(1'b1, "sweep", early);
+        stream_wait();
+        beat_hold     = 1'b0;
+        framing_block = -1;
+        actual        = int'(framing_accept_cycle - release_edge);
+
+        // A flag cleared must show after 32 cycles, a late error may show later.
+        settle_read(SETTLE_CYCLES, early);
+        settle_read(3 * SETTLE_CYCLES, late);
+        outcome = late[STATUS_FRAMING_ERROR];
+        if (early[STATUS_FRAMING_ERROR] !== 1'b0 && outcome !== 1'b1)
+            report_error($sformatf("FRAMING_ERROR still 1 %0d cycles after CFG_BUSY read 0, 0 later",
+                                   SETTLE_CYCLES));
+        framing_expected = outcome;
+    endtask
+
+    // The error moves one core cycle later at each point. The flag must go
+    // from cleared to set once and never back.
+    task automatic run_sweep(input int kind, input string name, output int switch_point);
+        int actual;
+        int span;
+        bit outcome;
+        int ones;
+        int zeros;
+
+        switch_point = -1;
+        ones         = 0;
+        zeros        = 0;
+        for (int offset = 2; offset < SWEEP_LIMIT && ones < 3; offset++) begin
+            malformed_point(kind, offset, actual, outcome);
+            $display("sweep %s: malformed beat %0d core cycles after the write edge, FRAMING_ERROR %0d",
+                     name, actual, outcome);
+            if (outcome) begin
+                if (switch_point < 0)
+                    switch_point = actual;
+                ones = ones + 1;
+
+                // The clear is used up, so a later transfer must leave the flag set.
+                if (kind == SWEEP_CLEAR && ones <= 2) begin
+                    busy_span(WRITE_CTRL, WRITE_NONE, WRITE_NONE, "CTRL after the sweep point", span);
+                    expect_framing(1'b1, "CTRL write after an error that met the clear");
+                end
+            end else begin
+                zeros = zeros + 1;
+                if (ones > 0)
+                    report_error($sformatf("sweep %s: error at %0d cleared after an earlier one was kept",
+                                           name, actual));
+            end
+        end
+        if (zeros == 0 || ones == 0)
+            report_error($sformatf("sweep %s: %0d points cleared and %0d kept, the window misses the capture",
+                                   name, zeros, ones));
+    endtask
+
+    task automatic test_clear();
+        int span;
+        int single_low;
+        int single_high;
+        int double_low;
+        int double_high;
+        int switch_clear;
+        int switch_open;
+        int switch_after;
+        int start;
+        bit write_done;
+        bit read_done;
+        logic [31:0] value;
+
+        gap_mode       = GAPS_NONE;
+        dma_ready_mode = READY_MOSTLY;
+        dct_ready_mode = READY_MOSTLY;
+        load_case("restart");
+        next_block = 0;
+        dma_index  = 0;
+        dct_index  = 0;
+        program_frame(case_frames[0]);
+
+        // Clear with the flag at 0
+        busy_span(WRITE_CLEAR, WRITE_NONE, WRITE_NONE, "clear with FRAMING_ERROR at 0", span);
+        expect_framing(1'b0, "clear with FRAMING_ERROR at 0");
+
+        // STATUS writes that are no clear, idle and with the flag set
+        raise_framing_error();
+        for (int code = WRITE_BIT2_ZERO; code <= WRITE_BYTE_3; code++) begin
+            busy_span(code, WRITE_NONE, WRITE_NONE, $sformatf("STATUS write %0d without a clear", code), span);
+            expect_framing(1'b1, $sformatf("STATUS write %0d without a clear", code));
+        end
+
+        // One and two transfers of CTRL, as references
+        single_low  = 1000;
+        single_high = 0;
+        double_low  = 1000;
+        double_high = 0;
+        for (int i = 0; i < 4; i++) begin
+            busy_span(WRITE_CTRL, WRITE_NONE, WRITE_NONE, "CTRL write", span);
+            single_low  = span < single_low ? span : single_low;
+            single_high = span > single_high ? span : single_high;
+            busy_span(WRITE_CTRL, WRITE_CTRL, WRITE_NONE, "two CTRL writes", span);
+            double_low  = span < double_low ? span : double_low;
+            double_high = span > double_high ? span : double_high;
+        end
+        if (double_low < single_high + 5) begin
+            report_error($sformatf("one transfer takes %0d to %0d cycles and two %0d to %0d, too close to tell apart",
+                                   single_low, single_high, double_low, double_high));
+            stop_run();
+        end
+        expect_framing(1'b1, "CTRL writes");
+
+        // STATUS write without a clear while a transfer is open
+        for (int code = WRITE_BIT2_ZERO; code <= WRITE_NO_STROBE; code++) begin
+            busy_span(WRITE_CTRL, code, WRITE_NONE, "CTRL and a STATUS write without a clear", span);
+            expect_span(span, single_low - 2, single_high + 2, "CTRL and a STATUS write without a clear");
+        end
+        expect_framing(1'b1, "STATUS writes without a clear in an open transfer");
+
+        // Clear alone
+        busy_span(WRITE_CLEAR, WRITE_NONE, WRITE_NONE, "clear", span);
+        expect_span(span, single_low - 2, single_high + 2, "clear");
+        expect_framing(1'b0, "clear");
+
+        // Clear while a transfer is open
+        raise_framing_error();
+        busy_span(WRITE_CTRL, WRITE_CLEAR, WRITE_NONE, "clear in an open transfer", span);
+        expect_span(span, double_low - 2, double_high + 2, "clear in an open transfer");
+        expect_framing(1'b0, "clear in an open transfer");
+
+        // Two clears before a transfer opens merge into one
+        raise_framing_error();
+        busy_span(WRITE_CTRL, WRITE_CLEAR, WRITE_CLEAR, "two clears in an open transfer", span);
+        expect_span(span, double_low - 2, double_high + 2, "two clears in an open transfer");
+        expect_framing(1'b0, "two clears in an open transfer");
+
+        // Clear and CTRL before the transfer opens go together
+        raise_framing_error();
+        busy_span(WRITE_CTRL, WRITE_CLEAR, WRITE_CTRL, "clear and CTRL in an open transfer", span);
+        expect_span(span, double_low - 2, double_high + 2, "clear and CTRL in an open transfer");
+        expect_framing(1'b0, "clear and CTRL in an open transfer");
+
+        // Clear moved over the edge that loads a queued transfer. On that
+        // edge it waits for the next transfer, and it must never be lost.
+        for (int delay = 6; delay <= 16; delay++) begin
+            raise_framing_error();
+            write_code(WRITE_CTRL);
+            start = aw_taken_cycle;
+            write_code(WRITE_CTRL);
+            while (axil_cycle < start + delay - 1)
+                axil_step();
+            write_code(WRITE_CLEAR);
+            $display("clear taken %0d control cycles after a CTRL write with a second one queued",
+                     aw_taken_cycle - start);
+            poll_idle(1'b1, "clear near a load", value);
+            expect_framing(1'b0, "clear near the load of a queued transfer");
+        end
+
+        // Clear and STATUS read taking effect on one edge
+        raise_framing_error();
+        axil_acquire();
+        axil_step();
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr  = REG_STATUS;
+        s_axil_wvalid  = 1'b1;
+        s_axil_wdata   = CLEAR_VALUE;
+        s_axil_wstrb   = 4'h1;
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr  = REG_STATUS;
+        axil_transfer(1'b1, REG_STATUS, CLEAR_VALUE, 4'h1, 1'b1, REG_STATUS, 1'b1,
+                      write_done, value, read_done);
+        axil_lock = 1'b0;
+        if (!write_done || !read_done)
+            report_error("clear and STATUS read offered together did not complete");
+        else if (aw_taken_cycle != ar_taken_cycle || w_taken_cycle != ar_taken_cycle)
+            report_error($sformatf("clear and STATUS read taken on control edges %0d, %0d and %0d, so the same-edge rule went unchecked",
+                                   aw_taken_cycle, w_taken_cycle, ar_taken_cycle));
+        else if (value !== 32'h0000_0005)
+            report_error($sformatf("STATUS read on the edge of a clear gives %08h, expected 00000005", value));
+        poll_idle(1'b1, "clear with a STATUS read", value);
+        expect_framing(1'b0, "clear with a STATUS read");
+
+        // Error against the capture of the transfer, one core cycle at a time
+        run_sweep(SWEEP_CLEAR, "clear", switch_clear);
+        run_sweep(SWEEP_CTRL_AFTER, "clear then CTRL", switch_after);
+        run_sweep(SWEEP_CLEAR_OPEN, "clear in an open transfer", switch_open);
+        $display("sweeps switch at core cycles %0d, %0d and %0d", switch_clear, switch_after, switch_open);
+        if (switch_after < switch_clear - 1 || switch_after > switch_clear + 1)
+            report_error($sformatf("a CTRL write after the clear moved the clear from cycle %0d to %0d",
+                                   switch_clear, switch_after));
+        if (switch_open < switch_clear + 8)
+            report_error($sformatf("a clear written in an open transfer acted at cycle %0d, the open transfer acts at %0d",
+                                   switch_open, switch_clear));
+        finish_pass();
+
+        // Clear in mid-traffic
+        clear_in_traffic();
+    endtask
+
+    task automatic clear_in_traffic();
+        logic [31:0] status;
+        int          base;
+        int          reads;
+
+        gap_mode       = GAPS_RANDOM;
+        dma_ready_mode = READY_RANDOM;
+        dct_ready_mode = READY_RANDOM;
+        load_case("exact");
+        dma_index     = 0;
+        dct_index     = 0;
+        framing_block = random_range(RNG_TEST, 3, 12);
+        framing_beat  = random_range(RNG_TEST, 0, 30);
+        framing_extra = 1'b1;
+        base          = beats_accepted;
+        $display("tlast added on beat %0d of block %0d", framing_beat, framing_block);
+        stream_start(0, block_total - 1, 1'b0);
+
+        while (beats_accepted < base + 32 * (framing_block + 1))
+            @(posedge clk);
+        framing_block = -1;
+        reads = 0;
+        do begin
+            axil_read(REG_STATUS, status);
+            reads = reads + 1;
+        end while (status[STATUS_FRAMING_ERROR] !== 1'b1 && reads < 40);
+        if (status[STATUS_FRAMING_ERROR] !== 1'b1)
+            report_error($sformatf("FRAMING_ERROR not set in traffic, STATUS %08h", status));
+
+        axil_write(REG_STATUS, CLEAR_VALUE, 4'h1);
+        poll_idle(1'b1, "clear in traffic", status);
+        settle_read(SETTLE_CYCLES, status);
+        if (status[STATUS_FRAMING_ERROR] !== 1'b0)
+            report_error($sformatf("STATUS reads %08h after a clear in traffic", status));
+        framing_expected = 1'b0;
+
+        // A later malformed block sets the flag again.
+        framing_block = stream_block + 3;
+        framing_beat  = 32;
+        framing_extra = 1'b0;
+        if (framing_block < block_total) begin
+            $display("tlast removed from block %0d", framing_block);
+            framing_expected = 1'b1;
+        end
+        stream_wait();
+        wait_outputs();
+        framing_block = -1;
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Clear against the resets
+    // ------------------------------------------------------------------------
+
+    task automatic access_after_axil_reset();
+        logic [31:0] status;
+        logic [31:0] value;
+        bit          write_done;
+        bit          read_done;
+        int          reads;
+        bit          seen;
+
+        // Reset with the flag set and a clear waiting behind an open transfer
+        raise_framing_error();
+        write_code(WRITE_CTRL);
+        sweep_control  = 1'b1;
+        sweep_point    = 2;
+        sweep_start_ns = $realtime;
+        sweep_armed    = 1'b1;
+        axil_acquire();
+        axil_step();
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr  = REG_STATUS;
+        s_axil_wvalid  = 1'b1;
+        s_axil_wdata   = CLEAR_VALUE;
+        s_axil_wstrb   = 4'h1;
+        axil_write_raw(REG_STATUS, CLEAR_VALUE, 4'h1, 1'b1, write_done);
+        axil_lock = 1'b0;
+        while (sweep_armed && axil_rst_n)
+            @(posedge clk);
+
+        // Access offered in the first cycle after the release
+        wait (axil_rst_n);
+        axil_acquire();
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr  = REG_CTRL;
+        s_axil_wvalid  = 1'b1;
+        s_axil_wdata   = 32'h0000_0001;
+        s_axil_wstrb   = 4'hF;
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr  = REG_STATUS;
+        axil_transfer(1'b1, REG_CTRL, 32'h0000_0001, 4'hF, 1'b1, REG_STATUS, 1'b1,
+                      write_done, value, read_done);
+        axil_lock = 1'b0;
+        wait (!sweep_armed);
+        if (!write_done || !read_done)
+            report_error("access offered at the end of a control reset did not complete");
+        else if (value[1:0] !== 2'b11 || value[31:3] !== '0)
+            report_error($sformatf("STATUS reads %08h right after a control reset, expected CORE_READY and CFG_BUSY", value));
+        seen = value[STATUS_FRAMING_ERROR];
+        expect_register(REG_CTRL, 32'h0000_0001);
+
+        // The flag reads 0 until the first copy and then shows the core's 1.
+        reads = 0;
+        do begin
+            axil_read(REG_STATUS, status);
+            if (seen && status[STATUS_FRAMING_ERROR] !== 1'b1)
+                report_error($sformatf("FRAMING_ERROR fell back to 0 after a control reset, STATUS %08h", status));
+            seen  = status[STATUS_FRAMING_ERROR];
+            reads = reads + 1;
+        end while (reads < 12);
+        poll_idle(1'b0, "control reset", status);
+        expect_framing(1'b1, "clear dropped by a control reset");
+    endtask
+
+    task automatic access_after_core_reset();
+        logic [31:0] value;
+        logic [31:0] setting;
+        bit          write_done;
+        bit          read_done;
+        real         asserted_ns;
+        int          release_cycle;
+
+        // Registers hold restart's first frame, and the new THRESH is
+        // written in the first cycle after the release.
+        load_case("restart");
+        program_frame(case_frames[0]);
+        load_case("restart_cfg");
+        setting = case_frames[0];
+        mid_cycle(RNG_TEST);
+        core_reset_assert();
+        asserted_ns = $realtime;
+        next_block  = 0;
+        if (shadow_ctrl != {30'd0, setting[17:16]})
+            axil_write(REG_CTRL, {30'd0, setting[17:16]});
+        if (shadow_thresh == {16'd0, setting[15:0]})
+            report_error("restart and restart_cfg start with the same threshold");
+        while ($realtime < asserted_ns + RESET_MINIMUM_NS + 20.0)
+            @(posedge axil_clk);
+
+        // The access goes out at the control drive point, so the monitor sees
+        // its handshake, and the release follows before the falling edge at a
+        // point clear of the core clock edges.
+        axil_acquire();
+        axil_step();
+        release_cycle  = axil_cycle;
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr  = REG_THRESH;
+        s_axil_wvalid  = 1'b1;
+        s_axil_wdata   = {16'd0, setting[15:0]};
+        s_axil_wstrb   = 4'hF;
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr  = REG_STATUS;
+        if ($realtime - clk_edge_ns < 0.2 * clk_period_ns)
+            #(0.4 * clk_period_ns - ($realtime - clk_edge_ns));
+        else if ($realtime - clk_edge_ns > 0.8 * clk_period_ns)
+            #(1.25 * clk_period_ns - ($realtime - clk_edge_ns));
+        core_reset_release(0);
+        stream_start(0, block_total - 1, 1'b1);
+        axil_transfer(1'b1, REG_THRESH, {16'd0, setting[15:0]}, 4'hF, 1'b1, REG_STATUS, 1'b1,
+                      write_done, value, read_done);
+        axil_lock = 1'b0;
+        if (!write_done || !read_done)
+            report_error("access offered at the end of a core reset did not complete");
+        else if (value[STATUS_CFG_BUSY] !== 1'b1 || value[31:3] !== '0)
+            report_error($sformatf("STATUS reads %08h right after a core reset, expected CFG_BUSY", value));
+        else if (ar_taken_cycle + 2 - release_cycle <= 2 && value[STATUS_CORE_READY] !== 1'b0)
+            report_error($sformatf("STATUS reads %08h within two control cycles of a core reset", value));
+        else if (ar_taken_cycle + 2 - release_cycle > 2)
+            $display("note: the read after the core reset took effect on control edge %0d, CORE_READY unchecked",
+                     ar_taken_cycle + 2 - release_cycle);
+        stream_wait();
+        wait_outputs();
+        expect_register(REG_THRESH, {16'd0, setting[15:0]});
+        check_counters();
+    endtask
+
+    // Flag set after a core reset must survive the next transfer.
+    task automatic error_after_core_reset(input string what);
+        int block;
+        logic [31:0] status;
+        poll_idle(1'b1, what, status);
+        expect_framing(1'b0, what);
+        next_block = 0;
+        next_restart_block(block);
+        drive_blocks(block, block, 1'b0);
+        raise_framing_error();
+        write_code(WRITE_CTRL);
+        poll_idle(1'b1, what, status);
+        expect_framing(1'b1, {what, ", error after the reset"});
+    endtask
+
+    task automatic test_clear_reset();
+        logic [31:0] status;
+        real         asserted_ns;
+        int          span;
+        int          sweep_cycles;
+        int          ones;
+        int          zeros;
+        bit          write_done;
+
+        gap_mode       = GAPS_NONE;
+        dma_ready_mode = READY_MOSTLY;
+        dct_ready_mode = READY_MOSTLY;
+        load_case("restart");
+        next_block = 0;
+        program_frame(case_frames[0]);
+        busy_span(WRITE_CTRL, WRITE_NONE, WRITE_NONE, "CTRL write", span);
+        sweep_cycles = 2 * span + 4;
+
+        // Control reset alone, with an access in the first cycle after it
+        access_after_axil_reset();
+
+        // Control reset at each core cycle of the transfer with the clear:
+        // applied once captured, dropped before, never later
+        ones  = 0;
+        zeros = 0;
+        for (int point = 0; point < sweep_cycles; point++) begin
+            raise_framing_error();
+            sweep_control  = 1'b1;
+            sweep_point    = point;
+            sweep_start_ns = $realtime;
+            sweep_armed    = 1'b1;
+            axil_acquire();
+            axil_step();
+            s_axil_awvalid = 1'b1;
+            s_axil_awaddr  = REG_STATUS;
+            s_axil_wvalid  = 1'b1;
+            s_axil_wdata   = CLEAR_VALUE;
+            s_axil_wstrb   = 4'h1;
+            axil_write_raw(REG_STATUS, CLEAR_VALUE, 4'h1, 1'b1, write_done);
+            axil_lock = 1'b0;
+            wait (!sweep_armed);
+            poll_idle(1'b1, "control reset in a clear", status);
+            settle_read(SETTLE_CYCLES, status);
+            $display("control reset %0d core cycles into the clear: FRAMING_ERROR %0d",
+                     point, status[STATUS_FRAMING_ERROR]);
+            if (status[STATUS_FRAMING_ERROR]) begin
+                ones = ones + 1;
+                if (zeros > 0)
+                    report_error($sformatf("control reset %0d cycles into the clear dropped it, an earlier one let it act", point));
+            end else begin
+                zeros = zeros + 1;
+            end
+            framing_expected = status[STATUS_FRAMING_ERROR];
+            settle_read(3 * SETTLE_CYCLES, status);
+            if (status[STATUS_FRAMING_ERROR] !== framing_expected)
+                report_error("FRAMING_ERROR changed after a control reset with no new error");
+        end
+        if (ones == 0 || zeros == 0)
+            report_error($sformatf("control reset sweep: %0d dropped and %0d applied", ones, zeros));
+
+        // Core reset at each core cycle of the transfer with the clear
+        for (int point = 0; point < sweep_cycles; point += 2) begin
+            raise_framing_error();
+            sweep_control  = 1'b0;
+            sweep_point    = point;
+            sweep_start_ns = $realtime;
+            sweep_armed    = 1'b1;
+            write_code(WRITE_CLEAR);
+            wait (!sweep_armed);
+            $display("core reset %0d core cycles into the clear", point);
+            error_after_core_reset($sformatf("core reset %0d cycles into the clear", point));
+        end
+
+        // Clear written while the core is in reset
+        raise_framing_error();
+        mid_cycle(RNG_TEST);
+        core_reset_assert();
+        asserted_ns = $realtime;
+        expect_core_ready(1'b0);
+        axil_write(REG_STATUS, CLEAR_VALUE, 4'h1);
+
+        // A snapshot requested just before the reset may still be copied,
+        // with the core's reset values, so the flag may read either value.
+        axil_read(REG_STATUS, status);
+        if (status[1:0] !== 2'b10 || status[31:3] !== '0)
+            report_error($sformatf("STATUS reads %08h after a clear in core reset", status));
+        while ($realtime < asserted_ns + RESET_MINIMUM_NS + 20.0)
+            @(posedge axil_clk);
+        mid_cycle(RNG_TEST);
+        core_reset_release(-1);
+        error_after_core_reset("clear in core reset");
+
+        // Core reset with an access in the first cycle after it
+        access_after_core_reset();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main sequence
     // ------------------------------------------------------------------------
 
@@ -1694,13 +2444,19 @@ module txe_tb;
             "idle":         test_idle();
             "exact":        test_mixed("exact", READY_ALWAYS, READY_MOSTLY);
             "cluster":      test_mixed("cluster", READY_MOSTLY, READY_ALWAYS);
-            "cache":        test_mixed("cache", READY_MOSTLY, READY_MOSTLY);
+            "cache": begin
+                test_mixed("exact", READY_ALWAYS, READY_MOSTLY);
+                test_mixed("cluster", READY_MOSTLY, READY_ALWAYS);
+                test_mixed("cache", READY_MOSTLY, READY_MOSTLY);
+            end
             "config":       test_config();
             "backpressure": test_backpressure();
             "core_reset":   test_core_reset();
             "axil_reset":   test_axil_reset();
             "reset_length": test_reset_length();
             "random":       test_random();
+            "clear":        test_clear();
+            "clear_reset":  test_clear_reset();
             default: begin
                 report_error($sformatf("unknown test %s", test_name));
                 stop_run();
