@@ -48,7 +48,7 @@ $(eval $(call stage_stamp,2_scan_swap,$(BUILD_DIR)/1_floorplan.odb $(FLOW_SETUP)
 $(eval $(call stage_stamp,3_pdn,$(BUILD_DIR)/2_scan_swap.odb $(FLOW_SETUP) $(FLOW_DIR)/pdn.tcl))
 $(eval $(call stage_stamp,4_place,$(BUILD_DIR)/3_pdn.odb $(FLOW_SETUP) $(FLOW_DIR)/place.tcl))
 $(eval $(call stage_stamp,5_scan_stitch,$(BUILD_DIR)/4_place.odb $(FLOW_SETUP) $(FLOW_DIR)/scan_stitch.tcl))
-$(eval $(call stage_stamp,6_place_detail,$(BUILD_DIR)/5_scan_stitch.odb $(FLOW_SETUP) $(FLOW_DIR)/place_detail.tcl))
+$(eval $(call stage_stamp,6_place_detail,$(BUILD_DIR)/5_scan_stitch.odb $(FLOW_SETUP) $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/spares.tcl))
 $(eval $(call stage_stamp,place_func,$(BUILD_DIR)/6_place_detail.odb $(FLOW_SETUP) $(FLOW_DIR)/report_place.tcl))
 $(eval $(call stage_stamp,place_picture,$(BUILD_DIR)/place.def $(FLOW_DIR)/config.tcl $(FLOW_DIR)/picture.tcl))
 $(eval $(call stage_stamp,7_cts,$(BUILD_DIR)/6_place_detail.odb $(FLOW_SETUP) $(FLOW_DIR)/cts.tcl))
@@ -182,9 +182,10 @@ power-runs: layout gds
 	        --out $(POWER_DIR)/$$run -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
+# Full-load cell power against its ceiling, and the idle and quarter-rate ratios
 check-power-ratio:
-	$(PYTHON) scripts/checks/power_ratio.py --full $(SIGNOFF_DIR)/report.json \
-	    --idle $(POWER_DIR)/idle/report.json --quarter $(POWER_DIR)/quarter/report.json
+	$(PYTHON) scripts/checks/power_ratio.py --full $(POWER_FULL_REPORT) \
+	    --idle $(POWER_IDLE_REPORT) --quarter $(POWER_QUARTER_REPORT)
 
 # Every check runs, and the target fails if sign-off or any own check failed.
 # The hand-off views are built first, since sign-off compares the committed

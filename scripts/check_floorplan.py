@@ -26,6 +26,7 @@ EDGES = [
 ]
 
 FIRST_STAGE = re.compile(r"(^|[./])stage1($|[^0-9A-Za-z_])")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
 CACHE = re.compile(r"^u_lane_(\d+)[./].*u_cache[./]u_ram[./]u_macro$")
 STAGING = re.compile(r"^u_stage[./]u_ram_(\d)[./]u_macro$")
 FIFO = re.compile(r"^u_fifo[./]u_ram[./]u_macro$")
@@ -441,8 +442,17 @@ def check_scan(report, design, settings):
         chained.update(chain)
         lengths[wanted].append(len(chain))
 
-    missing = flops - chained
+    # Spare flops are added after stitching and stay off the chains.
+    spares = {name for name in flops if SPARE_FLOP.match(name)}
+    missing = flops - chained - spares
     report.check(not missing, "every flop chained", f"{len(missing)} left out {' '.join(sorted(missing)[:2])}")
+    names = sorted(spares)
+    for first in range(0, len(names), 6):
+        print(f"INFO  spare flops {' '.join(names[first:first + 6])}")
+    on_chains = sorted(spares & chained)
+    report.check(not on_chains, "spare flops off the chains",
+                 f"{len(spares) - len(on_chains)} of {len(spares)} off"
+                 + (f", on chains {' '.join(on_chains[:3])}" if on_chains else ""))
     for clock, values in lengths.items():
         report.check(max(values) - min(values) <= 1, f"chain balance {clock}", f"{min(values)} to {max(values)} flops")
 

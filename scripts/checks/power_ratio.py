@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # power_ratio.py
-# Idle and quarter-rate power against full load
+# Cell power at full load, idle and quarter rate
 # ----------------------------------------------------------------------------
 
 import argparse
 import json
+import re
 import sys
 
 LIMITS = {"idle": 0.15, "quarter": 0.40}
 
+# Release 1.2's full-load target, 15% below release 1.1's 66.60 mW
+CEILING_MW = 56.6
 
-def cell_power(path):
+
+def cell_power(path, run):
     report = json.load(open(path))
     figures = report.get("figures", {})
     power = report.get("checks", {}).get("power")
@@ -19,6 +23,12 @@ def cell_power(path):
         raise ValueError(f"{path}: no power check or power figures")
     if power.get("status") != "pass":
         raise ValueError(f"{path}: power check status {power.get('status')}")
+
+    # The total names the bench run that gave the activity
+    totals = [item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"]
+    found = re.findall(r"on the run test=(\w+)", " ".join(totals))
+    if found != [run]:
+        raise ValueError(f"{path}: activity of bench run {found or 'not stated'}, not test={run}")
     return figures["power_mw"] - figures["macro_power_mw"], figures
 
 
@@ -27,11 +37,12 @@ def main():
     parser.add_argument("--full", required=True)
     parser.add_argument("--idle", required=True)
     parser.add_argument("--quarter", required=True)
+    parser.add_argument("--ceiling", type=float, default=CEILING_MW, help="mW, full-load cell power")
     args = parser.parse_args()
 
     try:
-        full, full_figures = cell_power(args.full)
-        runs = {"idle": cell_power(args.idle), "quarter": cell_power(args.quarter)}
+        full, full_figures = cell_power(args.full, "workload")
+        runs = {"idle": cell_power(args.idle, "idle"), "quarter": cell_power(args.quarter, "quarter")}
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL  power ratio: {error}")
         return 2
@@ -39,9 +50,10 @@ def main():
         print(f"FAIL  power ratio: full-load cell power {full:.3f} mW")
         return 2
 
-    print(f"full     cell power {full:8.3f} mW  (total {full_figures['power_mw']:.3f}, "
-          f"macros {full_figures['macro_power_mw']:.3f}; bench run test=workload)")
-    failed = 0
+    failed = full > args.ceiling
+    print(f"{'FAIL' if failed else 'PASS'}  full     cell power {full:8.3f} mW  limit {args.ceiling:.3f} mW "
+          f"(total {full_figures['power_mw']:.3f}, macros {full_figures['macro_power_mw']:.3f}; "
+          f"bench run test=workload)")
     for name, (power, figures) in runs.items():
         ratio = power / full
         bad = ratio > LIMITS[name]

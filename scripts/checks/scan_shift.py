@@ -11,6 +11,7 @@ import sys
 
 from netlist import CELL_LIBERTY, MACRO_LIBERTY, Netlist, NetlistError, clock_root, read_liberty
 
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
 RESULT = re.compile(r"^SCAN chain (\d+) length (\d+) observed (-?\d+) errors (\d+) unknown (\d+)\s*$")
 
 
@@ -115,7 +116,10 @@ def main():
     flops = [instance for instance in netlist.instances
              if instance.cell in cells and cells[instance.cell].kind == "flop"]
     stitched = {flop.name for chain in chains for flop in chain}
-    outside = [flop.name for flop in flops if flop.name not in stitched]
+    # Spare flops are added after stitching and stay off the chains.
+    spares = sorted(flop.name for flop in flops if SPARE_FLOP.match(flop.name))
+    outside = [flop.name for flop in flops if flop.name not in stitched and not SPARE_FLOP.match(flop.name)]
+    chained_spares = [name for name in spares if name in stitched]
     lengths = [len(chain) for chain in chains]
 
     # A chain stays in one clock domain
@@ -166,10 +170,15 @@ def main():
             failed.append(index)
     for name in outside[:10]:
         print(f"  flop in no chain: {name}")
+    for first in range(0, len(spares), 6):
+        print(f"  spare flops: {' '.join(spares[first:first + 6])}")
+    for name in chained_spares[:10]:
+        print(f"  spare flop on a chain: {name}")
 
     figure = (f"{arguments.chains - len(failed)} of {arguments.chains} chains flushed at their traced length "
-              f"({min(lengths)} to {max(lengths)} flops), {len(stitched)} of {len(flops)} flops on chains")
-    passed = status == 0 and "SCAN PASS" in lines and not failed and not outside
+              f"({min(lengths)} to {max(lengths)} flops), {len(stitched)} of {len(flops)} flops on chains, "
+              f"{len(spares) - len(chained_spares)} of {len(spares)} spare flops off them")
+    passed = status == 0 and "SCAN PASS" in lines and not failed and not outside and not chained_spares
     if failed:
         figure += ", failing chains " + " ".join(str(index) for index in failed)
     print(f"{'PASS' if passed else 'FAIL'}  scan shift: {figure} (exit status {status})")
