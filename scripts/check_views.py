@@ -10,7 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent / "views"))
 from slack_table import PORT_GROUPS, port_group, read_slacks  # noqa: E402
-from liberty_tables import interpolation_bound, read_model  # noqa: E402
+from liberty_tables import read_model, table_bound  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -211,12 +211,17 @@ SWEEP_FIGURES = [
 ]
 
 
-def read_sweep(path):
-    """{(direction, port, side, edge, condition): {"slack", "slew", "arrival"}}."""
+def read_sweep(path, clock=None):
+    """{(direction, port, side, edge, condition): {"slack", "slew", "arrival"}}.
+
+    A run at a set clock slew has it as a third field of each condition.
+    """
     table = {}
     with open(path) as lines:
         for line in lines:
             fields = line.rstrip("\n").split("\t")
+            if clock is not None and len(fields) > 4:
+                fields[4] = f"{fields[4]}/{clock}"
             if fields[0] == "input" and len(fields) == 7:
                 table[tuple(fields[:5])] = {"slack": float(fields[5]), "slew": float(fields[6])}
             elif fields[0] == "output" and len(fields) == 8:
@@ -230,7 +235,9 @@ def read_sweep(path):
 
 
 def condition_label(direction, condition):
-    slew, load = condition.split("/")
+    slew, load, *clock = condition.split("/")
+    if clock:
+        return "clock SDC" if clock[0] == "sdc" else f"clock {float(clock[0]) * 1000:.0f} ps"
     if direction == "input":
         return "driver slew" if slew == "sdc" else f"slew {float(slew) * 1000:.0f} ps"
     return f"load {float(load) * 1000:.0f} fF"
@@ -238,7 +245,7 @@ def condition_label(direction, condition):
 
 def shown(direction, condition, port_load):
     """Inputs are judged by slew at the SDC's port load, outputs by load at the SDC's slews."""
-    slew, load = condition.split("/")
+    slew, load = condition.split("/")[:2]
     if direction == "input":
         return abs(float(load) - port_load) < 1e-9
     return slew == "sdc"
@@ -251,18 +258,27 @@ def interpolation_allowance(figure, direction, edge, port, record, condition, mo
     if pin is None:
         return None
     if direction == "input":
-        point = record["slew"]
-        tables = [f"{edge}_constraint"]
+        table = f"{edge}_constraint"
     else:
-        point = float(condition.split("/")[1]) + pin["capacitance"]
-        tables = [f"{edge}_transition"] if figure[0].startswith("output slew") else [f"cell_{edge}"]
-    bound = 0.0
-    for table in tables:
-        arc = pin["arcs"].get((kind, table))
-        if arc is None:
+        table = f"{edge}_transition" if figure[0].startswith("output slew") else f"cell_{edge}"
+    arc = pin["arcs"].get((kind, table))
+    if arc is None:
+        return None
+
+    # The point on each of the table's own axes. The SDC's clock slew is a
+    # point of every clock axis.
+    clock = condition.split("/")[2:]
+    points = []
+    for variable in pin["variables"][(kind, table)]:
+        if variable == "constrained_pin_transition":
+            points.append(record["slew"])
+        elif variable == "total_output_net_capacitance":
+            points.append(float(condition.split("/")[1]) + pin["capacitance"])
+        elif variable in CLOCK_SLEW_VARIABLES.values():
+            points.append(None if not clock or clock[0] == "sdc" else float(clock[0]))
+        else:
             return None
-        bound = max(bound, interpolation_bound(arc[0], arc[1], point))
-    return bound
+    return table_bound(arc[0], arc[1], points)
 
 
 def unconstrained_input(key, models):
@@ -280,9 +296,9 @@ def check_sweep(runs, relative, absolute, port_load):
     failures = []
     print(f"{'corner':<7} {'port group':<17} {'figure':<16} {'condition':<13} {'model':>9} {'flat':>9} "
           f"{'largest':>9} {'limit':>9} {'interp.':>9}")
-    for corner, model_path, flat_path, late_path, early_path in runs:
-        model = read_sweep(model_path)
-        flat = read_sweep(flat_path)
+    for corner, model_path, flat_path, late_path, early_path, *clock in runs:
+        model = read_sweep(model_path, *clock)
+        flat = read_sweep(flat_path, *clock)
         models = {"late": read_model(late_path), "early": read_model(early_path)}
         conditions = sorted({key[4] for key in flat}, key=lambda c: (c.split("/")[0] != "sdc", c))
         skipped = set()
@@ -346,9 +362,122 @@ def check_sweep(runs, relative, absolute, port_load):
                           f"{pick(row['flat']):9.4f} {row['worst'][0]:9.4f} {row['limit']:9.4f} "
                           f"{row['bound']:9.4f}{'  over' if row['over'] else ''}")
         if skipped:
-            print(f"{corner}: inputs without constraint arcs, not compared: {' '.join(sorted(skipped))}")
+            label = f" at clock slew {clock[0]}" if clock else ""
+            print(f"{corner}{label}: inputs without constraint arcs, not compared: {' '.join(sorted(skipped))}")
     for failure in failures:
         print(failure)
+    return ok
+
+
+# ----------------------------------------------------------------------------
+# Clock slew axis of the models
+# ----------------------------------------------------------------------------
+# Liberty names the related clock's slew related_pin_transition in a
+# constraint table and input_net_transition in a delay or slew table.
+CLOCK_SLEW_VARIABLES = {"setup_rising": "related_pin_transition", "hold_rising": "related_pin_transition",
+                        "rising_edge": "input_net_transition"}
+
+
+def check_clock_axis(runs):
+    """Every constraint and clock-to-output table must follow the clock slew."""
+    ok = True
+    for corner, slew, _, _, late_path, early_path in runs:
+        if slew == "sdc":
+            continue
+        for path in (late_path, early_path):
+            tables = with_axis = 0
+            for pin in read_model(path).values():
+                for (kind, table), variables in pin["variables"].items():
+                    if kind in CLOCK_SLEW_VARIABLES:
+                        tables += 1
+                        with_axis += CLOCK_SLEW_VARIABLES[kind] in variables
+            verdict = "PASS" if tables and with_axis == tables else "FAIL"
+            ok = ok and verdict == "PASS"
+            print(f"{verdict} {corner} clock slew axis: {with_axis} of {tables} constraint and clock-to-output "
+                  f"tables of {Path(path).name} are indexed by the clock slew")
+    return ok
+
+
+# ----------------------------------------------------------------------------
+# Inputs without constraint arcs
+# ----------------------------------------------------------------------------
+ARC_WORDS = {"none": (False, False), "hold only": (False, True), "setup only": (True, False)}
+ARC_TEXT = {(False, False): "no setup or hold arc", (False, True): "a hold arc only",
+            (True, False): "a setup arc only", (True, True): "setup and hold arcs"}
+
+
+def expand_names(text):
+    names = []
+    for name in re.findall(r"``([^`]+)``", text):
+        bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+        if bus:
+            high, low = int(bus.group(2)), int(bus.group(3))
+            names += [f"{bus.group(1)}[{bit}]" for bit in range(max(high, low), min(high, low) - 1, -1)]
+        else:
+            names.append(name)
+    return names
+
+
+def read_untimed_list(path):
+    """{input: (setup, hold)} from the table after '.. untimed inputs' in a document."""
+    lines = open(path).read().splitlines()
+    try:
+        start = lines.index(".. untimed inputs")
+    except ValueError:
+        raise ValueError(f"{path}: no line '.. untimed inputs' before the table")
+    borders = [number for number in range(start + 1, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[number])][:3]
+    if len(borders) < 3:
+        raise ValueError(f"{path}: no table after '.. untimed inputs'")
+    columns = [match.start() for match in re.finditer(r"=+", lines[borders[0]])]
+    rows = []
+    for line in lines[borders[1] + 1:borders[2]]:
+        cells = [line[columns[index]:columns[index + 1] if index + 1 < len(columns) else None].strip()
+                 for index in range(len(columns))]
+        if cells[1]:
+            rows.append(cells)
+        elif rows:
+            rows[-1][0] += " " + cells[0]
+    listed = {}
+    for inputs, arcs, _ in rows:
+        if arcs not in ARC_WORDS:
+            raise ValueError(f"{path}: arcs '{arcs}' of {inputs} are not one of {', '.join(ARC_WORDS)}")
+        for name in expand_names(inputs):
+            listed[name] = ARC_WORDS[arcs]
+    if not listed:
+        raise ValueError(f"{path}: the table after '.. untimed inputs' lists no input")
+    return listed
+
+
+def check_untimed(list_path, models):
+    try:
+        listed = read_untimed_list(list_path)
+    except (OSError, ValueError) as error:
+        print(f"FAIL inputs without constraint arcs: {error}")
+        return False
+    ok = True
+    for corner, path in models:
+        text = open(path).read()
+        directions = dict(re.findall(r'^    pin\("([^"]+)"\) \{\n\s*direction : (\w+);', text, re.M))
+        model = read_model(path)
+        faults = []
+        counts = {}
+        for name in sorted(port for port, direction in directions.items() if direction == "input"):
+            kinds = {kind for kind, _ in model[name]["arcs"]}
+            found = ("setup_rising" in kinds, "hold_rising" in kinds)
+            expected = listed.get(name, (True, True))
+            if found != expected:
+                faults.append(f"{name} has {ARC_TEXT[found]}, " +
+                              (f"listed with {ARC_TEXT[expected]}" if name in listed else "and is not listed"))
+            elif name in listed:
+                counts[found] = counts.get(found, 0) + 1
+        for name in sorted(set(listed) - set(directions)):
+            faults.append(f"{name} is listed but is no input of the model")
+        summary = ", ".join(f"{counts.get(arcs, 0)} {word}" for word, arcs in ARC_WORDS.items())
+        print(f"{'FAIL' if faults else 'PASS'} {corner} inputs without constraint arcs, as listed in {list_path}: "
+              f"{summary} ({Path(path).name})")
+        for fault in faults:
+            print(f"FAIL {corner} input {fault}")
+        ok = ok and not faults
     return ok
 
 
@@ -363,12 +492,17 @@ parser.add_argument("--model", nargs=3, action="append", default=[],
 parser.add_argument("--sweep", nargs=5, action="append", default=[],
                     metavar=("CORNER", "MODEL_TSV", "FLAT_TSV", "LATE_LIB", "EARLY_LIB"),
                     help="port timing of the wrapper and of the flat netlist at several loads and slews")
+parser.add_argument("--clock", nargs=6, action="append", default=[],
+                    metavar=("CORNER", "CLOCK_SLEW", "MODEL_TSV", "FLAT_TSV", "LATE_LIB", "EARLY_LIB"),
+                    help="port timing with both clock ports at one slew in ns, or sdc for the SDC's")
+parser.add_argument("--untimed-list", help="document whose table after '.. untimed inputs' lists the inputs "
+                                           "without setup or hold arcs, with their reasons")
 parser.add_argument("--port-load", type=float, default=0.020, help="pF, the hand-off SDC's output load")
 parser.add_argument("--relative", type=float, default=0.01)
 parser.add_argument("--absolute", type=float, default=0.0005, help="ns")
 args = parser.parse_args()
 
-if not args.lef and not args.model and not args.sweep:
+if not args.lef and not args.model and not args.sweep and not args.clock:
     sys.exit("check_views: nothing to check")
 passed = True
 if args.lef:
@@ -379,5 +513,13 @@ if args.model:
     passed = check_model(args.model, args.relative, args.absolute) and passed
 if args.sweep:
     passed = check_sweep(args.sweep, args.relative, args.absolute, args.port_load) and passed
+if args.clock:
+    runs = [(corner, model, flat, late, early, slew) for corner, slew, model, flat, late, early in args.clock]
+    passed = check_sweep(runs, args.relative, args.absolute, args.port_load) and passed
+    passed = check_clock_axis(args.clock) and passed
+if args.untimed_list:
+    models = sorted({(run[0], path) for run in args.sweep for path in run[3:5]} |
+                    {(run[0], path) for run in args.clock for path in run[4:6]})
+    passed = check_untimed(args.untimed_list, models) and passed
 print("check_views: " + ("PASS" if passed else "FAIL"))
 sys.exit(0 if passed else 1)

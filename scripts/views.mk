@@ -8,7 +8,7 @@
 # ----------------------------------------------------------------------------
 
 # A second layout takes the same recipes with its own five folders and
-# configuration (see Release 1.1 below).
+# configuration, given on the command line.
 VIEWS_LAYOUT    ?= $(BUILD_DIR)
 VIEWS_CONFIG    ?= signoff/txe.toml
 VIEWS_SIGNOFF   ?= build/signoff/views
@@ -123,8 +123,10 @@ $(VIEWS_WORK)/txe_top_func_%_model.sdc: $(VIEWS_DIR)/txe_top_func_%.sdc scripts/
 
 # Both models of a corner come from one session: the model without derates
 # and the flat port timing with and without them, which corrects its arcs.
+# The parasitics are read once for each outside load, and the clock slews
+# are swept inside, so that only the timing updates grow with them.
 $(VIEWS_DIR)/txe_top_%_late.lib $(VIEWS_DIR)/txe_top_%_early.lib: $(VIEWS_WORK)/txe_top_func_%_model.sdc flow/liberty.tcl \
-        scripts/views/liberty_view.py
+        flow/views_common.tcl scripts/views/liberty_view.py
 	$(call timing_env,func,$*) TXE_VIEWS_SDC=$< TXE_VIEWS_OUT=$(VIEWS_WORK)/txe_top_$* \
 	    $(VIEWS_TIMER) flow/liberty.tcl > $(VIEWS_WORK)/txe_top_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/txe_top_$*.log; exit 1; }
 	$(PYTHON) scripts/views/liberty_view.py $(VIEWS_WORK)/txe_top_$*.raw --timing $(VIEWS_WORK)/txe_top_$*.timing \
@@ -165,11 +167,12 @@ check-views-sdc: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIME_COR
 	        --run $(mode)_$(corner) $(VIEWS_CHECK)/sdc_$(mode)_$(corner).tsv $(VIEWS_TIMING)/$(mode)/$(CORNER_$(corner))/sta.tsv)) \
 	    > $(VIEWS_CHECK)/sdc.rpt; status=$$?; cat $(VIEWS_CHECK)/sdc.rpt; exit $$status
 
-# Arguments: corner, late model, output, early model, SDC, port sweep
+# Arguments: corner, late model, output, early model, SDC, port sweep,
+# options of the wrapper
 define model_timing
 	@mkdir -p $(dir $(3))
 	$(PYTHON) scripts/views/model_wrapper.py --netlist $(VIEWS_DIR)/txe_top.v --sdc $(5) \
-	    --model $(2) --verilog $(basename $(3)).v --out-sdc $(basename $(3)).sdc
+	    --model $(2) --verilog $(basename $(3)).v --out-sdc $(basename $(3)).sdc $(7)
 	TXE_VIEWS_SIGNOFF=$(VIEWS_TIMING)/func TXE_VIEWS_CORNER=$(CORNER_$(1)) TXE_VIEWS_MODEL=$(2) TXE_VIEWS_MODEL_EARLY=$(4) \
 	    TXE_VIEWS_LEF=$(VIEWS_DIR)/txe_top.lef $(if $(6),TXE_VIEWS_SWEEP="$(6)") \
 	    TXE_VIEWS_WRAPPER=$(basename $(3)).v TXE_VIEWS_SDC=$(basename $(3)).sdc TXE_VIEWS_OUT=$(3) \
@@ -200,34 +203,83 @@ $(VIEWS_CHECK)/model_sweep_%.tsv: $(VIEWS_DIR)/txe_top_%_late.lib $(VIEWS_DIR)/t
 views_sweep_options = $(foreach corner,$(VIEWS_TIME_CORNERS),--sweep $(corner) $(VIEWS_CHECK)/model_sweep_$(corner).tsv \
     $(VIEWS_CHECK)/flat_sweep_$(corner).tsv $(VIEWS_DIR)/txe_top_$(corner)_late.lib $(VIEWS_DIR)/txe_top_$(corner)_early.lib)
 
+# Port timing at two slews on both clock ports, the SDC's and
+# VIEWS_CLOCK_SLEW, at the SDC's input slews and load. Both runs take the
+# budgets as fixed delays at the clock ports, as the chip sees them, because
+# a budget counted from a register inside the block moves with its tree and
+# would hide a model that does not.
+VIEWS_CLOCK_SLEW  ?= 0.300
+VIEWS_CLOCK_SLEWS  = sdc $(VIEWS_CLOCK_SLEW)
+VIEWS_CLOCK_SWEEP  = sdc/0.020
+clock_slew_option  = $(if $(filter-out sdc,$(1)),--clock-slew $(1))
+
+define views_clock_slew
+$(VIEWS_CHECK)/clock_flat_$(1)_$(2).tsv: $(VIEWS_DIR)/txe_top_$(1)_late.lib $(VIEWS_WORK)/txe_top_func_$(1)_model.sdc \
+        $(VIEWS_DIR)/txe_top_$(1).spef $(VIEWS_DIR)/txe_top.v flow/endpoint_slack.tcl flow/views_common.tcl \
+        scripts/views/model_wrapper.py
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) scripts/views/model_wrapper.py --netlist $(VIEWS_DIR)/txe_top.v --sdc $(VIEWS_WORK)/txe_top_func_$(1)_model.sdc \
+	    --model $$< --verilog $$(basename $$@).v --out-sdc $$(basename $$@).wrapper.sdc \
+	    --flat-sdc $$(basename $$@).sdc $(call clock_slew_option,$(2))
+	$(call timing_env,func,$(1)) TXE_VIEWS_SDC=$$(basename $$@).sdc TXE_VIEWS_SWEEP="$(VIEWS_CLOCK_SWEEP)" \
+	    TXE_VIEWS_OUT=$$@ $(VIEWS_TIMER) flow/endpoint_slack.tcl > $$(basename $$@).log 2>&1 \
+	    || { tail -20 $$(basename $$@).log; exit 1; }
+
+$(VIEWS_CHECK)/clock_model_$(1)_$(2).tsv: $(VIEWS_DIR)/txe_top_$(1)_late.lib $(VIEWS_DIR)/txe_top_$(1)_early.lib \
+        $(VIEWS_DIR)/txe_top.lef $(VIEWS_DIR)/txe_top.v $(VIEWS_WORK)/txe_top_func_$(1)_model.sdc flow/model_timing.tcl \
+        flow/views_common.tcl scripts/views/model_wrapper.py
+	$$(call model_timing,$(1),$$<,$$@,$$(word 2,$$^),$$(word 5,$$^),$(VIEWS_CLOCK_SWEEP),$(call clock_slew_option,$(2)))
+endef
+$(foreach corner,$(VIEWS_TIME_CORNERS),$(foreach slew,$(VIEWS_CLOCK_SLEWS),$(eval $(call views_clock_slew,$(corner),$(slew)))))
+
+VIEWS_CLOCK_FILES   = $(foreach corner,$(VIEWS_TIME_CORNERS),$(foreach slew,$(VIEWS_CLOCK_SLEWS),\
+                          $(VIEWS_CHECK)/clock_model_$(corner)_$(slew).tsv $(VIEWS_CHECK)/clock_flat_$(corner)_$(slew).tsv))
+views_clock_options = $(foreach corner,$(VIEWS_TIME_CORNERS),$(foreach slew,$(VIEWS_CLOCK_SLEWS),\
+    --clock $(corner) $(slew) $(VIEWS_CHECK)/clock_model_$(corner)_$(slew).tsv $(VIEWS_CHECK)/clock_flat_$(corner)_$(slew).tsv \
+    $(VIEWS_DIR)/txe_top_$(corner)_late.lib $(VIEWS_DIR)/txe_top_$(corner)_early.lib))
+
+# Inputs without a constraint arc must be listed, with their reason, in the
+# integration notes.
+VIEWS_UNTIMED_LIST ?= doc/integration.rst
+
 check-views: $(VIEWS_DIR)/txe_top.lef $(foreach corner,$(VIEWS_TIME_CORNERS),$(VIEWS_CHECK)/model_$(corner).tsv \
-        $(VIEWS_CHECK)/model_sweep_$(corner).tsv $(VIEWS_CHECK)/flat_sweep_$(corner).tsv)
+        $(VIEWS_CHECK)/model_sweep_$(corner).tsv $(VIEWS_CHECK)/flat_sweep_$(corner).tsv) $(VIEWS_CLOCK_FILES) \
+        $(VIEWS_UNTIMED_LIST)
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/txe_top.lef --def $(VIEWS_DEF) \
 	    $(foreach corner,$(VIEWS_TIME_CORNERS),\
 	        --model $(corner) $(VIEWS_CHECK)/model_$(corner).tsv $(VIEWS_TIMING)/func/$(CORNER_$(corner))/sta.tsv) \
-	    $(views_sweep_options) > $(VIEWS_CHECK)/views.rpt; status=$$?; cat $(VIEWS_CHECK)/views.rpt; exit $$status
+	    $(views_sweep_options) $(views_clock_options) --untimed-list $(VIEWS_UNTIMED_LIST) \
+	    > $(VIEWS_CHECK)/views.rpt; status=$$?; cat $(VIEWS_CHECK)/views.rpt; exit $$status
 
-.SECONDARY: $(foreach corner,$(VIEWS_TIME_CORNERS),$(VIEWS_CHECK)/flat_sweep_$(corner).tsv)
+.SECONDARY: $(foreach corner,$(VIEWS_TIME_CORNERS),$(VIEWS_CHECK)/flat_sweep_$(corner).tsv) $(VIEWS_CLOCK_FILES)
 
-# The check must fail on each of four changed views:
+# The check must fail on each of five changed views:
 #   the DMA stream's clock-to-output arcs of the slow late model, 0.2 ns longer
 #   the DCT link's, steeper with load and equal at the SDC's load
-#   the front-end stream's setup constraints, scalars at the SDC's slew
+#   the front-end stream's setup constraints at the SDC's input slew alone
+#   the same constraints over the clock slew alone, with a slope flat timing lacks
 #   one pin rectangle of the abstract
+# and on a copy of the integration notes without one input's reason.
 VIEWS_FAULT     = $(VIEWS_DIR)/fault
 SLOW_LATE       = $(VIEWS_DIR)/txe_top_slow_late.lib
 SLOW_EARLY      = $(VIEWS_DIR)/txe_top_slow_early.lib
 SLOW_MODEL_SDC  = $(VIEWS_WORK)/txe_top_func_slow_model.sdc
 SLOW_FLAT_SWEEP = $(VIEWS_CHECK)/flat_sweep_slow.tsv
 
-check-views-fault: $(SLOW_LATE) $(SLOW_EARLY) $(VIEWS_DIR)/txe_top.lef $(VIEWS_CHECK)/model_slow.tsv $(SLOW_FLAT_SWEEP)
-	@mkdir -p $(VIEWS_FAULT)/load $(VIEWS_FAULT)/slew
+SLOW_FLAT_CLOCK = $(VIEWS_CHECK)/clock_flat_slow_sdc.tsv
+comma           = ,
+
+check-views-fault: $(SLOW_LATE) $(SLOW_EARLY) $(VIEWS_DIR)/txe_top.lef $(VIEWS_CHECK)/model_slow.tsv $(SLOW_FLAT_SWEEP) \
+        $(SLOW_FLAT_CLOCK) $(VIEWS_CHECK)/clock_model_slow_sdc.tsv $(VIEWS_UNTIMED_LIST)
+	@mkdir -p $(VIEWS_FAULT)/load $(VIEWS_FAULT)/slew $(VIEWS_FAULT)/clock
 	$(PYTHON) scripts/views/change_view.py arc $(SLOW_LATE) $(VIEWS_FAULT)/txe_top_slow_late.lib
 	$(call model_timing,slow,$(VIEWS_FAULT)/txe_top_slow_late.lib,$(VIEWS_FAULT)/model_slow.tsv,$(SLOW_EARLY),$(VIEWS_DIR)/txe_top_func_slow.sdc)
 	$(PYTHON) scripts/views/change_view.py load $(SLOW_LATE) $(VIEWS_FAULT)/load/txe_top_slow_late.lib
 	$(call model_timing,slow,$(VIEWS_FAULT)/load/txe_top_slow_late.lib,$(VIEWS_FAULT)/load/model_sweep_slow.tsv,$(SLOW_EARLY),$(SLOW_MODEL_SDC),$(VIEWS_SWEEP))
 	$(PYTHON) scripts/views/change_view.py slew $(SLOW_LATE) $(VIEWS_FAULT)/slew/txe_top_slow_late.lib --sdc $(SLOW_MODEL_SDC)
 	$(call model_timing,slow,$(VIEWS_FAULT)/slew/txe_top_slow_late.lib,$(VIEWS_FAULT)/slew/model_sweep_slow.tsv,$(SLOW_EARLY),$(SLOW_MODEL_SDC),$(VIEWS_SWEEP))
+	$(PYTHON) scripts/views/change_view.py clock $(SLOW_LATE) $(VIEWS_FAULT)/clock/txe_top_slow_late.lib --sdc $(SLOW_MODEL_SDC)
+	$(call model_timing,slow,$(VIEWS_FAULT)/clock/txe_top_slow_late.lib,$(VIEWS_FAULT)/clock/clock_model_slow_sdc.tsv,$(SLOW_EARLY),$(SLOW_MODEL_SDC),$(VIEWS_CLOCK_SWEEP))
 	$(PYTHON) scripts/views/change_view.py pin $(VIEWS_DIR)/txe_top.lef $(VIEWS_FAULT)/txe_top.lef
 	$(call expect_failure,FAIL slow DMA stream output setup,$(VIEWS_FAULT)/model.rpt,\
 	    --model slow $(VIEWS_FAULT)/model_slow.tsv $(VIEWS_TIMING)/func/$(CORNER_slow)/sta.tsv)
@@ -235,9 +287,16 @@ check-views-fault: $(SLOW_LATE) $(SLOW_EARLY) $(VIEWS_DIR)/txe_top.lef $(VIEWS_C
 	    --sweep slow $(VIEWS_FAULT)/load/model_sweep_slow.tsv $(SLOW_FLAT_SWEEP) $(VIEWS_FAULT)/load/txe_top_slow_late.lib $(SLOW_EARLY))
 	$(call expect_failure,FAIL slow front-end stream input setup at slew 300 ps,$(VIEWS_FAULT)/slew.rpt,\
 	    --sweep slow $(VIEWS_FAULT)/slew/model_sweep_slow.tsv $(SLOW_FLAT_SWEEP) $(VIEWS_FAULT)/slew/txe_top_slow_late.lib $(SLOW_EARLY))
+	$(call expect_failure,FAIL slow front-end stream input setup at clock SDC,$(VIEWS_FAULT)/clock.rpt,\
+	    --clock slow sdc $(VIEWS_FAULT)/clock/clock_model_slow_sdc.tsv $(SLOW_FLAT_CLOCK) \
+	    $(VIEWS_FAULT)/clock/txe_top_slow_late.lib $(SLOW_EARLY))
 	$(call expect_failure,FAIL LEF pin s_pix_tdata[0],$(VIEWS_FAULT)/lef.rpt,\
 	    --lef $(VIEWS_FAULT)/txe_top.lef --def $(VIEWS_DEF))
-	@echo "check-views-fault: all four changed views failed as expected"
+	grep -vF '``s_axil_wstrb[3:2]``' $(VIEWS_UNTIMED_LIST) > $(VIEWS_FAULT)/untimed_list.rst
+	$(call expect_failure,FAIL slow input s_axil_wstrb[3] has no setup or hold arc$(comma) and is not listed,\
+	    $(VIEWS_FAULT)/untimed.rpt,--clock slow sdc $(VIEWS_CHECK)/clock_model_slow_sdc.tsv $(SLOW_FLAT_CLOCK) \
+	    $(SLOW_LATE) $(SLOW_EARLY) --untimed-list $(VIEWS_FAULT)/untimed_list.rst)
+	@echo "check-views-fault: all five changed views and the changed list failed as expected"
 
 # Arguments: expected line, report, options of the check
 define expect_failure

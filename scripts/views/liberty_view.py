@@ -45,19 +45,45 @@ for clock, reference in references.items():
     if "nominal" not in reference or "derated" not in reference:
         sys.exit(f"liberty_view: {args.timing} lacks a nominal or derated arrival of {clock}")
 
-# Table axes: the input slews and outside loads that the flat timing was swept over
-input_slews = sorted({float(key[3][len("slew="):]) for key in inputs if key[3].startswith("slew=")})
-output_loads = sorted({float(key[3][len("load="):]) for key in outputs if key[3].startswith("load=")})
-if len(input_slews) < 2 or len(output_loads) < 2:
-    sys.exit(f"liberty_view: {args.timing} lacks the slew or load sweep")
+# Table axes: the clock slews, input slews and outside loads that the flat
+# timing was swept over. A condition reads slew=S/clock=C or load=L/clock=C,
+# where C is a slew at both clock ports or sdc for the SDC's own.
+def condition_values(labels, name):
+    return sorted({label.split("/")[0][len(name) + 1:] for label in labels
+                   if label.startswith(name + "=") and label.endswith("/clock=sdc")}, key=float)
+
+
+clock_labels = sorted({label[len("clock="):] for label in (key[3] for key in inputs)
+                       if label.startswith("clock=") and label != "clock=sdc"}, key=float)
+input_slews = [float(value) for value in condition_values({key[3] for key in inputs}, "slew")]
+output_loads = [float(value) for value in condition_values({key[3] for key in outputs}, "load")]
+if len(input_slews) < 2 or len(output_loads) < 2 or len(clock_labels) < 2:
+    sys.exit(f"liberty_view: {args.timing} lacks the clock slew, input slew or load sweep")
+for clock, reference in references.items():
+    for label in ["sdc"] + clock_labels:
+        if f"clock={label}" not in reference:
+            sys.exit(f"liberty_view: {args.timing} lacks the arrival of {clock} at clock slew {label}")
 
 
 # Inputs whose budget counts from a reference register. The others (the
 # resets) are bounded by a path delay alone.
-referenced = set(re.findall(r"^set_input_delay .*-reference_pin .*\[get_ports \{([^}]+)\}\]$",
-                            open(args.sdc).read(), re.M))
+sdc_text = open(args.sdc).read()
+referenced = set(re.findall(r"^set_input_delay .*-reference_pin .*\[get_ports \{([^}]+)\}\]$", sdc_text, re.M))
 if not referenced:
     sys.exit(f"liberty_view: {args.sdc} has no input delay with a reference pin")
+
+# Rising slew of each clock at its port in the SDC, which every arc sees
+# from its related clock and which is a point of every clock slew axis
+clock_ports = dict(re.findall(r"^create_clock -name (\S+) .*\[get_ports \{([^}]+)\}\]$", sdc_text, re.M))
+sdc_clock_slew = {}
+for clock, port in clock_ports.items():
+    slew = re.search(r"^set_input_transition -rise -max ([0-9.]+) \[get_ports \{%s\}\]$" % re.escape(port),
+                     sdc_text, re.M)
+    if not slew:
+        sys.exit(f"liberty_view: {args.sdc} sets no rising slew at the clock port {port}")
+    sdc_clock_slew[clock] = float(slew.group(1))
+if set(sdc_clock_slew) != set(references):
+    sys.exit(f"liberty_view: clocks {sorted(sdc_clock_slew)} in {args.sdc}, reference arrivals of {sorted(references)}")
 
 
 def reference_shift(clock, side):
@@ -69,18 +95,20 @@ def reference_shift(clock, side):
 # ----------------------------------------------------------------------------
 # Arc corrections
 # ----------------------------------------------------------------------------
-# At the SDC's input slew, a constraint moves by the change of the port's
-# flat slack, less the move of the reference arrival that its input delay
-# counts from, since the model counts from the clock pin. At every other
-# slew of the sweep it moves further by the change of the derated flat
-# slack from that at the SDC's slew.
+# At the SDC's clock and input slews, a constraint moves by the change of
+# the port's flat slack, less the move of the reference arrival that its
+# input delay counts from, since the model counts from the clock pin. At
+# every other point of the sweep it moves further by the change of the
+# derated flat slack from that at the SDC's slews. A clock slew also moves
+# the reference arrival, which the flat slack then follows. That move is
+# taken back out, because the model's budget is fixed at the clock pin.
 #
 # The writer's clock-to-output tables put the output buffer's lumped delay at
 # the port's wire capacitance plus the load, which lay up to 0.1 ns above the
 # flat arrival with the extracted wire. Each table is therefore replaced by
-# the flat derated arrival and slew at each outside load of the sweep. The
-# port's wire lies inside these tables, so the output pins carry no
-# capacitance of their own.
+# the flat derated arrival and slew at each clock slew and outside load of
+# the sweep. The port's wire lies inside these tables, so the output pins
+# carry no capacitance of their own.
 
 def format_axis(values):
     return ", ".join(f"{value:.5f}" for value in values)
@@ -100,37 +128,71 @@ def constraint_shift(port, kind, edge, clock):
     return shift + reference_shift(clock, "early")
 
 
-def constraint_table(port, kind, edge, value):
-    """Index and values of a constraint over the input slew, from its value at the SDC's slew."""
-    side = "max" if kind == "setup" else "min"
-    slack, slew = inputs[(port, side, edge, "derated")]
-    points = {round(slew, 6): value}
-    for point in input_slews:
-        swept = inputs.get((port, side, edge, f"slew={point:.3f}"))
-        if swept is None:
-            return None
-        points.setdefault(round(point, 6), value - (swept[0] - slack))
+def clock_axis(clock):
+    """Clock slew points of a clock's arcs and their condition labels, the SDC's slew among them."""
+    points = {round(sdc_clock_slew[clock], 6): "sdc"}
+    for label in clock_labels:
+        points.setdefault(round(float(label), 6), label)
     index = sorted(points)
     return index, [points[point] for point in index]
 
 
-def output_table(port, edge, side, quantity):
-    values = []
-    for load in output_loads:
-        flat = outputs.get((port, side, edge, f"load={load:.3f}"))
-        if flat is None:
+def reference_move(clock, label, side):
+    """How far a clock slew moves the derated reference arrival, early or late."""
+    index = 0 if side == "early" else 1
+    return references[clock][f"clock={label}"][index] - references[clock]["clock=sdc"][index]
+
+
+def constraint_table(port, kind, edge, clock, value):
+    """Clock slew index, input slew index and rows of a constraint, from its value at the SDC's slews."""
+    side = "max" if kind == "setup" else "min"
+    slack, slew = inputs[(port, side, edge, "derated")]
+    clock_index, clock_conditions = clock_axis(clock)
+    slew_index = sorted({round(slew, 6)} | {round(point, 6) for point in input_slews})
+    rows = []
+    for label in clock_conditions:
+        # Flat slack with the budget fixed at the clock port
+        move = 0.0
+        if port in referenced:
+            move = reference_move(clock, label, "late") if kind == "setup" else -reference_move(clock, label, "early")
+        points = {}
+        at_sdc = inputs.get((port, side, edge, f"clock={label}"))
+        if at_sdc is None:
             return None
-        values.append(flat[0] if quantity == "delay" else flat[1])
-    return values
+        points[round(slew, 6)] = value - (at_sdc[0] + move - slack)
+        for point in input_slews:
+            swept = inputs.get((port, side, edge, f"slew={point:.3f}/clock={label}"))
+            if swept is None:
+                return None
+            points.setdefault(round(point, 6), value - (swept[0] + move - slack))
+        rows.append([points[point] for point in slew_index])
+    return clock_index, slew_index, rows
+
+
+def output_table(port, edge, side, quantity, clock):
+    clock_index, clock_conditions = clock_axis(clock)
+    rows = []
+    for label in clock_conditions:
+        row = []
+        for load in output_loads:
+            flat = outputs.get((port, side, edge, f"load={load:.3f}/clock={label}"))
+            if flat is None:
+                return None
+            row.append(flat[0] if quantity == "delay" else flat[1])
+        rows.append(row)
+    return clock_index, output_loads, rows
+
+
+def clock_tree_table(clock, kind, value):
+    """A clock tree arc over the clock slew, moved as the derated reference arrival moves."""
+    clock_index, clock_conditions = clock_axis(clock)
+    side = "late" if kind == "max_clock_tree_path" else "early"
+    return clock_index, [value + reference_move(clock, label, side) for label in clock_conditions]
 
 
 def tree_ratio(clock, side):
     index = 0 if side == "early" else 1
     return references[clock]["derated"][index] / references[clock]["nominal"][index]
-
-
-def scaled(values, factor, offset=0.0):
-    return ",".join(f"{float(value) * factor + offset:.5f}" for value in values.split(","))
 
 
 pin_pattern = re.compile(r'^    pin\("([^"]+)"\) \{\n.*?^    \}\n', re.M | re.S)
@@ -140,45 +202,56 @@ table_pattern = re.compile(r'(?P<indent>[ ]*)(?P<name>cell_rise|cell_fall|rise_t
                            r'(?:index_1\("(?P<index>[^"]*)"\);\s*)?values\("(?P<values>[^"]*)"\);\s*\}')
 
 
-def table_text(indent, name, template, index, values):
-    return (f'{indent}{name}({template}) {{\n{indent}  index_1("{format_axis(index)}");\n'
-            f'{indent}  values("{",".join(f"{value:.5f}" for value in values)}");\n{indent}}}')
+def table_text(indent, name, template, first, values, second=None):
+    """A table over one index, or over two with one row of values for each point of the first."""
+    lines = [f'{indent}{name}({template}) {{', f'{indent}  index_1("{format_axis(first)}");']
+    if second is None:
+        lines.append(f'{indent}  values("{",".join(f"{value:.5f}" for value in values)}");')
+    else:
+        lines.append(f'{indent}  index_2("{format_axis(second)}");')
+        rows = [f'"{",".join(f"{value:.5f}" for value in row)}"' for row in values]
+        separator = ", \\\n" + indent + "         "
+        lines.append(f'{indent}  values({separator.join(rows)});')
+    lines.append(f'{indent}}}')
+    return "\n".join(lines)
 
 
 def correct_timing(port, group, side, counts, missing):
     related = re.search(r'related_pin : "(\w+)";', group)
     kind = re.search(r"timing_type : (\w+);", group).group(1)
+    clock = related.group(1) if related else port
+    if clock not in references:
+        sys.exit(f"liberty_view: no reference arrival for clock {clock} of {port}")
 
     def table(match):
         name, values = match.group("name"), match.group("values")
         edge = "rise" if "rise" in name else "fall"
+        if match.group("template") != ("template_1" if kind == "rising_edge" else "scalar"):
+            sys.exit(f"liberty_view: {name} of {kind} of {port} uses the template {match.group('template')}")
         if kind in ("setup_rising", "hold_rising"):
-            clock = related.group(1)
-            if clock not in references:
-                sys.exit(f"liberty_view: no reference arrival for clock {clock} of {port}")
-            if match.group("template") != "scalar":
-                sys.exit(f"liberty_view: constraint {kind} of {port} is not a scalar")
             check = kind.split("_")[0]
             shift = constraint_shift(port, check, edge, clock)
-            swept = None if shift is None else constraint_table(port, check, edge, float(values) + shift)
+            swept = None if shift is None else constraint_table(port, check, edge, clock, float(values) + shift)
             if swept is None:
                 missing.append(f"{port} {kind} {edge}")
                 return match.group(0)
             counts[kind] += 1
-            return table_text(match.group("indent"), name, "input_slew", *swept)
+            clock_index, slew_index, rows = swept
+            return table_text(match.group("indent"), name, "clock_and_input_slew", clock_index, rows, slew_index)
         if kind == "rising_edge":
             quantity = "slew" if name.endswith("_transition") else "delay"
-            swept = output_table(port, edge, "max" if side == "late" else "min", quantity)
+            swept = output_table(port, edge, "max" if side == "late" else "min", quantity, clock)
             if swept is None:
                 missing.append(f"{port} {kind} {name}")
                 return match.group(0)
             counts[kind] += 1
-            return table_text(match.group("indent"), name, "output_load", output_loads, swept)
+            clock_index, loads, rows = swept
+            return table_text(match.group("indent"), name, "clock_slew_and_load", clock_index, rows, loads)
         if kind in ("min_clock_tree_path", "max_clock_tree_path"):
             counts[kind] += 1
             factor = tree_ratio(port, "early" if kind.startswith("min") else "late")
-            return f'{match.group("indent")}{name}(scalar) {{\n{match.group("indent")}  values("' \
-                   f'{scaled(values, factor)}");\n{match.group("indent")}}}'
+            return table_text(match.group("indent"), name, "clock_tree",
+                              *clock_tree_table(port, kind, float(values) * factor))
         sys.exit(f"liberty_view: arc {kind} of {port} has no correction")
 
     return table_pattern.sub(table, group)
@@ -206,10 +279,15 @@ def corrected(side):
     found = template.findall(model)
     if found != ["template_1"]:
         sys.exit(f"liberty_view: {args.raw} has the templates {found}, not one load template")
-    templates = (f'  lu_table_template(input_slew) {{\n    variable_1 : constrained_pin_transition;\n'
-                 f'    index_1("{format_axis(input_slews)}");\n  }}\n'
-                 f'  lu_table_template(output_load) {{\n    variable_1 : total_output_net_capacitance;\n'
-                 f'    index_1("{format_axis(output_loads)}");\n  }}\n')
+    clock_points = [float(label) for label in clock_labels]
+    templates = (f'  lu_table_template(clock_and_input_slew) {{\n    variable_1 : related_pin_transition;\n'
+                 f'    variable_2 : constrained_pin_transition;\n'
+                 f'    index_1("{format_axis(clock_points)}");\n    index_2("{format_axis(input_slews)}");\n  }}\n'
+                 f'  lu_table_template(clock_slew_and_load) {{\n    variable_1 : input_net_transition;\n'
+                 f'    variable_2 : total_output_net_capacitance;\n'
+                 f'    index_1("{format_axis(clock_points)}");\n    index_2("{format_axis(output_loads)}");\n  }}\n'
+                 f'  lu_table_template(clock_tree) {{\n    variable_1 : input_net_transition;\n'
+                 f'    index_1("{format_axis(clock_points)}");\n  }}\n')
     model = template.sub(lambda match: templates, model)
     if "template_1" in model:
         sys.exit(f"liberty_view: a table of {args.raw} still uses the writer's template")
@@ -268,15 +346,19 @@ def finish(model, side, name):
         "   the derates: setup and hold constraints by the change of each port's",
         "   slack, and the clock tree arcs by the ratio of the arrivals at the",
         "   reference registers. Constraint tables follow the derated flat slack",
-        "   across the input slew. Clock-to-output delay and slew tables are the flat",
-        "   derated arrival and slew at each outside load, with the port's wire",
-        "   inside them, so output pins have no capacitance. Do not derate this cell",
-        "   again at the top.",
+        "   across the clock slew (related_pin_transition) and the input slew, with",
+        "   the budget fixed at the clock pin. Clock-to-output delay and slew tables",
+        "   are the flat derated arrival and slew at each clock slew",
+        "   (input_net_transition) and outside load, with the port's wire inside",
+        "   them, so output pins have no capacitance. The clock tree arcs move with",
+        "   the clock slew as the arrival at the reference registers does. Every",
+        "   clock slew axis holds the SDC's own rising slew at the clock pin. Do not",
+        "   derate this cell again at the top.",
         "",
         f"   This model is for {use}.",
         f"   Its {other} twin holds the same constraints and clock tree arcs, and the",
         f"   clock-to-output delays of the {other} side. Port budgets count from the",
-        "   derated clock arrival at these registers:",
+        "   derated clock arrival at these registers, at the SDC's clock slews:",
     ]
     for clock, reference in references.items():
         early, late = reference["derated"]

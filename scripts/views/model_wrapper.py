@@ -14,6 +14,8 @@ parser.add_argument("--model", required=True, help="Liberty model, whose header 
 parser.add_argument("--model-cell", default="txe_top")
 parser.add_argument("--verilog", required=True)
 parser.add_argument("--out-sdc", required=True)
+parser.add_argument("--clock-slew", type=float, help="ns, slew at both clock ports in place of the SDC's")
+parser.add_argument("--flat-sdc", help="the same budgets, counted from the clock ports, for the routed netlist")
 args = parser.parse_args()
 
 # Ports of txe_top
@@ -63,7 +65,18 @@ for line in open(args.sdc):
 
 delay = re.compile(r"^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) -add_delay "
                    r"-reference_pin \[get_pins \{[^}]+\}\] (.*)$")
+
+# A changed clock slew replaces the SDC's slews at the clock ports
+clock_ports = re.findall(r"^create_clock .*\[get_ports \{(\S+)\}\]$", "\n".join(commands), re.M)
+if args.clock_slew is not None:
+    if sorted(clock_ports) != ["axil_clk", "clk"]:
+        sys.exit(f"model_wrapper: clocks on {clock_ports} in {args.sdc}, not clk and axil_clk")
+    commands = [command for command in commands
+                if not re.match(r"^set_input_transition .*\[get_ports \{(%s)\}\]$" % "|".join(clock_ports), command)]
+    commands += [f"set_input_transition {args.clock_slew:.6f} [get_ports {{{port}}}]" for port in clock_ports]
+
 kept = []
+flat = []
 for command in commands:
     word = command.split()[0]
     match = delay.match(command)
@@ -79,12 +92,21 @@ for command in commands:
         clock_pin = "clk" if clock == "clk" else "axil_clk"
         kept.append(f"{kind} {value:.6f} -clock [get_clocks {{{clock}}}] {side} -add_delay "
                     f"-reference_pin [get_pins {{u_txe/{clock_pin}}}] {target}")
+        flat.append(f"{kind} {value:.6f} -clock [get_clocks {{{clock}}}] {side} -add_delay {target}")
         continue
+    flat.append(command)
     if word == "current_design":
         continue
     if "get_cells" in command or "get_pins" in command:
         continue
     kept.append(command)
+
+# The routed netlist takes the same fixed budgets, so that a clock slew that
+# moves its tree moves its port timing as it would at the top. Without a
+# reference pin the budgets count from the clock edge at the port.
+if args.flat_sdc:
+    with open(args.flat_sdc, "w") as out:
+        out.write("\n".join(flat) + "\n")
 
 # The model's arcs already carry the derates, so only the port drivers get them
 kept.append(f"set_timing_derate -early 1.0 -cell_delay [get_lib_cells {{*/{args.model_cell}}}]")
