@@ -113,3 +113,100 @@ combinational cell carry flat names and are given at the top level.
 
 The chip's clock tree up to the ``clk`` and ``axil_clk`` pins, and the chip's
 own supply grid over the block, are not part of these figures.
+
+5. Release 1.2 power plan
+=========================
+
+Release 1.1 draws 66.60 mW in its standard cells at full load, 25.36 mW of it
+in the clock network. Release 1.2 re-implements the same RTL with a clock
+tree planned for power and aims at 56.6 mW, 10 mW less. This section gives
+the plan as it stood before the first release 1.2 layout run. The measured
+outcome of each item is in run record 12.
+
+5.1 Clock tree of release 1.1
+-----------------------------
+
+The tables were written by ``scripts/clock_tree.py`` from the routed netlist
+of release 1.1 and the instance table of its sign-off power analysis (bench
+run ``workload``, typical corner). A cell's power is its internal power and
+the switching power of the net it drives. Gates at the first level are the
+unit, lane and SRAM gates of the RTL and three inferred gates. Gates at the
+second level are the leaf gates, most of them inferred by synthesis.
+
+.. include:: power_tree_11.rst
+
+Every buffer is ``sg13g2_buf_8`` or ``sg13g2_buf_16``. Three findings follow
+from the tables.
+
+* The 782 buffers behind one gate take 13.04 mW, more than half of the
+  clock network, for 625 flops and 1,071 leaf gates. They toggle on almost
+  every cycle at full load, because the unit and lane gates stay open while
+  blocks stream. 424 of them drive one or two loads. These are the padding
+  with which the builder delays the leaf gates and the flops behind the
+  first gate level to the depth of the deepest leaf subtree.
+* The 6,463 buffers behind two gates take 7.24 mW. Their leaf gates open on
+  a small share of cycles, so each buffer costs little, but there are many.
+  A leaf buffer drives 4.5 flops on average against the fanout limit of 8,
+  because the builder aims at a slew of 104 ps at the registers (slow
+  corner) and at a cluster span of 100 um. 876 of them are the
+  ``sg13g2_buf_16`` root buffers behind the leaf gates.
+* The tree above the gates, 109 buffers and 2.02 mW, is small.
+
+The flops take 28.0 mW, mostly as the internal power of their clock pins.
+That part follows the number of clocked flops in each cycle and does not
+depend on the tree, apart from the slew at the clock pins.
+
+5.2 Plan items
+--------------
+
+Each item is judged on the placed and routed trial by the estimate of
+``flow/power_estimate.tcl``, which runs the sign-off power analysis's engine
+on the trial's DEF with the switching activity recorded by release 1.1's
+sign-off run. Pins that kept their names take their recorded activity, and
+each clock buffer takes the activity of the gate or port above it. On
+release 1.1's own layout and extraction this estimate gives 25.8 mW for the
+clock network and 28.0 mW for the registers (sign-off: 25.36 and 28.00).
+The table gives each item's expected saving at full load.
+
+====  ==========================================  ==========  ==============================================  ==================================================
+Item  Change                                      Saving      Effect on insertion, skew and hold              Disproved if
+====  ==========================================  ==========  ==============================================  ==================================================
+P1    Leaf clusters filled to the fanout limit,   2.0 mW      Leaf stage about 0.05 ns slower, so insertion   Power behind two gates stays above 5.5 mW, or the
+      driven by ``sg13g2_buf_4``, with the slew               rises by that much. Clock-pin slew rises,       typical clock-pin slew exceeds 140 ps
+      aim at the registers relaxed to 150 ps                  still under the 150 ps limit at typical.
+      (slow corner)
+P2    Leaf gates drive their leaf buffers          1.5 mW      The root buffer's delay (about 0.1 ns) is       The 876 root buffers do not fall to a few
+      directly, and a root buffer behind a gate               replaced by the gate's slower edge; insertion   hundred, or the saving stays under 0.8 mW
+      only where the load exceeds the gate's                  changes by less than 0.05 ns
+      limit, sized by load
+P3    Padding moved from above the leaf gates to  5 to 6 mW   Insertion unchanged, because the same delay     Buffers behind one gate stay above 500, or their
+      below them: leaf subtrees padded to equal               stands in each branch. Skew between leaf        power above 8 mW
+      depth behind their gate, so that the                    subtrees rises by up to 0.1 ns, within the
+      builder no longer pads the open branches                0.15 ns bound. Hold at the fast corner is
+                                                              repaired as before
+P4    Clock buffers above the gates and behind    0.5 mW      Slower stages, insertion up by up to 0.1 ns.    The network above the leaf gates draws more than
+      the first gates sized by load instead of                The tree's balancing step evens out the         1.5 mW above release 1.1's share per buffer
+      ``sg13g2_buf_16``, then evened out again                skew after the change
+P5    Data-path cells sized down where they have  0.5 to 1    None on the clock. Setup slack falls toward     Combinational power does not fall, or setup
+      slack, by power-aware repair                mW                                                      slack at the slow corner falls under 0.1 ns
+====  ==========================================  ==========  ==============================================  ==================================================
+
+The items add up to 9.5 to 11 mW, so the target is met only if P3 brings
+most of what is expected. The insertion cap of 2.7 ns leaves 0.34 ns over
+release 1.1's 2.36 ns at the slow corner, which P1 and P4 may use in part.
+Port registers must stay within 300 ps of the mean arrival, and the tree's
+skew bound of 0.15 ns keeps them there.
+
+Three candidates were set aside. Flops placed beside their clock gate
+would shorten the leaf wires, but the placer already clusters registers by
+their logic, and a fence per gate would cost placement quality for about
+0.5 mW of wire. Balancing only where timing paths cross was set aside
+because the port registers and most unit crossings must stay within the
+skew bound anyway, and P3 keeps the balancing while moving its cost to the
+gated side. Operand isolation or finer gating would change the RTL; the
+power report shows no unit whose combinational power points to idle
+toggling (combinational logic is 13.2 mW in all), so no RTL change is
+planned.
+
+If the target is missed after three attempts (P1 and P2; then P3 and P4;
+then P5), the best figure stays open in ``tb/pending`` with what limits it.

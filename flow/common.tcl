@@ -4,6 +4,11 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] config.tcl]
+
+# Trial settings over the committed ones
+if {[info exists ::env(TXE_FLOW_OVERRIDES)]} {
+    source $::env(TXE_FLOW_OVERRIDES)
+}
 set_thread_count $thread_count
 file mkdir $build_dir
 

@@ -115,10 +115,39 @@ set tree_root_buffer   sg13g2_buf_16
 set tree_cluster_size  8
 set tree_cluster_spans {100.0 120.0 140.0}
 set tree_max_skew      0.15
+
+# Leaf clusters are driven by sg13g2_buf_4 and filled up to the fanout limit, since most
+# of them sit behind a leaf gate that is closed on most cycles. The slew aimed at on
+# register clock pins is relaxed to let them fill (slow corner, 150 ps at most).
+set tree_leaf_buffer   sg13g2_buf_8
+set tree_max_slew      0.150
+
+# Leaf subtrees are built first and padded behind their gates, where the padding
+# toggles only while the gate is open.
+set tree_leaf_first    0
+
+# Leaf gates are moved this share of the way from their registers toward the centre
+# of their unit's registers (0 keeps them where the placer put them).
+set leaf_gate_pull     0.0
+set leaf_pad_buffer    sg13g2_buf_4
+set leaf_pad_delay     0.10
+set leaf_pad_rounds    2
+set leaf_pad_target    0.40
 set gate_buffer        sg13g2_buf_4
 # A gate drives up to 27 fF itself: sg13g2_slgcp_1 then gives about 0.19 ns of slew at the
 # slow corner and 0.12 ns at the typical one, under the 0.15 ns clock slew limit there.
 set gate_load_limit    0.027
+# A root buffer behind a gate takes the smallest size that drives its load (pF) at the leaf slew aim.
+set root_buffer_sizes  {0.050 sg13g2_buf_4 0.100 sg13g2_buf_8 1000 sg13g2_buf_16}
+set tree_sizes [dict create \
+    buffer   $root_buffer_sizes \
+    inverter {0.050 sg13g2_inv_4 0.100 sg13g2_inv_8 1000 sg13g2_inv_16}]
+set tree_size_order [dict create \
+    buffer   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    inverter {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}]
+set tree_size_by_load  1
+set tree_keep_trunk    0
+set late_register_margin 0.05
 set wire_load_pf_per_um 0.00015
 set trunk_levels       3
 set trunk_layers       Metal5-TopMetal1
@@ -161,3 +190,32 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     30
 set route_time_limit   3600
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spare groups stand on a grid over the core, so that a metal-only change finds one
+# within spare_reach of every point of the rows. The grid keeps spare_margin in hand for
+# the groups that move off macros, capture rows and the clock root.
+set spare_reach        150.0
+set spare_margin       15.0
+set spare_sample       10.0
+# Name, cell, count and input level of each gate of a group
+set spare_cells {
+    inv   sg13g2_inv_1     2  low
+    nand  sg13g2_nand2_1   2  high
+    nor   sg13g2_nor2_1    2  low
+    aoi   sg13g2_a21oi_1   1  high
+    mux   sg13g2_mux2_1    1  low
+    buf   sg13g2_buf_2     2  low
+}
+set spare_flop         sg13g2_sdfrbpq_1
+set spare_flop_pins    {D low SCD low SCE low RESET_B high}
+set spare_tie_low      sg13g2_tielo
+set spare_tie_high     sg13g2_tiehi
+# The SDC's fanout limit of 8 holds on tie nets too, so a group takes two tie-low cells.
+set spare_tie_fanout   8
+set spare_gate_pattern sg13g2_slgcp_*
+# Half width and height of the area above the clock pin that holds the tree's root and
+# the roots of the SRAM clock branches
+set spare_root_keepout {300.0 40.0}

@@ -56,15 +56,214 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf gates drawn toward their unit
+# ----------------------------------------------------------------------------
+# The tree behind a unit or lane gate toggles on almost every cycle at full load,
+# and most of its power is the wire that reaches the leaf gates spread over the
+# unit. Each leaf gate is moved from its registers toward the centre of its
+# unit's registers, so that this wire shortens and the longer wire moves behind
+# the leaf gate, which is open on few cycles.
+proc sink_centre {net} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            set inner [[$inst findITerm GCLK] getNet]
+            if {$inner ne "NULL"} {
+                lassign [sink_centre $inner] x y n
+                set sum_x [expr {$sum_x + $x * $n}]
+                set sum_y [expr {$sum_y + $y * $n}]
+                incr count $n
+            }
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        return [list 0 0 0]
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+
+if {$leaf_gate_pull > 0} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [[$inst findITerm CLK] getNet]
+        set output [[$inst findITerm GCLK] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} {
+            continue
+        }
+        set parent ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+                set parent [$iterm getInst]
+            }
+        }
+        if {$parent eq ""} {
+            continue
+        }
+        lassign [sink_centre $output] own_x own_y own_count
+        lassign [sink_centre [[$parent findITerm GCLK] getNet]] unit_x unit_y unit_count
+        if {$own_count == 0 || $unit_count == 0} {
+            continue
+        }
+        $inst setLocation [expr {round($own_x + $leaf_gate_pull * ($unit_x - $own_x))}] \
+            [expr {round($own_y + $leaf_gate_pull * ($unit_y - $own_y))}]
+        incr moved
+    }
+    detailed_placement
+    puts [format "CTS leaf_gates_moved %d  pull %.2f" $moved $leaf_gate_pull]
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 set tree_tool_options {}
 run_hook tree_options
 
-proc build_tree {span} {
-    clock_tree_synthesis -buf_list $::tree_buffers -root_buf $::tree_root_buffer \
+# Gates whose output reaches registers without another gate in between
+proc leaf_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+            continue
+        }
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {$leaf} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+proc tree_command {span nets} {
+    set command [list clock_tree_synthesis -buf_list $::tree_buffers -root_buf $::tree_root_buffer \
+        -sink_clustering_buffer $::tree_leaf_buffer \
         -sink_clustering_size $::tree_cluster_size -sink_clustering_max_diameter $span \
-        -apply_ndr root_only {*}$::tree_tool_options
+        -apply_ndr root_only {*}$::tree_tool_options]
+    if {[llength $nets] > 0} {
+        lappend command -clk_nets $nets
+    }
+    return $command
+}
+
+# Leaf subtrees are built first and padded behind their gates to one depth, so
+# that the tree above them, which toggles whenever a unit runs, needs no padding
+# of its own to reach them at one time.
+proc build_tree {span} {
+    if {!$::tree_leaf_first} {
+        eval [tree_command $span {}]
+        return
+    }
+    set leaf_nets {}
+    set upper_nets {clk axil_clk}
+    set leaves [leaf_gates]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"
+            && [[$inst findITerm CLK] getNet] ne "NULL"} {
+            if {[lsearch -exact $leaves $inst] >= 0} {
+                lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+            } else {
+                lappend upper_nets [[[$inst findITerm GCLK] getNet] getName]
+            }
+        }
+    }
+    eval [tree_command $span $leaf_nets]
+    for {set round 1} {$round <= $::leaf_pad_rounds} {incr round} {
+        pad_leaf_subtrees $leaves $round
+    }
+    eval [tree_command $span $upper_nets]
+}
+
+# Registers below a net, through buffers
+proc register_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL"} {
+                lappend pins {*}[register_pins $next]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [string map {\\ {}} "[$inst getName]/CLK"]
+        }
+    }
+    return $pins
+}
+
+# Each leaf subtree gets padding buffers right behind its gate until its latest
+# register lies within half a buffer's delay of the deepest subtree.
+proc pad_leaf_subtrees {gates round} {
+    set ::clock_tree_built 1
+    read_sdc $::sdc_file
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+        dict set arrivals [string map {\\ {}} [get_full_name $pin]] $time
+    }
+    set depths [dict create]
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        set latest {}
+        foreach pin [register_pins $net] {
+            if {[dict exists $arrivals $pin]} {
+                set time [dict get $arrivals $pin]
+                if {$latest eq "" || $time > $latest} {
+                    set latest $time
+                }
+            }
+        }
+        if {$latest ne ""} {
+            dict set depths $gate [expr {$latest - [clock_arrival [get_pins [$gate getName]/GCLK] slow]}]
+        }
+    }
+    set sorted [lsort -real [dict values $depths]]
+    set deepest [lindex $sorted end]
+    puts [format "CTS leaf_depth round %d  median_ns %.3f  p90_ns %.3f  max_ns %.3f" $round \
+        [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted [expr {[llength $sorted] * 9 / 10}]] $deepest]
+    dict for {gate depth} $depths {
+        if {$depth > $::leaf_pad_target} {
+            puts [format "CTS leaf_depth deep %-50s %.3f ns  %d registers" [$gate getName] $depth \
+                [llength [register_pins [[$gate findITerm GCLK] getNet]]]]
+        }
+    }
+    set deepest [expr {min($deepest, $::leaf_pad_target)}]
+    set added 0
+    dict for {gate depth} $depths {
+        set count [expr {int(floor(($deepest - $depth) / $::leaf_pad_delay + 0.5))}]
+        for {set step 0} {$step < $count} {incr step} {
+            set net [[$gate findITerm GCLK] getNet]
+            set name leaf_pad_${round}_${added}
+            insert_buffer -buffer_cell $::leaf_pad_buffer -net [$net getName] -buffer_name $name -net_name ${name}_net
+            incr added
+        }
+    }
+    puts [format "CTS leaf_pad round %d  gates %d  deepest_ns %.3f  buffers_added %d" $round [dict size $depths] $deepest $added]
 }
 
 # Latest register clock arrival at the slow corner, on estimated wires
@@ -78,6 +277,16 @@ proc latest_arrival {} {
 # Trial builds pick the cluster span
 run_hook tree_spans
 build_tree $tree_cluster_span
+
+# Tree cells are buffers or inverters
+proc tree_cell {master} {
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+}
+
+proc tree_output {inst} {
+    set output [$inst findITerm X]
+    return [expr {$output ne "NULL" ? $output : [$inst findITerm Y]}]
+}
 
 # ----------------------------------------------------------------------------
 # Buffers at the gates
@@ -105,6 +314,7 @@ proc distance_um {first second} {
 
 set spare_buffers {}
 set gate_buffers  0
+set resized_roots 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
         continue
@@ -123,10 +333,32 @@ foreach inst [$block getInsts] {
         continue
     }
     set first [[lindex $loads 0] getInst]
+    set padded 0
+    while {[llength $loads] == 1 && [string match leaf_pad_* [$first getName]]} {
+        set padded 1
+        set loads {}
+        foreach iterm [[[$first findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set first [[lindex $loads 0] getInst]
+    }
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
         set load [expr {[net_load_pf [[$first findITerm X] getNet]] + $wire_load_pf_per_um * [distance_um $inst $first]}]
-        if {$load <= $gate_load_limit} {
+        if {!$padded && $load <= $gate_load_limit} {
             lappend spare_buffers [$first getName]
+        } elseif {![string match leaf_pad_* [$first getName]]} {
+            # The builder's root buffer behind a gate is sized by its load.
+            foreach {limit master} $root_buffer_sizes {
+                if {$load <= $limit} {
+                    if {[[$first getMaster] getName] ne $master} {
+                        replace_cell [$first getName] $master
+                        incr resized_roots
+                    }
+                    break
+                }
+            }
         }
         continue
     }
@@ -147,7 +379,117 @@ foreach inst [$block getInsts] {
 if {[llength $spare_buffers] > 0} {
     remove_buffers {*}$spare_buffers
 }
-puts [format "CTS gate_root_buffers_removed %d  gate_buffers_added %d" [llength $spare_buffers] $gate_buffers]
+puts [format "CTS gate_root_buffers_removed %d  resized %d  gate_buffers_added %d" [llength $spare_buffers] $resized_roots $gate_buffers]
+
+# ----------------------------------------------------------------------------
+# Buffers sized by load
+# ----------------------------------------------------------------------------
+# Every tree buffer below the root takes the smallest size that drives its load,
+# and the tree is evened out again afterwards.
+if {$tree_size_by_load} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    estimate_parasitics -placement
+    # Buffers above every gate carry the trunk, whose delay sets the insertion, so they keep their size.
+    set above_gates [dict create]
+    foreach port {clk axil_clk} {
+        set queue [list [[$block findBTerm $port] getNet]]
+        while {[llength $queue] > 0} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [tree_cell [[$inst getMaster] getName]]} {
+                    dict set above_gates [$inst getName] 1
+                    set next [[tree_output $inst] getNet]
+                    if {$next ne "NULL"} {
+                        lappend queue $next
+                    }
+                }
+            }
+        }
+    }
+    set downsized 0
+    set built_size [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![tree_cell $master] || [$inst isDoNotTouch]
+            || ($tree_keep_trunk && [dict exists $above_gates [$inst getName]])} {
+            continue
+        }
+        set output [[tree_output $inst] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [$input getName] eq "clk" || [$input getName] eq "axil_clk"} {
+            continue
+        }
+        set load [net_load_pf $output]
+        set family [expr {[string match sg13g2_inv_* $master] ? "inverter" : "buffer"}]
+        set order [dict get $tree_size_order $family]
+        foreach {limit size} [dict get $tree_sizes $family] {
+            if {$load <= $limit} {
+                if {$size ne $master && [lsearch -exact $order $size] < [lsearch -exact $order $master]} {
+                    dict set built_size [$inst getName] $master
+                    replace_cell [$inst getName] $size
+                    incr downsized
+                }
+                break
+            }
+        }
+    }
+    puts [format "CTS buffers_downsized %d" $downsized]
+    run_hook tree_even
+
+    # Registers that the smaller buffers left latest get their clock path's
+    # buffers back at the builder's sizes, which takes the insertion down.
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    estimate_parasitics -placement
+    set arrivals [dict get [::clock_arrival::sinks clk] slow]
+    set times [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set restored 0
+    set unmatched 0
+    dict for {pin time} $arrivals {
+        if {$time <= $mean + $late_register_margin} {
+            continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set register [$block findInst $name]
+        if {$register eq "NULL"} {
+            set register [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} {
+            incr unmatched
+            continue
+        }
+        set net [[$register findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![tree_cell [[$driver getMaster] getName]]} {
+                if {$driver ne "" && [string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+                    set net [[$driver findITerm CLK] getNet]
+                    continue
+                }
+                break
+            }
+            if {[dict exists $built_size [$driver getName]]} {
+                replace_cell [$driver getName] [dict get $built_size [$driver getName]]
+                dict unset built_size [$driver getName]
+                incr restored
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    puts [format "CTS late_register_buffers_restored %d  mean_ns %.3f  unmatched %d" $restored $mean $unmatched]
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -166,10 +508,10 @@ proc trunk_nets {port} {
         lassign [lindex $queue $head] net level
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {![$iterm isInputSignal] || ![tree_cell [[$inst getMaster] getName]]} {
                 continue
             }
-            set output [$inst findITerm X]
+            set output [tree_output $inst]
             set next [$output getNet]
             if {$next eq "NULL"} {
                 continue

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set start [clock milliseconds]
 open_stage 5_scan_stitch
+source [file join [file dirname [info script]] spares.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
