@@ -143,3 +143,16 @@ proc explicit_vias {source target} {
     puts -nonewline $channel [string range $text $last end]
     close $channel
 }
+
+# Layer ranges of single nets are not kept in the database, so the trunk's are
+# set again in each stage that routes.
+proc hold_trunk_layers {} {
+    set ::trunk_net_names {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+            lappend ::trunk_net_names [$net getName]
+        }
+    }
+    run_hook trunk_layers
+}

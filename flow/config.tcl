@@ -116,38 +116,27 @@ set tree_cluster_size  8
 set tree_cluster_spans {100.0 120.0 140.0}
 set tree_max_skew      0.15
 
-# Leaf clusters are driven by sg13g2_buf_4 and filled up to the fanout limit, since most
-# of them sit behind a leaf gate that is closed on most cycles. The slew aimed at on
-# register clock pins is relaxed to let them fill (slow corner, 150 ps at most).
+# Leaf clusters are driven by sg13g2_buf_8 at a slew aim on register clock pins relaxed
+# to 150 ps (slow corner), which is about 100 ps at the typical corner against the
+# 150 ps limit there.
 set tree_leaf_buffer   sg13g2_buf_8
 set tree_max_slew      0.150
 
-# Leaf subtrees are built first and padded behind their gates, where the padding
-# toggles only while the gate is open.
-set tree_leaf_first    0
-
-# Leaf gates are moved this share of the way from their registers toward the centre
-# of their unit's registers (0 keeps them where the placer put them).
-set leaf_gate_pull     0.0
-set leaf_pad_buffer    sg13g2_buf_4
-set leaf_pad_delay     0.10
-set leaf_pad_rounds    2
-set leaf_pad_target    0.40
 set gate_buffer        sg13g2_buf_4
 # A gate drives up to 27 fF itself: sg13g2_slgcp_1 then gives about 0.19 ns of slew at the
 # slow corner and 0.12 ns at the typical one, under the 0.15 ns clock slew limit there.
 set gate_load_limit    0.027
-# A root buffer behind a gate takes the smallest size that drives its load (pF) at the leaf slew aim.
-set root_buffer_sizes  {0.050 sg13g2_buf_4 0.100 sg13g2_buf_8 1000 sg13g2_buf_16}
-set tree_sizes [dict create \
-    buffer   $root_buffer_sizes \
-    inverter {0.050 sg13g2_inv_4 0.100 sg13g2_inv_8 1000 sg13g2_inv_16}]
-set tree_size_order [dict create \
-    buffer   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    inverter {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}]
-set tree_size_by_load  1
-set tree_keep_trunk    0
-set late_register_margin 0.05
+# Every tree buffer below the root, the root buffers behind gates included, takes the
+# smallest size that drives its load (pF, estimated before routing and scaled by the
+# load factor to what routing gives), since the builder sizes for its slew aim
+# alone and most of the tree toggles at full rate. The sizes are evened out again
+# afterwards, and the builder's sizes come back on the clock path of each register
+# left later than the mean by more than the margin (ns), so that the insertion stays
+# under its cap.
+set tree_buffer_sizes  {0.050 sg13g2_buf_4 0.100 sg13g2_buf_8 1000 sg13g2_buf_16}
+set tree_buffer_order  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_load_factor   1.3
+set late_register_margin 0.02
 set wire_load_pf_per_um 0.00015
 set trunk_levels       3
 set trunk_layers       Metal5-TopMetal1
@@ -190,6 +179,9 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     30
 set route_time_limit   3600
+# Margins of the repair on the extracted routed design (ns)
+set routed_setup_margin 0.02
+set routed_hold_margin  0.03
 
 # ----------------------------------------------------------------------------
 # Spare cells

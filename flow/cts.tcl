@@ -56,214 +56,16 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Leaf gates drawn toward their unit
-# ----------------------------------------------------------------------------
-# The tree behind a unit or lane gate toggles on almost every cycle at full load,
-# and most of its power is the wire that reaches the leaf gates spread over the
-# unit. Each leaf gate is moved from its registers toward the centre of its
-# unit's registers, so that this wire shortens and the longer wire moves behind
-# the leaf gate, which is open on few cycles.
-proc sink_centre {net} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-            set inner [[$inst findITerm GCLK] getNet]
-            if {$inner ne "NULL"} {
-                lassign [sink_centre $inner] x y n
-                set sum_x [expr {$sum_x + $x * $n}]
-                set sum_y [expr {$sum_y + $y * $n}]
-                incr count $n
-            }
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-    }
-    if {$count == 0} {
-        return [list 0 0 0]
-    }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
-}
-
-if {$leaf_gate_pull > 0} {
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set input [[$inst findITerm CLK] getNet]
-        set output [[$inst findITerm GCLK] getNet]
-        if {$input eq "NULL" || $output eq "NULL"} {
-            continue
-        }
-        set parent ""
-        foreach iterm [$input getITerms] {
-            if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
-                set parent [$iterm getInst]
-            }
-        }
-        if {$parent eq ""} {
-            continue
-        }
-        lassign [sink_centre $output] own_x own_y own_count
-        lassign [sink_centre [[$parent findITerm GCLK] getNet]] unit_x unit_y unit_count
-        if {$own_count == 0 || $unit_count == 0} {
-            continue
-        }
-        $inst setLocation [expr {round($own_x + $leaf_gate_pull * ($unit_x - $own_x))}] \
-            [expr {round($own_y + $leaf_gate_pull * ($unit_y - $own_y))}]
-        incr moved
-    }
-    detailed_placement
-    puts [format "CTS leaf_gates_moved %d  pull %.2f" $moved $leaf_gate_pull]
-}
-
-# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 set tree_tool_options {}
 run_hook tree_options
 
-# Gates whose output reaches registers without another gate in between
-proc leaf_gates {} {
-    set gates {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
-            continue
-        }
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
-                set leaf 0
-            }
-        }
-        if {$leaf} {
-            lappend gates $inst
-        }
-    }
-    return $gates
-}
-
-proc tree_command {span nets} {
-    set command [list clock_tree_synthesis -buf_list $::tree_buffers -root_buf $::tree_root_buffer \
+proc build_tree {span} {
+    clock_tree_synthesis -buf_list $::tree_buffers -root_buf $::tree_root_buffer \
         -sink_clustering_buffer $::tree_leaf_buffer \
         -sink_clustering_size $::tree_cluster_size -sink_clustering_max_diameter $span \
-        -apply_ndr root_only {*}$::tree_tool_options]
-    if {[llength $nets] > 0} {
-        lappend command -clk_nets $nets
-    }
-    return $command
-}
-
-# Leaf subtrees are built first and padded behind their gates to one depth, so
-# that the tree above them, which toggles whenever a unit runs, needs no padding
-# of its own to reach them at one time.
-proc build_tree {span} {
-    if {!$::tree_leaf_first} {
-        eval [tree_command $span {}]
-        return
-    }
-    set leaf_nets {}
-    set upper_nets {clk axil_clk}
-    set leaves [leaf_gates]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"
-            && [[$inst findITerm CLK] getNet] ne "NULL"} {
-            if {[lsearch -exact $leaves $inst] >= 0} {
-                lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
-            } else {
-                lappend upper_nets [[[$inst findITerm GCLK] getNet] getName]
-            }
-        }
-    }
-    eval [tree_command $span $leaf_nets]
-    for {set round 1} {$round <= $::leaf_pad_rounds} {incr round} {
-        pad_leaf_subtrees $leaves $round
-    }
-    eval [tree_command $span $upper_nets]
-}
-
-# Registers below a net, through buffers
-proc register_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
-            set next [[$inst findITerm X] getNet]
-            if {$next ne "NULL"} {
-                lappend pins {*}[register_pins $next]
-            }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend pins [string map {\\ {}} "[$inst getName]/CLK"]
-        }
-    }
-    return $pins
-}
-
-# Each leaf subtree gets padding buffers right behind its gate until its latest
-# register lies within half a buffer's delay of the deepest subtree.
-proc pad_leaf_subtrees {gates round} {
-    set ::clock_tree_built 1
-    read_sdc $::sdc_file
-    estimate_parasitics -placement
-    set arrivals [dict create]
-    dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
-        dict set arrivals [string map {\\ {}} [get_full_name $pin]] $time
-    }
-    set depths [dict create]
-    foreach gate $gates {
-        set net [[$gate findITerm GCLK] getNet]
-        set latest {}
-        foreach pin [register_pins $net] {
-            if {[dict exists $arrivals $pin]} {
-                set time [dict get $arrivals $pin]
-                if {$latest eq "" || $time > $latest} {
-                    set latest $time
-                }
-            }
-        }
-        if {$latest ne ""} {
-            dict set depths $gate [expr {$latest - [clock_arrival [get_pins [$gate getName]/GCLK] slow]}]
-        }
-    }
-    set sorted [lsort -real [dict values $depths]]
-    set deepest [lindex $sorted end]
-    puts [format "CTS leaf_depth round %d  median_ns %.3f  p90_ns %.3f  max_ns %.3f" $round \
-        [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted [expr {[llength $sorted] * 9 / 10}]] $deepest]
-    dict for {gate depth} $depths {
-        if {$depth > $::leaf_pad_target} {
-            puts [format "CTS leaf_depth deep %-50s %.3f ns  %d registers" [$gate getName] $depth \
-                [llength [register_pins [[$gate findITerm GCLK] getNet]]]]
-        }
-    }
-    set deepest [expr {min($deepest, $::leaf_pad_target)}]
-    set added 0
-    dict for {gate depth} $depths {
-        set count [expr {int(floor(($deepest - $depth) / $::leaf_pad_delay + 0.5))}]
-        for {set step 0} {$step < $count} {incr step} {
-            set net [[$gate findITerm GCLK] getNet]
-            set name leaf_pad_${round}_${added}
-            insert_buffer -buffer_cell $::leaf_pad_buffer -net [$net getName] -buffer_name $name -net_name ${name}_net
-            incr added
-        }
-    }
-    puts [format "CTS leaf_pad round %d  gates %d  deepest_ns %.3f  buffers_added %d" $round [dict size $depths] $deepest $added]
+        -apply_ndr root_only {*}$::tree_tool_options
 }
 
 # Latest register clock arrival at the slow corner, on estimated wires
@@ -333,24 +135,13 @@ foreach inst [$block getInsts] {
         continue
     }
     set first [[lindex $loads 0] getInst]
-    set padded 0
-    while {[llength $loads] == 1 && [string match leaf_pad_* [$first getName]]} {
-        set padded 1
-        set loads {}
-        foreach iterm [[[$first findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        set first [[lindex $loads 0] getInst]
-    }
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
         set load [expr {[net_load_pf [[$first findITerm X] getNet]] + $wire_load_pf_per_um * [distance_um $inst $first]}]
-        if {!$padded && $load <= $gate_load_limit} {
+        if {$load <= $gate_load_limit} {
             lappend spare_buffers [$first getName]
-        } elseif {![string match leaf_pad_* [$first getName]]} {
+        } else {
             # The builder's root buffer behind a gate is sized by its load.
-            foreach {limit master} $root_buffer_sizes {
+            foreach {limit master} $tree_buffer_sizes {
                 if {$load <= $limit} {
                     if {[[$first getMaster] getName] ne $master} {
                         replace_cell [$first getName] $master
@@ -384,37 +175,18 @@ puts [format "CTS gate_root_buffers_removed %d  resized %d  gate_buffers_added %
 # ----------------------------------------------------------------------------
 # Buffers sized by load
 # ----------------------------------------------------------------------------
-# Every tree buffer below the root takes the smallest size that drives its load,
-# and the tree is evened out again afterwards.
-if {$tree_size_by_load} {
+# Every tree buffer below the root takes the smallest size that drives its load.
+# Loads are estimated before routing, so they are scaled up to what routing
+# gives. The tree is evened out after the buffers shrink, which moves loads
+# between them, so buffers left over their size's load grow again afterwards.
+proc size_tree_buffers {direction} {
     set ::clock_tree_built 1
-    read_sdc $sdc_file
+    read_sdc $::sdc_file
     estimate_parasitics -placement
-    # Buffers above every gate carry the trunk, whose delay sets the insertion, so they keep their size.
-    set above_gates [dict create]
-    foreach port {clk axil_clk} {
-        set queue [list [[$block findBTerm $port] getNet]]
-        while {[llength $queue] > 0} {
-            set net [lindex $queue 0]
-            set queue [lrange $queue 1 end]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [tree_cell [[$inst getMaster] getName]]} {
-                    dict set above_gates [$inst getName] 1
-                    set next [[tree_output $inst] getNet]
-                    if {$next ne "NULL"} {
-                        lappend queue $next
-                    }
-                }
-            }
-        }
-    }
-    set downsized 0
-    set built_size [dict create]
-    foreach inst [$block getInsts] {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {![tree_cell $master] || [$inst isDoNotTouch]
-            || ($tree_keep_trunk && [dict exists $above_gates [$inst getName]])} {
+        if {![string match sg13g2_buf_* $master] || [$inst isDoNotTouch]} {
             continue
         }
         set output [[tree_output $inst] getNet]
@@ -422,74 +194,84 @@ if {$tree_size_by_load} {
             continue
         }
         set input [[$inst findITerm A] getNet]
-        if {$input eq "NULL" || [$input getName] eq "clk" || [$input getName] eq "axil_clk"} {
+        if {$input eq "NULL" || [$input getName] in {clk axil_clk}} {
             continue
         }
-        set load [net_load_pf $output]
-        set family [expr {[string match sg13g2_inv_* $master] ? "inverter" : "buffer"}]
-        set order [dict get $tree_size_order $family]
-        foreach {limit size} [dict get $tree_sizes $family] {
+        set load [expr {$::tree_load_factor * [net_load_pf $output]}]
+        foreach {limit size} $::tree_buffer_sizes {
             if {$load <= $limit} {
-                if {$size ne $master && [lsearch -exact $order $size] < [lsearch -exact $order $master]} {
-                    dict set built_size [$inst getName] $master
+                set step [expr {[lsearch -exact $::tree_buffer_order $size] - [lsearch -exact $::tree_buffer_order $master]}]
+                if {($direction eq "down" && $step < 0) || ($direction eq "up" && $step > 0)} {
+                    if {![dict exists $::built_size [$inst getName]]} {
+                        dict set ::built_size [$inst getName] $master
+                    }
                     replace_cell [$inst getName] $size
-                    incr downsized
+                    incr changed
                 }
                 break
             }
         }
     }
-    puts [format "CTS buffers_downsized %d" $downsized]
-    run_hook tree_even
+    return $changed
+}
 
-    # Registers that the smaller buffers left latest get their clock path's
-    # buffers back at the builder's sizes, which takes the insertion down.
-    set ::clock_tree_built 1
-    read_sdc $sdc_file
-    estimate_parasitics -placement
-    set arrivals [dict get [::clock_arrival::sinks clk] slow]
-    set times [dict values $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set restored 0
-    set unmatched 0
-    dict for {pin time} $arrivals {
-        if {$time <= $mean + $late_register_margin} {
-            continue
-        }
-        set name [get_full_name [get_cells -of_objects $pin]]
-        set register [$block findInst $name]
-        if {$register eq "NULL"} {
-            set register [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} {
-            incr unmatched
-            continue
-        }
-        set net [[$register findITerm CLK] getNet]
-        while {$net ne "NULL"} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
+set built_size [dict create]
+set downsized [size_tree_buffers down]
+run_hook tree_even
+set upsized [size_tree_buffers up]
+puts [format "CTS buffers_downsized %d  upsized_after_evening %d" $downsized $upsized]
+
+# Registers that the smaller buffers left latest get their clock path's
+# buffers back at the builder's sizes, which takes the insertion down.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+set arrivals [dict get [::clock_arrival::sinks clk] slow]
+set times [dict values $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set restored 0
+set unmatched 0
+dict for {pin time} $arrivals {
+    if {$time <= $mean + $late_register_margin} {
+        continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set register [$block findInst $name]
+    if {$register eq "NULL"} {
+        set register [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} {
+        incr unmatched
+        continue
+    }
+    set net [[$register findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
-            if {$driver eq "" || ![tree_cell [[$driver getMaster] getName]]} {
-                if {$driver ne "" && [string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
-                    set net [[$driver findITerm CLK] getNet]
-                    continue
-                }
-                break
+        }
+        if {$driver eq "" || ![tree_cell [[$driver getMaster] getName]]} {
+            if {$driver ne "" && [string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+                set net [[$driver findITerm CLK] getNet]
+                continue
             }
-            if {[dict exists $built_size [$driver getName]]} {
-                replace_cell [$driver getName] [dict get $built_size [$driver getName]]
-                dict unset built_size [$driver getName]
+            break
+        }
+        if {[dict exists $built_size [$driver getName]]} {
+            set built [dict get $built_size [$driver getName]]
+            set current [[$driver getMaster] getName]
+            if {[lsearch -exact $tree_buffer_order $built] > [lsearch -exact $tree_buffer_order $current]} {
+                replace_cell [$driver getName] $built
                 incr restored
             }
-            set net [[$driver findITerm A] getNet]
+            dict unset built_size [$driver getName]
         }
+        set net [[$driver findITerm A] getNet]
     }
-    puts [format "CTS late_register_buffers_restored %d  mean_ns %.3f  unmatched %d" $restored $mean $unmatched]
 }
+puts [format "CTS late_register_buffers_restored %d  mean_ns %.3f  unmatched %d" $restored $mean $unmatched]
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -557,6 +339,35 @@ foreach row [$block getRows] {
 $tree_root setLocation $root_x $root_y
 $tree_root setPlacementStatus FIRM
 puts [format "CTS tree_root %s at %.2f %.2f um" [$tree_root getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+
+# The root's loads move into the pin's strap gap at their own heights, so that
+# the trunk leaves the root north on TopMetal1 in that gap, and each load's own
+# wire runs east or west from there on Metal5. A load that drives gates or
+# registers itself stays beside them, since a long wire to a gate input breaks
+# the antenna rule and the router then takes it off the trunk layers.
+proc drives_buffers_only {inst} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set spine [[$tree_root findITerm X] getNet]
+set spine_loads 0
+foreach iterm [$spine getITerms] {
+    if {![$iterm isInputSignal] || ![drives_buffers_only [$iterm getInst]]} {
+        continue
+    }
+    set load [$iterm getInst]
+    lassign [$load getLocation] - load_y
+    $load setLocation $root_x $load_y
+    $load setPlacementStatus FIRM
+    incr spine_loads
+}
+puts [format "CTS trunk_spine %d loads at x %.2f um" $spine_loads [expr {$root_x / double($dbu)}]]
+
 set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
@@ -656,6 +467,29 @@ lappend trunk_net_names {*}$sram_gate_nets
 foreach name $trunk_net_names {
     assign_ndr -ndr clock_trunk -net $name
 }
+
+# A trunk net that ends on a gate's input breaks the antenna rule on its long top
+# layers, and the router would mend that by taking the net off them. Each such
+# input gets a diode beside it instead.
+set trunk_diodes 0
+foreach name $trunk_net_names {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match sg13g2_buf_* [[$inst getMaster] getName]]
+            || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set diode [odb::dbInst_create $block [$db findMaster $antenna_cell] trunk_diode_$trunk_diodes]
+        [$diode findITerm A] connect $net
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr trunk_diodes
+    }
+}
+global_connect
+puts [format "CTS trunk_diodes %d" $trunk_diodes]
 
 # ----------------------------------------------------------------------------
 # Timing repair at both corners

@@ -19,6 +19,21 @@ stage_time detailed_route $start
 run_hook route_finish
 
 # ----------------------------------------------------------------------------
+# Timing mended on the extracted routed design
+# ----------------------------------------------------------------------------
+# The tree's small buffers make clock arrivals follow the routed wires more
+# closely than the estimates before routing did, so the last setup and hold
+# misses are repaired on extracted parasitics, with incremental routing. The
+# fillers come out first to leave room for the new cells.
+remove_fillers
+hold_trunk_layers
+run_hook route_repair
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+stage_time route_repair $start
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 proc marker_count {file} {

@@ -12,15 +12,7 @@ read_sdc $sdc_file
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Layer ranges of single nets are not kept in the database, so the trunk's are set again here.
-set trunk_net_names {}
-foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-        lappend trunk_net_names [$net getName]
-    }
-}
-run_hook trunk_layers
+hold_trunk_layers
 
 # Overflow stops the stage here, ahead of any detailed routing.
 global_route -congestion_report_file $build_dir/route_congestion.rpt

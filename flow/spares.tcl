@@ -172,8 +172,10 @@ proc nearest_spot {x y} {
 # ----------------------------------------------------------------------------
 # Gated registers of the core clock
 # ----------------------------------------------------------------------------
-# A spare flop is clocked by the gate of the nearest register that sits behind a clock
-# gate of clk, so that it is gated like its neighbours and joins their leaf of the tree.
+# A spare flop is clocked by the gate of the nearest register that sits behind a leaf
+# clock gate of clk, so that it is gated like its neighbours and joins their leaf of the
+# tree. Unit and lane gates, which drive other gates and are open on most cycles at
+# full load, are not used.
 # Gates that clock an SRAM are left out, since the clock tree stage moves them. So are
 # gates whose registers fill their last leaf cluster, because one more register there
 # takes another leaf buffer and can add a level (0.1 ns more insertion in a trial).
@@ -213,8 +215,11 @@ foreach gate [$block getInsts] {
     set flops {}
     set usable 1
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
         set load [$iterm getInst]
-        if {[[$load getMaster] isBlock]} {
+        if {[[$load getMaster] isBlock] || [string match $::spare_gate_pattern [[$load getMaster] getName]]} {
             set usable 0
         } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[$load getMaster] getName]]} {
             lappend flops $load
