@@ -157,6 +157,9 @@ set signal_layers      Metal2-Metal5
 set clock_layers       Metal2-TopMetal1
 set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_limit  0.1
+# Register clock-pin slew that a clock buffer may leave on the global route at
+# the slow corner, about 135 ps at the typical corner against the 150 ps limit
+set clock_pin_slew_limit 0.200
 
 # ----------------------------------------------------------------------------
 # Placement and scan

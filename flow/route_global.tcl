@@ -27,6 +27,35 @@ foreach corner {slow fast} {
         [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
 }
 global_route -start_incremental
+
+# Clock buffers were sized on loads estimated before routing. One whose register
+# clock pins see a slower edge than the limit on the routed load grows a size.
+set grown 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*"] -filter "name == CLK"] {
+    if {[get_property $pin slew_max] <= $clock_pin_slew_limit} {
+        continue
+    }
+    set register [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set driver ""
+    foreach iterm [[[$register findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || [info exists grown_driver([$driver getName])]} {
+        continue
+    }
+    set grown_driver([$driver getName]) 1
+    set master [[$driver getMaster] getName]
+    set next [lindex $tree_buffer_order [expr {[lsearch -exact $tree_buffer_order $master] + 1}]]
+    if {[string match sg13g2_buf_* $master] && $next ne ""} {
+        replace_cell [$driver getName] $next
+        incr grown
+    }
+}
+puts [format "ROUTE_GLOBAL clock_buffers_grown %d" $grown]
+estimate_parasitics -global_routing
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
