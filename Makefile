@@ -43,7 +43,7 @@ $(BUILD_DIR)/$(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_stamp,1_floorplan,$(SYNTH_NET) $(FLOW_SETUP) $(FLOW_DIR)/floorplan.tcl))
+$(eval $(call stage_stamp,1_floorplan,$(SYNTH_NET) $(FLOW_SETUP) $(FLOW_DIR)/floorplan.tcl views/eco1/txe_top.lef))
 $(eval $(call stage_stamp,2_scan_swap,$(BUILD_DIR)/1_floorplan.odb $(FLOW_SETUP) $(FLOW_DIR)/scan_swap.tcl))
 $(eval $(call stage_stamp,3_pdn,$(BUILD_DIR)/2_scan_swap.odb $(FLOW_SETUP) $(FLOW_DIR)/pdn.tcl))
 $(eval $(call stage_stamp,4_place,$(BUILD_DIR)/3_pdn.odb $(FLOW_SETUP) $(FLOW_DIR)/place.tcl))
@@ -177,10 +177,14 @@ POWER_DIR     = build/power
 # The idle and quarter-rate runs repeat the sign-off power analysis with the
 # activity of their own bench runs and windows.
 power-runs: layout gds
+	status=0; pids=""; \
 	for run in idle quarter; do \
 	    $(SIGNOFF) run signoff/txe.toml --only power -D activity=test=$$run -D window=$$run \
-	        --out $(POWER_DIR)/$$run -j $(SIGNOFF_JOBS) || exit 1; \
-	done
+	        --out $(POWER_DIR)/$$run -j $(SIGNOFF_JOBS) > $(POWER_DIR)_$$run.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(POWER_DIR)_idle.log $(POWER_DIR)_quarter.log; exit $$status
 
 # Full-load cell power against its ceiling, and the idle and quarter-rate ratios
 check-power-ratio:
@@ -192,7 +196,7 @@ check-power-ratio:
 # ones with them.
 signoff: layout gds
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -j2 views || status=1; \
 	$(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory power-runs || status=1; \
 	$(MAKE) --no-print-directory check-power-ratio || status=1; \
@@ -200,6 +204,7 @@ signoff: layout gds
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-views-sdc || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-lef-release || status=1; \
 	$(MAKE) --no-print-directory report-sram || status=1; \
 	exit $$status
 

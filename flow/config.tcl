@@ -75,6 +75,8 @@ set pin_layers_hor     {Metal3 Metal5}
 set pin_layers_ver     {Metal2 Metal4}
 set clock_pin_layer    Metal4
 set clock_pin_size     {0.2 0.72}
+# Pins frozen at release 1.1: the shapes of its LEF abstract
+set released_lef       views/eco1/txe_top.lef
 
 # Tracks on the cell grid (0.48 by 0.42) on both axes of Metal1 to Metal5, since the LEF pitches miss it.
 set track_pitch_x      0.48
@@ -139,6 +141,8 @@ set tree_load_factor   1.3
 set late_register_margin 0.02
 set wire_load_pf_per_um 0.00015
 set trunk_levels       3
+# Antenna diodes beside each gate input on a trunk net
+set trunk_diodes_per_pin 3
 set trunk_layers       Metal5-TopMetal1
 
 # SRAM clock pins run ahead of the register mean, which covers their input hold and gives

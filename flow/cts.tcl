@@ -470,7 +470,7 @@ foreach name $trunk_net_names {
 
 # A trunk net that ends on a gate's input breaks the antenna rule on its long top
 # layers, and the router would mend that by taking the net off them. Each such
-# input gets a diode beside it instead.
+# input gets diodes beside it instead.
 set trunk_diodes 0
 foreach name $trunk_net_names {
     set net [$block findNet $name]
@@ -480,12 +480,14 @@ foreach name $trunk_net_names {
             || [[$inst getMaster] isBlock]} {
             continue
         }
-        set diode [odb::dbInst_create $block [$db findMaster $antenna_cell] trunk_diode_$trunk_diodes]
-        [$diode findITerm A] connect $net
-        lassign [$inst getLocation] x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        incr trunk_diodes
+        for {set copy 0} {$copy < $trunk_diodes_per_pin} {incr copy} {
+            set diode [odb::dbInst_create $block [$db findMaster $antenna_cell] trunk_diode_$trunk_diodes]
+            [$diode findITerm A] connect $net
+            lassign [$inst getLocation] x y
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr trunk_diodes
+        }
     }
 }
 global_connect

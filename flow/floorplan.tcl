@@ -280,6 +280,37 @@ set_io_pin_constraint -pin_names [port_names $east_ports] \
     -region right:[format "%.2f-%.2f" [expr {$channel_lly + 2.0}] [expr {$channel_ury - 2.0}]]
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 
+# Pins of the released abstract
+# ----------------------------------------------------------------------------
+# The pins, their shapes and their layers are frozen at release 1.1. Each signal
+# pin takes its shape from that release's LEF abstract, over the placement above,
+# which stays only as the fallback for a port that the abstract lacks.
+set released 0
+set pin_name ""
+set pin_layer ""
+set pin_signal 0
+set channel [open $released_lef]
+while {[gets $channel line] >= 0} {
+    set words [string map {; ""} [string trim $line]]
+    switch -- [lindex $words 0] {
+        PIN   { set pin_name [lindex $words 1]; set pin_layer ""; set pin_signal 1 }
+        USE   { set pin_signal [expr {[lindex $words 1] eq "SIGNAL"}] }
+        LAYER { set pin_layer [lindex $words 1] }
+        RECT {
+            if {$pin_name ne "" && $pin_signal && $pin_layer ne ""} {
+                lassign [lrange $words 1 4] x1 y1 x2 y2
+                place_pin -pin_name $pin_name -layer $pin_layer \
+                    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+                    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+                incr released
+                set pin_name ""
+            }
+        }
+    }
+}
+close $channel
+puts [format "FLOORPLAN released_pins    %10d" $released]
+
 # ----------------------------------------------------------------------------
 # Report and save
 # ----------------------------------------------------------------------------
