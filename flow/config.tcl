@@ -162,8 +162,14 @@ set clock_layers       Metal2-TopMetal1
 set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_limit  0.1
 # Register clock-pin slew that a clock buffer may leave on the global route at
-# the slow corner, about 135 ps at the typical corner against the 150 ps limit
-set clock_pin_slew_limit 0.200
+# the slow corner. Routing adds up to about 15% to the global route's figure,
+# and the typical corner reads about 0.68 of the slow one, against the 150 ps
+# limit there.
+set clock_pin_slew_limit 0.170
+# Routed length of a register clock net above which its buffer grows a size
+# (um): a leaf routed round the staging SRAMs carried 1,300 um and left 154 ps
+# at the typical corner.
+set routed_clock_wire_limit 500
 
 # ----------------------------------------------------------------------------
 # Placement and scan
