@@ -15,7 +15,7 @@ FINAL_DEF       ?= $(BUILD_DIR)/final.def
 FINAL_NET       ?= $(BUILD_DIR)/final.v
 FINAL_GDS       ?= $(BUILD_DIR)/final.gds
 LATENCY_CORNERS  = slow typ fast
-OWN_CHECKS       = check-clock-gating check-xcheck check-scan check-topmetal2 check-clock-latency
+OWN_CHECKS       = check-clock-gating check-xcheck check-scan check-topmetal2 check-clock-latency check-spares
 
 .PHONY: own-checks $(OWN_CHECKS)
 
