@@ -19,7 +19,9 @@ added, which was given the requirements and the plan only and read the RTL and
 the clock tree stage of the flow. Rows E1 to E9 come from an independent
 review of the ``FRAMING_ERROR`` clear of release 1.1, given only the
 specification and the change before its RTL was written, and row E10
-from writing its testbench. The table gives each failing case, its
+from writing its testbench. Rows W1 to W18 come from an independent review of
+the release 1.2 power plan (the power report, section 5), given only the
+specification and the plan before the first layout run of release 1.2. The table gives each failing case, its
 severity, the change made and the run or check that covers it. Bench runs are
 named by their ``+test=`` value.
 
@@ -192,6 +194,71 @@ E10   Found by the testbench: during  Med.  Release 1.0 behaviour, kept:    ``cl
       them, and the held data               would stop the load while the
       changes while the control side        core is in reset.
       may capture it.
+W1    The saving claimed behind two   High  Each trial is judged by total   Run record 12, trial
+      gates counted the switching           clock and register power of     table
+      of the leaf nets, which stays         the estimate, not by the part
+      whatever drives them.                 behind two gates alone.
+W2    The mean fanout of all buffers  Med.  Corrected: 4.96 flops per leaf  Sinks table of
+      behind two gates was read as          driver, at least 3,373 leaf     ``clock_tree.py``,
+      the leaf fill; no group can be        drivers by the gates' group     run record 12
+      filled past its own gate.             sizes. P1's saving is a bound.
+W3    A relaxed slew aim raises the   Med.  Register power is part of       Trial table
+      registers' clock-pin power and        every trial's figure; typical   (registers column,
+      clock-to-output time.                 clock-pin slew is reported by   slew column)
+                                            the estimate.
+W4    The part tests could pass       High  Every item is judged by the     Trial table
+      with no saving in total, and          total cell power of the
+      P3 moves its padding into the         estimate.
+      part it was not judged on.
+W5    The buffers with one or two     High  Confirmed: of 668 buffers       Run record 12,
+      loads behind one gate are             behind the first gates 103 are  padding analysis
+      mostly repeaters, not padding.        short padding (0.8 mW); P3's
+                                            ceiling is about 2 mW.
+W6    Padding each leaf subtree can   High  Confirmed by trial A2: 1,028    Trial A2
+      add more buffers than it              buffers added, clock power up
+      removes.                              by 5.3 mW. P3 dropped.
+W7    Leaf gates clocked earlier      Med.  P3 dropped. The gating checks   Sign-off ``timing``
+      shorten their enable setup.           are in sign-off's setup slack.  (gating)
+W8    Extra skew between leaf         Med.  Hold is repaired at both        Sign-off hold,
+      subtrees costs hold cells,            corners; hold cells are in the  trial table
+      which toggle too.                     estimate's total.
+W9    The 0.15 ns skew bound is the   Low   Stated as the flow's bound.     ``make
+      flow's, and port registers            Port registers within 300 ps    check-clock-latency``,
+      must be checked at every              are checked by sign-off at      sign-off ``timing``
+      corner.                               every corner.
+W10   Smaller buffers change the      Med.  SRAM branches are built after   ``make report-sram``
+      SRAM clock advance; the SRAM          the sizing and keep their
+      repeaters must not be resized.        buf_16 repeaters (dont_touch).
+                                            Worst SRAM hold slack at fast
+                                            +0.078 ns (data).
+W11   The insertion estimates         High  Confirmed: sizing by load       ``make
+      compound, and attempt 1 spends        alone took the routed late      check-clock-latency``
+      the margin.                           insertion to 2.79 ns in one
+                                            trial. Late registers get
+                                            their builder sizes back.
+W12   P2 is release 1.1's rule        Low   Agreed. The remaining root      Trial table
+      already; the remaining root           buffers are sized by load
+      buffers all exceed 27 fF.             instead of removed.
+W13   P4's test cannot be measured,   Low   P4 judged by total power. The   ``make
+      and the specification names           specification now names the     check-floorplan``
+      buf_8/buf_16 only.                    sizes by load.
+W14   Renamed pins fall back to a     Med.  The estimate only ranks         Sign-off ``power``
+      default activity, and trial           trials. Release 1.2's figures
+      parasitics differ from                come from sign-off's own
+      sign-off's.                           gate-level run and extraction.
+W15   Spare flops were left out of    Low   150 spare flops behind lane     ``make check-spares``,
+      the plan.                             and unit gates, counted in      trial table
+                                            every trial after spares.
+W16   Quarter-rate power is 38.6% of  High  Measured at sign-off: 19.55 mW  ``make
+      the target full load, close to        is 31.8% of 61.49 mW.           check-power-ratio``
+      the 40% limit.
+W17   No margin over the 10 mW gap,   High  Gate merging needs the RTL.     Run record 12
+      and candidates missed (split          Gate pull toward the unit was
+      deep groups, merge or ungate          tried (T5) and saved nothing.
+      gates).
+W18   Power-aware data-path repair    Med.  Tried as attempt P5; judged by  Trial table
+      spends the slack that the             setup at slow and total power.
+      gating and hold checks need.
 ====  ==============================  ====  ==============================  ======================
 
 2. Protocol model findings

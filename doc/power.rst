@@ -188,7 +188,7 @@ P4    Clock buffers above the gates and behind    0.5 mW      Slower stages, ins
       the first gates sized by load instead of                The tree's balancing step evens out the         1.5 mW above release 1.1's share per buffer
       ``sg13g2_buf_16``, then evened out again                skew after the change
 P5    Data-path cells sized down where they have  0.5 to 1    None on the clock. Setup slack falls toward     Combinational power does not fall, or setup
-      slack, by power-aware repair                mW                                                      slack at the slow corner falls under 0.1 ns
+      slack, by power-aware repair                mW          the margin                                      slack at the slow corner falls under 0.1 ns
 ====  ==========================================  ==========  ==============================================  ==================================================
 
 The items add up to 9.5 to 11 mW, so the target is met only if P3 brings
@@ -210,3 +210,39 @@ planned.
 
 If the target is missed after three attempts (P1 and P2; then P3 and P4;
 then P5), the best figure stays open in ``tb/pending`` with what limits it.
+
+5.3 Outcome
+-----------
+
+The plan's items were tried in three attempts (P1 and P2, then P3, then P4
+with P5 after it) and in six further trials, each a full layout ranked by
+the estimate. Run record 12 gives every trial. The table compares each item's
+expected saving with what was measured.
+
+====  =====================================  ==========  =====================================================
+Item  Change                                 Expected    Measured (estimate, clock and registers)
+====  =====================================  ==========  =====================================================
+P1    Leaf clusters filled, ``buf_4``        2.0 mW      2.4 mW with P2, with more leaves instead of fewer
+P2    Root buffers behind gates by load      1.5 mW      part of P1's figure, kept
+P3    Padding moved behind the leaf gates    5 to 6 mW   5.3 mW more, insertion 3.31 ns, dropped
+P4    Tree buffers sized by load             0.5 mW      6.2 mW, 4.9 mW kept once the late paths were restored
+P5    Power-aware data-path repair           0.5 to 1    none, dropped
+====  =====================================  ==========  =====================================================
+
+Release 1.2 draws 61.49 mW in its standard cells at full load, against
+66.60 mW at release 1.1 and the target of 56.6 mW, which is missed. The
+clock network fell from 25.36 to 19.85 mW, the registers stayed at
+28.00 mW with the 150 spare flops, which sit behind leaf gates, and the combinational logic went from
+13.22 to 13.63 mW with the antenna diodes and repairs of the new tree.
+Section 3 gives the release 1.2 figures by group, unit and run, and the
+tables below give its clock tree by level, as section 5.1 does for release
+1.1.
+
+.. include:: power_tree_12.rst
+
+What remains is the tree behind the unit and lane gates, which reaches the
+1,071 leaf gates and 610 registers over each unit on almost every cycle at
+full load, and the registers' own clock pins, whose power follows the
+gating of the RTL. Fewer leaf gates, or another gate level between the lane
+gates and the leaf gates, would need RTL changes, and the new enables could
+not be tested by the locked testbench, so no RTL change was made.

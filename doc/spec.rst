@@ -735,6 +735,11 @@ The clock and test pins enter in the gap between the south caches of lanes 3
 and 4, or of lanes 4 and 5, whichever is nearer the centroid of the
 registers.
 
+From release 1.2 on, the pins are frozen at release 1.1's: the floorplan
+gives every signal pin the layer and rectangle of release 1.1's LEF abstract
+(``views/eco1/txe_top.lef``), and ``make check-lef-release`` compares the
+outline, pin names, shapes and order of each new abstract with it.
+
 14. Clock tree
 ==============
 
@@ -748,17 +753,38 @@ Metal5. The first three buffer levels below the pin and the SRAM branches are
 routed with double width and spacing on Metal5 and TopMetal1, and the
 floorplan and scan check (``make check-floorplan``) reads the routed DEF and
 fails if over 2% of their wire lies below Metal5, if a TopMetal1 run of theirs
-lies on a strap, or if the root's run leaves the pin's gap. The tree is built
-of ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with at most 8 sinks under a
-buffer. The cluster span is chosen by trial builds at 100, 120 and 140 um, and
-the span with the earliest last arrival is kept, because the tree's depth
-jumps between close spans.
+lies on a strap, or if the root's run leaves the pin's gap. The tree builder works with ``sg13g2_buf_8`` and
+``sg13g2_buf_16``, with at most 8 sinks under a buffer and a slew aim of
+150 ps at the register clock pins (slow corner). The cluster span is chosen by
+trial builds at 100, 120 and 140 um, and the span with the earliest last
+arrival is kept, because the tree's depth jumps between close spans.
 
 The tree builder gives every gate a root buffer of its own. Where the gate can
 drive that buffer's load itself, up to 27 fF (about 0.19 ns of slew at the slow
 corner and 0.12 ns at the typical one), the buffer is removed, and a gate left
 driving more than that directly gets a ``sg13g2_buf_4``. The plan's rule that
 every gate drives a buffer is therefore kept only where the load needs it.
+
+Release 1.2 sizes the tree for power. Every tree buffer below the root, the
+root buffers behind gates included, takes the smallest of ``sg13g2_buf_4``,
+``sg13g2_buf_8`` and ``sg13g2_buf_16`` that drives its load (up to 50 fF,
+100 fF and above), and the tree is evened out again within the 0.15 ns skew
+bound. The builder's sizes then come back on the clock path of every
+register that arrives more than 50 ps after the register mean at the slow
+corner, which keeps the insertion under its cap. The SRAM branches are built
+afterwards and keep their ``sg13g2_buf_16`` repeaters.
+
+Loads for the sizing are estimated before routing and scaled by 1.3, and the
+buffers that the evening-out step leaves over their size's load grow again.
+On the global route, a buffer whose register clock pins exceed 170 ps of
+slew by the flow's timer grows one size, and after detailed routing the
+buffer of every register clock net routed over 500 um grows one size and its
+nets are routed again, because a leaf led round an SRAM can carry far more
+wire than its buffer was sized for. The root's loads that drive only buffers
+stand in the pin's strap gap, and every gate input on a trunk net has three
+antenna diodes beside it, so that the router keeps the trunk on its layers.
+Setup and hold are repaired once more on the extracted routed design, with
+incremental routing, before fill.
 
 Every clock gate is either a ``txe_clock_gate`` instance (``sg13g2_slgcp_1``,
 with ``scan_en`` as test enable, so that every gate is open in scan shift) or
@@ -945,8 +971,9 @@ pins.
 16. Scan
 ========
 
-Every flop is swapped for its scan twin (``sg13g2_sdfrbpq_1`` and the other
-sizes of that family). The flow swaps the flops after the floorplan and
+Every functional flop is swapped for its scan twin (``sg13g2_sdfrbpq_1`` and
+the other sizes of that family). The 150 spare flops of release 1.2 are on
+no chain. The flow swaps the flops after the floorplan and
 stitches the chains by location after global placement. There are 17 chains:
 ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` and ``scan_in[16]`` to
 ``scan_out[16]`` on ``axil_clk``. No chain crosses domains, and none ends on
@@ -989,10 +1016,10 @@ Model               Size                                   States      Result
 ==================  =====================================  ==========  ======
 ``order_slots``     3 lanes, 3 slots, 3 queue entries,     13,040,132  pass
                     2 words a slot
-``cache_pipeline``  2 entries, 3 colors, palettes of 1 to   1,644,720   pass
+``cache_pipeline``  2 entries, 3 colors, palettes of 1 to  1,644,720   pass
                     3 entries, 3 queue entries
-``framing_clear``   1 clear bit, both clocks edge by edge,  1,278       pass
-                    both resets
+``framing_clear``   1 clear bit, both clocks edge by       1,278       pass
+                    edge, both resets
 ==================  =====================================  ==========  ======
 
 The models settled these points of the design.
@@ -1021,34 +1048,36 @@ The models settled these points of the design.
 19. Layout status
 =================
 
-The level is signed off at release 1.0. The table gives the figures of the
-signed-off layout from the sign-off run that ``make signoff`` started from a
-clean checkout of commit ``6209392``, with the sign-off extraction and the 5%
-derates, and from the project's own checks of that run. The slack rows come
-from the release run of the sign-off command on commit ``b594c01``, which
-timed the same layout. Run record 10 lists both runs.
+The table gives the figures of the release 1.2 layout from the sign-off run
+that ``make signoff SIGNOFF_ARGS=--record`` started from a clean checkout of
+commit ``3ef783d``, with the sign-off extraction and the 5% derates, and from
+the project's own checks of that run. Run record 12 gives the run, and run
+record 10 the figures of release 1.0.
 
 ===================================  =========================================
-Quantity                             Signed-off layout, commit 6209392
+Quantity                             Release 1.2, commit 3ef783d
 ===================================  =========================================
-Cells, routed                        123,839 (7,316 clock buffers, 1,104 gates)
-Cell area, utilization               2,666,671 um2, 0.687
+Cells, routed                        126,825 (7,978 clock buffers, 1,101
+                                     gates, 2,100 spare cells)
+Cell area, utilization               2,660,939 um2, 0.685
 Router violations                    0
-Setup slack, ``func``                +0.274 ns slow (setup), +0.868 ns typical and +1.081 ns fast (output setup to ``scan_out``)
-Hold slack, ``func``                 +0.296 ns slow, +0.171 ns typical, +0.082 ns fast (hold)
-Setup and hold slack, ``shift``      +1.748 ns slow (recovery from ``rst_n``), +0.110 ns fast (hold)
-``clk`` insertion, late, derated     2.358 ns slow, 1.016 ns fast (maximum)
-Cell power, full load                66.59 mW (77.00 mW with the SRAMs)
-Cell power, idle                     2.74 mW, 4.1% of full load
-Cell power, quarter rate             21.85 mW, 32.8% of full load
-Static IR drop                       0.117% (VDD), 0.106% (VSS)
+Setup slack, ``func``                +0.363 ns slow, +0.813 ns typical, +1.029 ns fast
+Hold slack, ``func``                 +0.303 ns slow, +0.188 ns typical, +0.114 ns fast
+Setup and hold slack, ``shift``      +1.002 ns slow (setup), +0.114 ns fast (hold)
+``clk`` insertion, late, derated     2.353 ns slow, 1.504 ns typical, 1.029 ns fast
+Clock-pin slew, typical              119.7 ps at most
+Cell power, full load                61.49 mW (71.90 mW with the SRAMs)
+Cell power, idle                     2.00 mW, 3.3% of full load
+Cell power, quarter rate             19.55 mW, 31.8% of full load
+Static IR drop                       0.14%
 ===================================  =========================================
 
 Setup slack is the sign-off figure, the worst of the setup, output setup and
 recovery checks, and hold slack is the worst of the hold, output hold and
-removal checks. The check that sets each figure is named in parentheses, and
-section 3 of ``runs/signoff_excerpt.rst`` gives every check with its path.
+removal checks. Section 6 of ``runs/signoff_excerpt.rst`` gives every check
+with its path.
 
-The largest insertion, 2.358 ns at the slow corner, is 0.342 ns below the
-2.7 ns limit. The power report (``doc/power.rst``) gives the three power runs
-by group and unit with their activity sources.
+The largest insertion, 2.353 ns at the slow corner, is 0.347 ns below the
+2.7 ns limit. Full-load cell power misses the 56.6 mW target of release 1.2,
+which stays open. The power report (``doc/power.rst``) gives the three power
+runs by group and unit with their activity sources.

@@ -38,6 +38,10 @@ Run  Lanes  Stage reached               Commit   WNS (ns)  TNS (ns)  Hold (ns)  
 20   7      sign-off, stale GDS         3bea2e9  +0.274    0         +0.082     0         0    2,666,671
 21   7      make signoff, clean         6209392  +0.274    0         +0.082     0         0    2,666,671
 22   7      release run                 b594c01  +0.274    0         +0.082     0         0    2,666,671
+23   7      trials of record 12         trial    see 12    0         see 12     0         0    n/a
+24   7      detailed route, rel. 1.2    1873417  +0.109    0         +0.086     0         0    2,660,939
+25   7      make signoff, clean         3ef783d  +0.363     0         +0.114      0         0    2,660,939
+26   7      release run                 3ef783d  +0.363     0         +0.114      0         0    2,660,939
 ===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
 
 Notes on the table:
@@ -74,6 +78,7 @@ followed:
 * ``09_clock_structure.rst``: unit and SRAM gates, the clock trunk and the insertion
 * ``10_release.rst``: hand-off views, the clean sign-off and release 1.0
 * ``11_eco1.rst``: functional ECO 1, the FRAMING_ERROR clear, and release 1.1
+* ``12_power.rst``: the clock tree sized for power, spare cells and release 1.2
 * ``signoff_excerpt.rst``: verdict lines of the signed-off run and the
   release run, and the slack of every check with the worst paths of the
   release run (section 3, written by ``make excerpt``)

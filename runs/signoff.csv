@@ -10,19 +10,19 @@ txe,bench_quarter_mpixels_per_s,75.2
 txe,bench_quarter_start_ns,457
 txe,bench_workload_end_ns,53147
 txe,bench_workload_start_ns,457
-txe,cell_area_um2,2.66667e+06
+txe,cell_area_um2,2.66094e+06
 txe,core_area_um2,4.73041e+06
 txe,die_area_um2,4.82792e+06
-txe,excepted_endpoints,10479
+txe,excepted_endpoints,10489
 txe,exceptions,11
-txe,hold_slack_ns,0.082261
+txe,hold_slack_ns,0.114367
 txe,max_delays_ns,6.667
 txe,period_ns,6.667
-txe,power_mw,76.9969
-txe,setup_slack_ns,0.273989
-txe,synth_cells,97964
-txe,timed_endpoints,114845
-txe,wire_length_um,8.53323e+06
+txe,power_mw,71.8997
+txe,setup_slack_ns,0.363038
+txe,synth_cells,97939
+txe,timed_endpoints,114849
+txe,wire_length_um,8.45928e+06
 txe_eco1,bench_cycles,7900
 txe_eco1,bench_idle_end_ns,58897
 txe_eco1,bench_idle_start_ns,5524
