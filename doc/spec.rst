@@ -1074,7 +1074,7 @@ Static IR drop                       0.14%
 
 Setup slack is the sign-off figure, the worst of the setup, output setup and
 recovery checks, and hold slack is the worst of the hold, output hold and
-removal checks. Section 6 of ``runs/signoff_excerpt.rst`` gives every check
+removal checks. Section 7 of ``runs/signoff_excerpt.rst`` gives every check
 with its path.
 
 The largest insertion, 2.353 ns at the slow corner, is 0.347 ns below the

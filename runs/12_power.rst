@@ -169,7 +169,7 @@ Levels from the clock pin             14                    12
 Flops per leaf driver, mean           4.96                  4.32
 Clock gates                           1,104                 1,101
 Clock power, full load                25.36 mW              19.85 mW
-Register power, full load             28.00 mW              28.00 mW
+Register power, full load             28.01 mW              28.00 mW
 Combinational power, full load        13.22 mW              13.63 mW
 Cell power, full load                 66.60 mW              61.49 mW
 Cell power, quarter rate              21.86 mW (32.8%)      19.55 mW (31.8%)
@@ -180,6 +180,20 @@ Hold slack, fast                      +0.082 ns             +0.114 ns
 Clock-pin slew, typical               117 ps                119.7 ps
 Cells placed                          123,859               126,825
 ====================================  ====================  ====================
+
+The table splits the cell power of each run by group, in mW.
+
+=========  =========  ========  =========  =========  ========  =========
+Run        Clock 1.1  Regs 1.1  Logic 1.1  Clock 1.2  Regs 1.2  Logic 1.2
+=========  =========  ========  =========  =========  ========  =========
+Full load  25.36      28.01     13.22      19.85      28.00     13.63
+Quarter    10.16      8.18      3.51       7.70       8.22      3.63
+Idle       2.15       0.57      0.03       1.34       0.63      0.03
+=========  =========  ========  =========  =========  ========  =========
+
+Insertion at the typical corner is 1.512 ns at release 1.1 and 1.504 ns at
+release 1.2. The worst setup and hold paths of each release are in the
+excerpt, sections 5 (release 1.1) and 7 (release 1.2).
 
 The power figures are sign-off's power analysis at the typical corner on
 the bench runs ``workload``, ``quarter`` and ``idle`` over their windows; the
@@ -198,7 +212,9 @@ sign-off's own timing reads 0.960 ns, 0.107 ns more, against a limit of
 netlist and SPEF to 0.1 ps at every clock slew and load, so the difference
 lies between that timing and sign-off's on ``dct_ready``'s hold path, and the
 model is the pessimistic one. It was not resolved and stays open. The release run of the
-sign-off command on the same checkout is given in the excerpt, section 6.
+sign-off command on the same checkout passed 30 checks, the recorded figures
+among them (26 of 26), and failed only the power goal, since the release bars
+admit no open item: SIGNOFF FAIL. Both verdicts are in the excerpt, section 6.
 
 Register power is unchanged although 150 spare flops were added, because
 they sit behind leaf gates. Combinational power rose by 0.41 mW with the
