@@ -257,5 +257,11 @@ Unchecked and open
   bench could not test (a mutant of them would survive), so none was made.
 * Each trial is one build, and the builder's result moves with small changes;
   no setting was judged over several draws.
+* The fault targets of the power ceiling (``check-power-ratio-fault``), the
+  LEF comparison (``check-lef-release-fault``) and the spare check
+  (``check-spares-fault``) were run on release 1.2's layout and reports after
+  the run, and each failed as expected. ``check-views-fault``, with its
+  clock-slew case, was run on release 1.1's models only.
+* ``check-views`` fails on the slow DCT link input hold figure (run above).
 * The estimate ranks trials on release 1.1's activity; only sign-off's own
   gate-level run gives release 1.2's figures.
