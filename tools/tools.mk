@@ -22,6 +22,8 @@ TOOL_VERSIONS = gatesyn laypnr poppy eqcheck
 
 # The router's summary line on global-route congestion, kept in the logs' excerpts
 PNR_CONGESTION_MESSAGE = GRT-9010
+# The router's warning that lists the nets it holds as they are, left out of excerpts
+PNR_HELD_NETS_MESSAGE = DRT-9828
 
 # Synthesis run: output folder, sources
 synth_command = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl $(1) $(2)
