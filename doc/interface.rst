@@ -233,6 +233,19 @@ A ``STATUS`` write with bit 2 = 0 or ``wstrb[0]`` = 0
 changes nothing and does not set ``CFG_BUSY``. Every ``STATUS`` write gets an
 OKAY response.
 
+5.3 Release identification
+--------------------------
+
+``ID`` reads 0x54584531 in every release. ``INFO`` bits 3:0 give the lane count
+(7), and bits 7:4 (``REVISION``) the metal revision: 0 in releases 1.0 to 1.2,
+1 from release 1.3 on, so ``INFO`` reads 0x00000007 before release 1.3 and
+0x00000017 from it. The field is a constant of the layout: it reads the same
+from the first read after either reset, in the middle of traffic and after a
+write to ``INFO``, which is ignored and gets an OKAY response. A driver that
+must tell release 1.3 from release 1.2 reads ``INFO`` and compares bits 7:4;
+release 1.1 is told from release 1.0 by the ``STATUS`` clear (section 5.2),
+and release 1.2 behaves at the ports as release 1.1 does.
+
 6. Concurrent requests
 ======================
 

@@ -447,7 +447,9 @@ the register map. Offsets not listed read 0 and ignore writes.
 Offset   Name             Access  Reset         Fields
 =======  ===============  ======  ============  =============================
 0x000    ``ID``           RO      0x54584531    identification
-0x004    ``INFO``         RO      0x00000007    3:0 lane count (``LANES``)
+0x004    ``INFO``         RO      0x00000017    3:0 lane count (``LANES``),
+                                  (0x00000007   7:4 ``REVISION``
+                                  before 1.3)
 0x008    ``CTRL``         RW      0x00000003    0 ``CACHE_EN``, 1 ``PASS2_EN``
 0x00C    ``THRESH``       RW      0x00000100    15:0 error threshold
 0x010    ``STATUS``       RO,     0x00000002    0 ``CORE_READY``,
@@ -474,6 +476,14 @@ configuration transfer and sets ``CFG_BUSY`` as a ``CTRL`` write does. A
 framing error detected in the cycle of the clear wins. Release 1.0 ignores
 every ``STATUS`` write. The interface description, sections 5.2 and 6, gives
 the clear's timing and every case where it meets another request.
+
+``INFO.REVISION`` (bits 7:4) is a read-only metal revision number. Releases 1.0
+to 1.2 read 0 there; release 1.3, the metal-only revision of release 1.2, reads
+1. Bits 31:8 of ``INFO`` read 0 in every release. The field is a constant: it
+reads the same after either reset, during traffic and after a write to
+``INFO``, which is ignored like every write to a read-only register. Software
+tells a metal revision from its base by this field; ``ID`` is the same in every
+release.
 
 The distributor latches the core's current configuration at each
 start-of-frame block and attaches it to every block of that frame and to the
