@@ -236,15 +236,16 @@ OKAY response.
 5.3 Release identification
 --------------------------
 
-``ID`` reads 0x54584531 in every release. ``INFO`` bits 3:0 give the lane count
-(7), and bits 7:4 (``REVISION``) the metal revision: 0 in releases 1.0 to 1.2,
-1 from release 1.3 on, so ``INFO`` reads 0x00000007 before release 1.3 and
-0x00000017 from it. The field is a constant of the layout: it reads the same
-from the first read after either reset, in the middle of traffic and after a
-write to ``INFO``, which is ignored and gets an OKAY response. A driver that
-must tell release 1.3 from release 1.2 reads ``INFO`` and compares bits 7:4;
-release 1.1 is told from release 1.0 by the ``STATUS`` clear (section 5.2),
-and release 1.2 behaves at the ports as release 1.1 does.
+``ID`` reads 0x54584531 in every release. ``INFO`` bits 3:0 give the lane
+count (7) and bits 7:4 (``REVISION``) the metal revision, which the
+specification, section 8, lists by release: 0 in releases 1.0 to 1.2 and 1 in
+release 1.3, so ``INFO`` reads 0x00000017 there. A driver must take the lane
+count from bits 3:0 alone. The fields read the same from the first read after
+either reset, in the middle of traffic and after a write to ``INFO``, which is
+ignored and gets an OKAY response. Release 1.3 is told from release 1.2 by
+``REVISION``, and release 1.1 from release 1.0 by the ``STATUS`` clear
+(section 5.2). Releases 1.1 and 1.2 behave alike at the ports.
+
 
 6. Concurrent requests
 ======================
@@ -286,7 +287,7 @@ in one clustered block               first is sent as an index.
 Core and control resets together     Independent. Either may end first.
 Framing error detected in the core   The error wins. ``FRAMING_ERROR`` stays 1
 cycle in which a clear takes effect  and the clear is used up.
-Clear written on the edge at which  Not in that transfer. Dirty and the
+Clear written on the edge at which   Not in that transfer. Dirty and the
 a transfer loads its held data       pending clear stay set, so the next
                                      transfer carries it. A ``CTRL`` or
                                      ``THRESH`` write on that edge is handled

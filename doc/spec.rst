@@ -460,7 +460,7 @@ Offset   Name             Access  Reset         Fields
 0x01C    ``DCT_COUNT``    RO      0             DCT records merged
 =======  ===============  ======  ============  =============================
 
-Unlisted bits of ``CTRL``, ``THRESH`` and ``STATUS`` read 0. The counters are
+Unlisted bits of ``INFO``, ``CTRL``, ``THRESH`` and ``STATUS`` read 0. The counters are
 32 bits wide and wrap. They count in the core, are cleared there by a core
 reset, and reach the registers as snapshots (section 9), whose control-side
 copy a control reset clears. ``CORE_READY`` is 1 when the control side sees
@@ -477,13 +477,22 @@ framing error detected in the cycle of the clear wins. Release 1.0 ignores
 every ``STATUS`` write. The interface description, sections 5.2 and 6, gives
 the clear's timing and every case where it meets another request.
 
-``INFO.REVISION`` (bits 7:4) is a read-only metal revision number. Releases 1.0
-to 1.2 read 0 there; release 1.3, the metal-only revision of release 1.2, reads
-1. Bits 31:8 of ``INFO`` read 0 in every release. The field is a constant: it
-reads the same after either reset, during traffic and after a write to
-``INFO``, which is ignored like every write to a read-only register. Software
-tells a metal revision from its base by this field; ``ID`` is the same in every
-release.
+``INFO`` bits 3:0 give the lane count and bits 7:4 (``REVISION``) a
+read-only metal revision number, so a driver must take the lane count from
+bits 3:0 alone. Both fields are constants of the layout. They read the same
+after either reset, during traffic and after a write to ``INFO``, which is
+ignored like every write to a read-only register. ``ID`` is the same in every
+release, and software tells a metal revision from its base by ``REVISION``.
+The next table gives the field by release.
+
+=======  ==========================  ==========  ==============
+Release  Base layers                 REVISION    ``INFO`` reads
+=======  ==========================  ==========  ==============
+1.0      own                         0           0x00000007
+1.1      own                         0           0x00000007
+1.2      own                         0           0x00000007
+1.3      release 1.2's               1           0x00000017
+=======  ==========================  ==========  ==============
 
 The distributor latches the core's current configuration at each
 start-of-frame block and attaches it to every block of that frame and to the
