@@ -28,8 +28,12 @@ read_spef $::env(TXE_SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Paths through the new gates, and into the new and changed registers
-set cells [get_cells "$::env(TXE_ECO_PREFIX)_*"]
+# Paths through the new or rewired gates, and into the changed registers
+if {[info exists ::env(TXE_ECO_CELLS)]} {
+    set cells [get_cells $::env(TXE_ECO_CELLS)]
+} else {
+    set cells [get_cells "$::env(TXE_ECO_PREFIX)_*"]
+}
 set ends  [get_pins $::env(TXE_ECO_ENDPOINTS)]
 foreach {check flag} {setup max hold min} {
     set through [lindex [find_timing_paths -path_delay $flag -through $cells -group_path_count 1] 0]

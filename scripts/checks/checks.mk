@@ -192,8 +192,12 @@ $(SPARE_FLAGS): $(FINAL_ODB) scripts/checks/spares_flags.tcl
 	    || { tail -5 $(CHECKS_DIR)/spares_flags.log; exit 1; }
 	grep '^DONT_TOUCH ' $(CHECKS_DIR)/spares_flags.log > $@ || { echo "FAIL  spares: no flags listed"; rm -f $@; exit 1; }
 
+# SPARE_PLAN names a metal-only change's plan, whose spare cells are in use.
+SPARE_PLAN ?=
+
 check-spares: $(FINAL_DEF) $(SPARE_FLAGS)
 	@$(PYTHON) scripts/checks/spares.py $(FINAL_DEF) --settings $(FLOW_DIR)/config.tcl --flags $(SPARE_FLAGS) \
+	    $(if $(SPARE_PLAN),--used $(SPARE_PLAN)) \
 	    > $(CHECKS_DIR)/spares.rpt 2>&1; status=$$?; cat $(CHECKS_DIR)/spares.rpt; exit $$status
 
 # A copy with one group removed and a copy with one gate input untied must fail.

@@ -130,7 +130,7 @@ def clock_source(design, pins_of, drivers, net):
     return None, "too deep"
 
 
-def check_groups(design, roles, levels, fanout):
+def check_groups(design, roles, levels, fanout, used=frozenset()):
     pins_of = defaultdict(dict)
     drivers = {}
     for net, connections in design["nets"].items():
@@ -166,6 +166,8 @@ def check_groups(design, roles, levels, fanout):
             if role not in members:
                 continue
             instance = f"{group}_{role}"
+            if instance in used:
+                continue
             for pin, level in pins.items():
                 net = pins_of[instance].get(pin)
                 driver = drivers.get(net) if net else None
@@ -191,6 +193,8 @@ def check_groups(design, roles, levels, fanout):
             if role.startswith("tie_"):
                 continue
             instance = f"{group}_{role}"
+            if instance in used:
+                continue
             for pin, net in pins_of[instance].items():
                 if pin in OUTPUT_PINS and len(design["nets"].get(net, [])) > 1:
                     problems[group].append(f"{role}/{pin} drives net {net}")
@@ -262,12 +266,24 @@ def read_flags(path):
     return flags
 
 
+def read_used(path):
+    """Spare cells that a metal-only change's plan connects."""
+    used = set()
+    with open(path) as plan:
+        for line in plan:
+            words = line.split()
+            if words and words[0] == "connect" and SPARE.match(words[1]):
+                used.add(words[1])
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count and check the spare cell groups of a routed DEF.")
     parser.add_argument("def_file", nargs="?", default="build/txe/final.def", help="routed DEF")
     parser.add_argument("--settings", default="flow/config.tcl", help="flow settings")
     parser.add_argument("--flags", help="dont_touch flags of the spare cells, one 'DONT_TOUCH name 0|1' a line")
     parser.add_argument("--step", type=float, default=5.0, help="sample step along the rows, um")
+    parser.add_argument("--used", help="plan of a metal-only change, whose spare cells are in use")
     arguments = parser.parse_args()
 
     report = Report()
@@ -278,7 +294,8 @@ def main():
         reach = float(settings["spare_reach"])
         sizes = read_sizes(LEFS)
         design = read_def(arguments.def_file)
-        groups, problems, clocks = check_groups(design, roles, levels, fanout)
+        used = read_used(arguments.used) if arguments.used else set()
+        groups, problems, clocks = check_groups(design, roles, levels, fanout, used)
         centres = group_centres(design, sizes, groups)
     except (OSError, KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
         print(f"FAIL  check did not complete: {type(error).__name__} {error}")
@@ -312,6 +329,12 @@ def main():
     if broken:
         detail += f", broken {' '.join(sorted(broken)[:4])}"
     report.check(not broken, "groups complete and tied", detail)
+    if arguments.used:
+        present = {f"{group}_{role}" for group, members in groups.items() for role in members}
+        in_use = sorted(name for name in used if name in present)
+        report.check(used <= present and bool(used), "spares in use",
+                     f"{len(in_use)} by the plan: {' '.join(in_use)}"
+                     + (f"; not found {' '.join(sorted(used - present))}" if used - present else ""))
     gates = Counter(clocks.values())
     report.check(None not in gates, "flop clocks behind gates",
                  f"{sum(count for gate, count in gates.items() if gate)} flops on {len([g for g in gates if g])} gates")

@@ -13,6 +13,8 @@ parser.add_argument("def_file")
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--new", action="append", required=True, help="name prefix of a new cell")
 parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+parser.add_argument("--net", action="append", default=[], help="routed net to draw")
+parser.add_argument("--spare", help="name prefix of the unused spare cells, drawn apart")
 parser.add_argument("--width", type=int, default=600)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -61,6 +63,8 @@ for name, master, x, y, width, height in cells:
         continue
     if any(name.startswith(prefix) for prefix in args.new):
         new_cells.append((x, y, width, height))
+    elif args.spare and name.startswith(args.spare):
+        fill(x, y, width, height, b"\x30\x70\x70", b"\x60\xb0\xb0")
     elif master.startswith("RM_"):
         fill(x, y, width, height, b"\x50\x80\x40", b"\x90\xd0\x70")
     elif master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
@@ -69,6 +73,31 @@ for name, master, x, y, width, height in cells:
         fill(x, y, width, height, b"\x38\x40\x70", b"\x50\x58\x90")
 for x, y, width, height in new_cells:
     fill(x - 1.5, y - 1.5, width + 3.0, height + 3.0, b"\xff\x30\x30", b"\xff\xff\xff")
+
+# Wires of the drawn nets, by layer
+LAYER_COLOURS = {"Metal1": b"\xa0\xa0\xa0", "Metal2": b"\x40\xd0\xff", "Metal3": b"\xff\xe0\x40",
+                 "Metal4": b"\xff\x90\x20", "Metal5": b"\xff\x40\xff"}
+nets = text[text.index("\nNETS"):text.index("END NETS")]
+wires = 0
+for name in args.net:
+    match = re.search(r"\n\s*- " + re.escape(name) + r" [^;]*;", nets)
+    if not match:
+        raise SystemExit(f"picture: no net {name}")
+    for path in re.split(r"\b(?:ROUTED|NEW)\b", match.group(0))[1:]:
+        layer = path.split()[0]
+        path = re.sub(r"RECT\s*\([^)]*\)", " ", path)
+        points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", path)
+        last = None
+        for px, py in points:
+            x = last[0] if px == "*" else int(px) / units
+            y = last[1] if py == "*" else int(py) / units
+            if last is not None:
+                half = 0.6
+                fill(min(last[0], x) - half, min(last[1], y) - half, abs(x - last[0]) + 2 * half,
+                     abs(y - last[1]) + 2 * half, LAYER_COLOURS.get(layer, b"\xff\xff\xff"),
+                     LAYER_COLOURS.get(layer, b"\xff\xff\xff"))
+                wires += 1
+            last = (x, y)
 
 raw = b"".join(b"\x00" + bytes(row) for row in image)
 
@@ -82,4 +111,4 @@ with open(args.out, "wb") as channel:
     channel.write(chunk(b"IHDR", struct.pack(">IIBBBBB", args.width, height_px, 8, 2, 0, 0, 0)))
     channel.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     channel.write(chunk(b"IEND", b""))
-print(f"picture: {len(new_cells)} new cells in the area, written {args.out}")
+print(f"picture: {len(new_cells)} marked cells and {wires} wire segments in the area, written {args.out}")
