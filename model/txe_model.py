@@ -427,6 +427,8 @@ ADDRESS_BLOCK_COUNT = 0x018
 ADDRESS_DCT_COUNT = 0x01C
 
 ID_VALUE = 0x54584531
+INFO_REVISION_SHIFT = 4
+INFO_REVISION_MASK = 0xF << INFO_REVISION_SHIFT
 STATUS_CORE_READY = 1 << 0
 STATUS_CFG_BUSY = 1 << 1
 STATUS_FRAMING_ERROR = 1 << 2
@@ -450,10 +452,16 @@ class ControlRegisters:
     Every method is one event. A write made in the cycle of a load is
     modelled as a write right after transfer_load(), because the held data
     takes the values from before that edge.
+
+    revision is the metal revision in INFO bits 7:4 (0 up to release 1.2,
+    1 from release 1.3). No event changes it.
     """
 
-    def __init__(self, lanes=DEFAULT_LANES):
+    def __init__(self, lanes=DEFAULT_LANES, revision=0):
+        if not 0 <= revision <= 0xF:
+            raise ValueError(f"revision {revision} out of range")
         self.lanes = lanes
+        self.revision = revision
 
         # core side
         self.core_in_reset = False
@@ -486,11 +494,15 @@ class ControlRegisters:
                 | int(self.cfg_busy) * STATUS_CFG_BUSY
                 | int(self.framing_error_copy) * STATUS_FRAMING_ERROR)
 
+    @property
+    def info(self):
+        return self.lanes | self.revision << INFO_REVISION_SHIFT
+
     def read(self, address):
         self._check_port()
         values = {
             ADDRESS_ID: ID_VALUE,
-            ADDRESS_INFO: self.lanes,
+            ADDRESS_INFO: self.info,
             ADDRESS_CTRL: self.ctrl,
             ADDRESS_THRESH: self.thresh,
             ADDRESS_STATUS: self.status,

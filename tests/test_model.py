@@ -13,7 +13,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from txe_decoder import DecodeError, decode  # noqa: E402
-from txe_model import (ADDRESS_CTRL, ADDRESS_STATUS, ADDRESS_THRESH, DEFAULT_THRESH,  # noqa: E402
+from txe_model import (ADDRESS_CTRL, ADDRESS_ID, ADDRESS_INFO, ADDRESS_STATUS,  # noqa: E402
+                       ADDRESS_THRESH, DEFAULT_THRESH, ID_VALUE, INFO_REVISION_MASK,
                        RESPONSE_OKAY, STATUS_CFG_BUSY, STATUS_CORE_READY,
                        STATUS_FRAMING_ERROR, TYPE_CLUSTER, TYPE_DCT, TYPE_EXACT, TYPE_MASK1, Block,
                        Config, ControlRegisters, Encoder, Frame, classify, color_hash, encode,
@@ -700,6 +701,76 @@ def test_random_events_keep_clear_rules(seed):
             assert registers.core_framing_error
         if unloaded or (registers.transfer is not None and registers.transfer.clear):
             assert registers.cfg_busy
+
+
+# ----------------------------------------------------------------------------
+# INFO and the metal revision
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("revision, info", [(0, 0x00000007), (1, 0x00000017)])
+def test_info_by_revision(revision, info):
+    registers = ControlRegisters(7, revision)
+    assert registers.read(ADDRESS_INFO) == info
+    assert registers.read(ADDRESS_ID) == ID_VALUE
+    assert registers.read(ADDRESS_INFO) & INFO_REVISION_MASK == revision << 4
+
+
+def test_revision_out_of_range():
+    with pytest.raises(ValueError):
+        ControlRegisters(7, 16)
+
+
+@pytest.mark.parametrize("data, strobe", [
+    (0xFFFFFFFF, 0xF),
+    (0x00000000, 0xF),
+    (0x000000F0, 0x1),
+    (0x00000020, 0xF),
+    (0xFFFFFFFF, 0x0),
+])
+def test_info_write_ignored(data, strobe):
+    registers = ControlRegisters(7, 1)
+    registers.core_ready_rise()
+    assert registers.run_transfer()
+    assert registers.write(ADDRESS_INFO, data, strobe) == RESPONSE_OKAY
+    assert registers.read(ADDRESS_INFO) == 0x17
+    assert registers.read(ADDRESS_STATUS) == STATUS_CORE_READY
+    assert not registers.can_load and not registers.pending_clear
+
+
+@pytest.mark.parametrize("revision", [0, 1])
+def test_revision_kept_through_resets_and_traffic(revision):
+    registers = ControlRegisters(7, revision)
+    info = 7 | revision << 4
+    registers.core_ready_rise()
+    assert registers.run_transfer()
+
+    # traffic, a transfer and a status copy
+    registers.count(frames=1, blocks=40, dcts=3)
+    registers.write(ADDRESS_THRESH, 0x0040)
+    assert registers.transfer_load()
+    assert registers.read(ADDRESS_INFO) == info
+    assert registers.core_capture() and registers.transfer_complete()
+    registers.status_copy()
+    assert registers.read(ADDRESS_INFO) == info
+
+    # core reset, read while the core is held and after
+    registers.core_reset_begin()
+    assert registers.read(ADDRESS_INFO) == info
+    registers.core_reset_end()
+    assert registers.read(ADDRESS_INFO) == info
+
+    # control reset returns the other registers to their defaults
+    registers.control_reset()
+    assert registers.read(ADDRESS_INFO) == info
+    assert registers.read(ADDRESS_THRESH) == DEFAULT_THRESH
+
+    # both resets together
+    registers.control_reset_begin()
+    registers.core_reset_begin()
+    registers.core_reset_end(ready=False)
+    registers.control_reset_end()
+    assert registers.read(ADDRESS_INFO) == info
+    assert registers.revision == revision
 
 
 # ----------------------------------------------------------------------------
