@@ -164,6 +164,7 @@ include scripts/checks/checks.mk
 include scripts/docs.mk
 include scripts/views.mk
 include tools/mutants.mk
+include scripts/eco2.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -206,6 +207,7 @@ signoff: layout gds
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-lef-release || status=1; \
 	$(MAKE) --no-print-directory report-sram || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -224,5 +226,5 @@ ci-early: $(BUILD_DIR)/place.def
 ci-gate: layout
 	$(PYTHON) scripts/flow_gate.py $(BUILD_DIR)/final_timing.rpt
 
-ci: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout
-	@echo "CI: model tests, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed"
+ci: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout ci-eco2 eco2-layout eco2-compare equiv-eco2
+	@echo "CI: model tests, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed, and for ECO 2 sign-off lock/design/bench, the metal-only ECO on this routed database, its comparison with it and its equivalence"

@@ -136,10 +136,35 @@ FIGURES = [
 ]
 
 
-def port_figures(table):
-    """Worst slack per (group, figure) from an endpoint table of either run."""
+def read_input_worst(path):
+    """{(side, input): (slack, endpoint)} from the input lines of a flat endpoint table."""
     worst = {}
-    for (side, role, pin), (slack, start, is_port, clock) in table.items():
+    with open(path) as lines:
+        for line in lines:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "input":
+                continue
+            if len(fields) != 5:
+                raise ValueError(f"{path}: line not understood: {line.strip()}")
+            worst[(fields[1], fields[2])] = (float(fields[3]), fields[4])
+    if not worst:
+        raise ValueError(f"{path}: no input lines")
+    return worst
+
+
+def port_figures(table, inputs=None):
+    """Worst slack per (group, figure) from an endpoint table of either run.
+
+    An endpoint line keeps only its worst path, so its startpoint names
+    the input only where no path from inside the block is worse. Inputs
+    are taken from their own worst paths where these are given.
+    """
+    worst = {}
+    rows = [(side, pin, slack, start, is_port) for (side, _, pin), (slack, start, is_port, _) in table.items()]
+    if inputs is not None:
+        rows = [row for row in rows if row[4]]
+        rows += [(side, endpoint, slack, port, False) for (side, port), (slack, endpoint) in inputs.items()]
+    for side, pin, slack, start, is_port in rows:
         if is_port:
             direction, port = "output", pin.split("/")[-1]
         else:
@@ -163,13 +188,50 @@ def model_table(path):
     return table
 
 
-def check_model(runs, relative, absolute):
+def masked_input(group, figure, inputs, signoff):
+    """The group's worst input path where sign-off's table lists its endpoint under another start."""
+    side = "max" if figure.endswith("setup") else "min"
+    found = [(slack, port, endpoint) for (input_side, port), (slack, endpoint) in inputs.items()
+             if input_side == side and port_group(port) == group]
+    if not found:
+        return None
+    slack, port, endpoint = min(found)
+    listed = [value for (table_side, _, pin), value in signoff.items() if table_side == side and pin == endpoint]
+    if not listed:
+        return None
+    listed_slack, start, _, _ = min(listed)
+    if start.split("/")[-1] == port:
+        return None
+    return f"{port} to {endpoint} {slack:.4f} ns, listed under {start} {listed_slack:.4f} ns"
+
+
+def check_model(runs, relative, absolute, tolerance):
     ok = True
     failures = []
-    print(f"{'corner':<16} {'port group':<18} {'figure':<13} {'model':>10} {'flat':>10} {'difference':>11}")
-    for corner, model_path, flat_path in runs:
+    notes = []
+    print(f"{'corner':<16} {'port group':<18} {'figure':<13} {'model':>10} {'flat':>10} {'difference':>11} "
+          f"{'sign-off':>10}")
+    for corner, model_path, signoff_path, flat_path in runs:
+        signoff = read_slacks(signoff_path)
+        session = read_slacks(flat_path)
+
+        # The flat session must repeat sign-off's table endpoint by endpoint
+        missing = sorted(set(signoff) - set(session))
+        extra = sorted(set(session) - set(signoff))
+        common = set(signoff) & set(session)
+        largest = max((abs(session[key][0] - signoff[key][0]), key) for key in common) if common else (0.0, None)
+        if missing or extra or largest[0] > tolerance:
+            ok = False
+            failures.append(f"FAIL {corner} flat timing against sign-off's table: {len(missing)} endpoints only in "
+                            f"sign-off, {len(extra)} only in the flat run, largest difference {largest[0]:.6f} ns "
+                            f"at {largest[1]}")
+        notes.append(f"{corner}: the flat timing repeats sign-off's table at {len(common)} endpoints, largest "
+                     f"difference {largest[0]:.6f} ns")
+
+        inputs = read_input_worst(flat_path)
         model = port_figures(model_table(model_path))
-        flat = port_figures(read_slacks(flat_path))
+        flat = port_figures(session, inputs)
+        listed = port_figures(signoff)
         for group, _ in PORT_GROUPS:
             if group == "reset":
                 continue
@@ -185,12 +247,24 @@ def check_model(runs, relative, absolute):
                 difference = model[key] - flat[key]
                 limit = max(absolute, relative * abs(flat[key]))
                 verdict = "" if abs(difference) <= limit else f"  over {limit:.4f}"
+                table = f"{listed[key]:10.4f}" if key in listed else f"{'none':>10}"
                 print(f"{corner:<16} {group:<18} {figure:<13} {model[key]:10.4f} {flat[key]:10.4f} "
-                      f"{difference:11.4f}{verdict}")
+                      f"{difference:11.4f} {table}{verdict}")
                 if verdict:
                     ok = False
                     failures.append(f"FAIL {corner} {group} {figure}: model {model[key]:.4f} ns, "
                                     f"flat {flat[key]:.4f} ns, limit {limit:.4f} ns")
+                if key not in listed or abs(listed[key] - flat[key]) > tolerance:
+                    note = masked_input(group, figure, inputs, signoff) if figure.startswith("input") else None
+                    if note is None:
+                        ok = False
+                        failures.append(f"FAIL {corner} {group} {figure}: flat {flat[key]:.4f} ns, sign-off's "
+                                        f"table {listed[key]:.4f} ns" if key in listed else
+                                        f"FAIL {corner} {group} {figure}: not in sign-off's table")
+                    else:
+                        notes.append(f"{corner} {group} {figure}: masked in sign-off's table, {note}")
+    for note in notes:
+        print(note)
     for failure in failures:
         print(failure)
     return ok
@@ -486,9 +560,10 @@ parser.add_argument("--lef")
 parser.add_argument("--def", dest="def_file")
 parser.add_argument("--block-layers", default="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1")
 parser.add_argument("--free-layers", default="TopMetal2")
-parser.add_argument("--model", nargs=3, action="append", default=[],
-                    metavar=("CORNER", "MODEL_TSV", "FLAT_TSV"),
-                    help="the wrapper's endpoint slacks and sign-off's sta.tsv of one corner")
+parser.add_argument("--model", nargs=4, action="append", default=[],
+                    metavar=("CORNER", "MODEL_TSV", "SIGNOFF_TSV", "FLAT_TSV"),
+                    help="the wrapper's endpoint slacks, sign-off's sta.tsv of one corner and the flat "
+                         "endpoint slacks under the hand-off SDC, with each input's worst path")
 parser.add_argument("--sweep", nargs=5, action="append", default=[],
                     metavar=("CORNER", "MODEL_TSV", "FLAT_TSV", "LATE_LIB", "EARLY_LIB"),
                     help="port timing of the wrapper and of the flat netlist at several loads and slews")
@@ -500,6 +575,8 @@ parser.add_argument("--untimed-list", help="document whose table after '.. untim
 parser.add_argument("--port-load", type=float, default=0.020, help="pF, the hand-off SDC's output load")
 parser.add_argument("--relative", type=float, default=0.01)
 parser.add_argument("--absolute", type=float, default=0.0005, help="ns")
+parser.add_argument("--tolerance", type=float, default=1e-6,
+                    help="ns, between the flat timing and sign-off's table")
 args = parser.parse_args()
 
 if not args.lef and not args.model and not args.sweep and not args.clock:
@@ -510,7 +587,7 @@ if args.lef:
         sys.exit("check_views: --lef needs --def")
     passed = check_lef(args.lef, args.def_file, args.block_layers.split(), args.free_layers.split()) and passed
 if args.model:
-    passed = check_model(args.model, args.relative, args.absolute) and passed
+    passed = check_model(args.model, args.relative, args.absolute, args.tolerance) and passed
 if args.sweep:
     passed = check_sweep(args.sweep, args.relative, args.absolute, args.port_load) and passed
 if args.clock:

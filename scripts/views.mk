@@ -152,7 +152,8 @@ views-commit: $(VIEWS_TEXT)
 VIEWS_CHECK = $(VIEWS_DIR)/check
 
 # The hand-off SDC, read alone on the routed netlist with the sign-off
-# parasitics, against sign-off's slack at every endpoint
+# parasitics, against sign-off's slack at every endpoint. The func runs also
+# give each input's worst path, which the model check takes.
 define views_sdc_slack
 $(VIEWS_CHECK)/sdc_$(1)_$(2).tsv: $(VIEWS_DIR)/txe_top_$(1)_$(2).sdc flow/endpoint_slack.tcl
 	@mkdir -p $$(dir $$@)
@@ -243,11 +244,12 @@ views_clock_options = $(foreach corner,$(VIEWS_TIME_CORNERS),$(foreach slew,$(VI
 VIEWS_UNTIMED_LIST ?= doc/integration.rst
 
 check-views: $(VIEWS_DIR)/txe_top.lef $(foreach corner,$(VIEWS_TIME_CORNERS),$(VIEWS_CHECK)/model_$(corner).tsv \
-        $(VIEWS_CHECK)/model_sweep_$(corner).tsv $(VIEWS_CHECK)/flat_sweep_$(corner).tsv) $(VIEWS_CLOCK_FILES) \
-        $(VIEWS_UNTIMED_LIST)
+        $(VIEWS_CHECK)/sdc_func_$(corner).tsv $(VIEWS_CHECK)/model_sweep_$(corner).tsv \
+        $(VIEWS_CHECK)/flat_sweep_$(corner).tsv) $(VIEWS_CLOCK_FILES) $(VIEWS_UNTIMED_LIST)
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/txe_top.lef --def $(VIEWS_DEF) \
 	    $(foreach corner,$(VIEWS_TIME_CORNERS),\
-	        --model $(corner) $(VIEWS_CHECK)/model_$(corner).tsv $(VIEWS_TIMING)/func/$(CORNER_$(corner))/sta.tsv) \
+	        --model $(corner) $(VIEWS_CHECK)/model_$(corner).tsv $(VIEWS_TIMING)/func/$(CORNER_$(corner))/sta.tsv \
+	            $(VIEWS_CHECK)/sdc_func_$(corner).tsv) \
 	    $(views_sweep_options) $(views_clock_options) --untimed-list $(VIEWS_UNTIMED_LIST) \
 	    > $(VIEWS_CHECK)/views.rpt; status=$$?; cat $(VIEWS_CHECK)/views.rpt; exit $$status
 
@@ -270,7 +272,7 @@ SLOW_FLAT_CLOCK = $(VIEWS_CHECK)/clock_flat_slow_sdc.tsv
 comma           = ,
 
 check-views-fault: $(SLOW_LATE) $(SLOW_EARLY) $(VIEWS_DIR)/txe_top.lef $(VIEWS_CHECK)/model_slow.tsv $(SLOW_FLAT_SWEEP) \
-        $(SLOW_FLAT_CLOCK) $(VIEWS_CHECK)/clock_model_slow_sdc.tsv $(VIEWS_UNTIMED_LIST)
+        $(SLOW_FLAT_CLOCK) $(VIEWS_CHECK)/clock_model_slow_sdc.tsv $(VIEWS_CHECK)/sdc_func_slow.tsv $(VIEWS_UNTIMED_LIST)
 	@mkdir -p $(VIEWS_FAULT)/load $(VIEWS_FAULT)/slew $(VIEWS_FAULT)/clock
 	$(PYTHON) scripts/views/change_view.py arc $(SLOW_LATE) $(VIEWS_FAULT)/txe_top_slow_late.lib
 	$(call model_timing,slow,$(VIEWS_FAULT)/txe_top_slow_late.lib,$(VIEWS_FAULT)/model_slow.tsv,$(SLOW_EARLY),$(VIEWS_DIR)/txe_top_func_slow.sdc)
@@ -282,7 +284,7 @@ check-views-fault: $(SLOW_LATE) $(SLOW_EARLY) $(VIEWS_DIR)/txe_top.lef $(VIEWS_C
 	$(call model_timing,slow,$(VIEWS_FAULT)/clock/txe_top_slow_late.lib,$(VIEWS_FAULT)/clock/clock_model_slow_sdc.tsv,$(SLOW_EARLY),$(SLOW_MODEL_SDC),$(VIEWS_CLOCK_SWEEP))
 	$(PYTHON) scripts/views/change_view.py pin $(VIEWS_DIR)/txe_top.lef $(VIEWS_FAULT)/txe_top.lef
 	$(call expect_failure,FAIL slow DMA stream output setup,$(VIEWS_FAULT)/model.rpt,\
-	    --model slow $(VIEWS_FAULT)/model_slow.tsv $(VIEWS_TIMING)/func/$(CORNER_slow)/sta.tsv)
+	    --model slow $(VIEWS_FAULT)/model_slow.tsv $(VIEWS_TIMING)/func/$(CORNER_slow)/sta.tsv $(VIEWS_CHECK)/sdc_func_slow.tsv)
 	$(call expect_failure,FAIL slow DCT link output setup at load 100 fF,$(VIEWS_FAULT)/load.rpt,\
 	    --sweep slow $(VIEWS_FAULT)/load/model_sweep_slow.tsv $(SLOW_FLAT_SWEEP) $(VIEWS_FAULT)/load/txe_top_slow_late.lib $(SLOW_EARLY))
 	$(call expect_failure,FAIL slow front-end stream input setup at slew 300 ps,$(VIEWS_FAULT)/slew.rpt,\
@@ -304,3 +306,24 @@ define expect_failure
 	cat $(2)
 	grep -qF '$(1)' $(2) || { echo "check-views-fault: $(2) does not say '$(1)'"; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------------
+# The metal-only ECO layout's views take the recipes above with its own
+# folders and sign-off configuration. views-eco2 builds them, and
+# views-commit-eco2, check-views-eco2, check-views-sdc-eco2 and
+# check-views-fault-eco2 follow their release 1.2 namesakes.
+ECO2_LAYOUT    ?= build/txe_eco2
+ECO2_CONFIG    ?= signoff/txe_eco2.toml
+ECO2_SIGNOFF   ?= build/signoff/views_eco2
+ECO2_VIEWS     ?= build/views_eco2
+ECO2_COMMITTED ?= views/eco2
+
+VIEWS_ECO2_TARGETS = views-eco2 views-commit-eco2 check-views-eco2 check-views-sdc-eco2 check-views-fault-eco2
+
+.PHONY: $(VIEWS_ECO2_TARGETS)
+
+$(VIEWS_ECO2_TARGETS):
+	$(MAKE) --no-print-directory $(patsubst %-eco2,%,$@) VIEWS_LAYOUT=$(ECO2_LAYOUT) VIEWS_CONFIG=$(ECO2_CONFIG) \
+	    VIEWS_SIGNOFF=$(ECO2_SIGNOFF) VIEWS_DIR=$(ECO2_VIEWS) VIEWS_COMMITTED=$(ECO2_COMMITTED)
