@@ -101,8 +101,10 @@ eco2-gds: $(ECO2_DIR)/final.gds
 
 # Nets and cells of the ECO layout against release 1.2's, from the two DEFs
 eco2-compare: $(ECO2_DIR)/final.def
+	@mkdir -p $(ECO2_DIR)/checks
 	$(PYTHON) scripts/eco/metal_compare.py $(BUILD_DIR)/final.def $(ECO2_DIR)/final.def \
-	    --nets $(ECO2_DIR)/eco_nets.txt --layers Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+	    --nets $(ECO2_DIR)/eco_nets.txt > $(ECO2_DIR)/checks/compare.rpt 2>&1; \
+	    status=$$?; cat $(ECO2_DIR)/checks/compare.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Equivalence, report and picture
