@@ -47,3 +47,27 @@ txe_eco1,setup_slack_ns,0.27399
 txe_eco1,synth_cells,97939
 txe_eco1,timed_endpoints,114855
 txe_eco1,wire_length_um,8.53665e+06
+txe_eco2,bench_cycles,7900
+txe_eco2,bench_idle_end_ns,58897
+txe_eco2,bench_idle_start_ns,5524
+txe_eco2,bench_idle_status_reads,941
+txe_eco2,bench_lane_gap_max,224
+txe_eco2,bench_mpixels_per_s,300
+txe_eco2,bench_quarter_end_ns,204438
+txe_eco2,bench_quarter_mpixels_per_s,75.2
+txe_eco2,bench_quarter_start_ns,457
+txe_eco2,bench_workload_end_ns,53147
+txe_eco2,bench_workload_start_ns,457
+txe_eco2,cell_area_um2,2.66094e+06
+txe_eco2,core_area_um2,4.73041e+06
+txe_eco2,die_area_um2,4.82792e+06
+txe_eco2,excepted_endpoints,10489
+txe_eco2,exceptions,11
+txe_eco2,hold_slack_ns,0.114367
+txe_eco2,max_delays_ns,6.667
+txe_eco2,period_ns,6.667
+txe_eco2,power_mw,71.8998
+txe_eco2,setup_slack_ns,0.363038
+txe_eco2,synth_cells,97944
+txe_eco2,timed_endpoints,114849
+txe_eco2,wire_length_um,8.45955e+06
