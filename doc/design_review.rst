@@ -21,7 +21,10 @@ review of the ``FRAMING_ERROR`` clear of release 1.1, given only the
 specification and the change before its RTL was written, and row E10
 from writing its testbench. Rows W1 to W18 come from an independent review of
 the release 1.2 power plan (the power report, section 5), given only the
-specification and the plan before the first layout run of release 1.2. The table gives each failing case, its
+specification and the plan before the first layout run of release 1.2. Rows M1
+to M18 come from an independent review of the ``INFO.REVISION`` change of
+release 1.3 and of its metal-only ECO plan (run record 13, sections 1 and
+2), given only the specification and the plan. The table gives each failing case, its
 severity, the change made and the run or check that covers it. Bench runs are
 named by their ``+test=`` value.
 
@@ -259,6 +262,79 @@ W17   No margin over the 10 mW gap,   High  Gate merging needs the RTL.     Run 
 W18   Power-aware data-path repair    Med.  Tried as attempt P5; judged by  Trial table
       spends the slack that the             setup at slow and total power.
       gating and hold checks need.
+M1    The plan lists no DRC, LVS or   High  Sign-off drc, lvs, antenna and  Sign-off ``txe_eco2``,
+      antenna check of the merged           routing run on the ECO's GDS    ``make eco2-compare``
+      layout, and "at most 8 nets"          and DEF. The DEF comparison
+      passes a net dropped in the           fails unless the changed nets
+      copy.                                 are exactly the plan's.
+M2    Metal fill on Metal1 to Metal4  High  The block has no metal fill     ``make eco2-xor``
+      would collide with new wires,         (filler cells only, on base
+      and refill would touch base           layers, unchanged). Said in
+      layers.                               the plan.
+M3    DEF checks do not show a mask-  Med.  Layer-by-layer XOR of the two   ``make eco2-xor``,
+      level freeze.                         GDS files: only Metal1 to       ``eco2-xor-fault``
+                                            Metal4 and Via1 to Via3
+                                            differ, inside the window.
+M4    Only paths through the spares   Med.  Sign-off slack, slew, load and  Sign-off ``slack``,
+      are reported, not the other           fanout on the ECO layout's own  ``electrical``
+      loads of the three rerouted           extraction cover every path.
+      signal nets.
+M5    Everything rests on _035275_    Med.  The ECO's netlist is proved     Sign-off ``equiv``,
+      decoding word 1 over all ten          equal to the patched RTL's      ``make equiv-eco2``
+      bits.                                 over the whole design.
+M6    Next state of rdata[4] derived  Low   None needed.                    Sign-off ``equiv``
+      from the plan matches the
+      specification at every
+      address.
+M7    Equivalence holds scan_en at    Med.  The scan shift check simulates  ``make check-scan`` on
+      0, so a broken scan link on a         every chain on the ECO's        the ECO
+      rerouted net would not show.          netlist. New test patterns are
+                                            not made here.
+M8    Bench checks must compare the   Med.  INFO is compared in full        Patched ``config``,
+      full word and be seen to fail         (31:8, 7:4, 3:0). The patched   ``core_reset``,
+      on release 1.2.                       bench failed on release 1.2's   ``axil_reset``,
+                                            netlists in every gate-level    ``reset_length``,
+                                            run, on the REVISION check      ``clear_reset`` runs
+                                            alone.
+M9    Equivalence with the patched    Low   The RTL patch is one line of    Patched bench
+      RTL does not show that the            the read multiplexer, and the
+      patch meets the specification.        bench checks the field against
+                                            the specification.
+M10   The plan said five existing     Low   Text corrected: six existing    Run record 13, section
+      nets where the table has six,         nets, loads after the change,   2.3
+      and loads were ambiguous.             spare outputs had no net.
+M11   The rule for choosing the       Low   One rule (nearest the mean      ``make check-spares``
+      spare group was stated three          place of the joined cells)
+      ways, with no evidence that           with distances; the spare
+      the cells were unused.                check shows every group tied
+                                            and open in release 1.2.
+M12   Held special wires drop non-    Med.  Held nets are copied whole      Route stage log, sign-
+      default spacing, and wires            from 10 um beyond the window,   off ``routing``
+      just outside the window are           grown by their rule's extra
+      not obstacles.                        spacing (three clock nets).
+                                            The whole layout is checked
+                                            after the copy.
+M13   No diode can be added to a new  Med.  The antenna check runs on the   Splice stage, sign-off
+      wire, so an antenna fault has         spliced layout and stops the    ``antenna``
+      no quick repair.                      stage on any violation. None
+                                            was found.
+M14   A driver reading the whole      Med.  The specification says the      Specification, section
+      INFO word as the lane count           lane count is bits 3:0 alone.   8
+      sees 23 lanes.
+M15   Release rules disagree between  Med.  One table of releases in the    Specification, section
+      the two documents and rule out        specification, which the        8
+      a later revision.                     interface description refers
+                                            to.
+M16   Register table wording:         Low   Unlisted bits of INFO read 0.   Specification, section
+      history in the Reset column,          History moved to the release    8
+      INFO missing from the                 table.
+      unlisted-bits sentence.
+M17   The specification describes     Med.  The specification and README    README, section 1.1
+      release 1.3 while HEAD's RTL          say that release 1.3 is HEAD's
+      is release 1.2's.                     sources with eco/eco2.patch,
+                                            built by make.
+M18   INFO_REVISION should be four    Low   Declared as 4'd1.               Sign-off ``design``
+      bits wide.
 ====  ==============================  ====  ==============================  ======================
 
 2. Protocol model findings

@@ -246,3 +246,14 @@ full load, and the registers' own clock pins, whose power follows the
 gating of the RTL. Fewer leaf gates, or another gate level between the lane
 gates and the leaf gates, would need RTL changes, and the new enables could
 not be tested by the locked testbench, so no RTL change was made.
+
+5.4 Release 1.3
+---------------
+
+Release 1.3 keeps every cell of release 1.2 and adds 432 um of signal wire
+on eight nets of the control port, which toggle only on register reads. Its
+sign-off power runs (commit ``43e2818``) gave the same figures as release
+1.2's to the digits shown: 61.49 mW of standard-cell power at full load
+(71.90 mW with the SRAMs), 2.00 mW idle (3.3%) and 19.55 mW at quarter rate
+(31.8%). The tables of section 3 are release 1.2's and hold for release 1.3.
+The 56.6 mW target stays missed.

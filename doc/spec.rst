@@ -1067,36 +1067,44 @@ The models settled these points of the design.
 19. Layout status
 =================
 
-The table gives the figures of the release 1.2 layout from the sign-off run
-that ``make signoff SIGNOFF_ARGS=--record`` started from a clean checkout of
-commit ``3ef783d``, with the sign-off extraction and the 5% derates, and from
-the project's own checks of that run. Run record 12 gives the run, and run
-record 10 the figures of release 1.0.
+The table gives the figures of the release 1.2 layout and of its metal
+revision, release 1.3, from the sign-off runs that ``make signoff
+SIGNOFF_ARGS=--record`` started from clean checkouts of commit ``3ef783d``
+and of commit ``43e2818`` (which rebuilds release 1.2 and then applies
+ECO 2), with the sign-off extraction and the 5% derates, and from the
+project's own checks of those runs. Run records 12 and 13 give the runs, and
+run record 10 the figures of release 1.0. Release 1.3 is built from release
+1.2's routed database, whose cells it keeps, and uses two of the 2,100 spare
+cells.
 
-===================================  =========================================
-Quantity                             Release 1.2, commit 3ef783d
-===================================  =========================================
-Cells, routed                        126,825 (7,978 clock buffers, 1,101
+===================================  ===================================  ===================================
+Quantity                             Release 1.2, commit 3ef783d          Release 1.3, commit 43e2818
+===================================  ===================================  ===================================
+Cells, routed                        126,825 (7,978 clock buffers, 1,101  the same cells, two spares in use
                                      gates, 2,100 spare cells)
-Cell area, utilization               2,660,939 um2, 0.685
-Router violations                    0
-Setup slack, ``func``                +0.363 ns slow, +0.813 ns typical, +1.029 ns fast
-Hold slack, ``func``                 +0.303 ns slow, +0.188 ns typical, +0.114 ns fast
-Setup and hold slack, ``shift``      +1.002 ns slow (setup), +0.114 ns fast (hold)
-``clk`` insertion, late, derated     2.353 ns slow, 1.504 ns typical, 1.029 ns fast
-Clock-pin slew, typical              119.7 ps at most
-Cell power, full load                61.49 mW (71.90 mW with the SRAMs)
-Cell power, idle                     2.00 mW, 3.3% of full load
-Cell power, quarter rate             19.55 mW, 31.8% of full load
-Static IR drop                       0.14%
-===================================  =========================================
+Cell area, utilization               2,660,939 um2, 0.685                 2,660,939 um2, 0.685
+Router violations                    0                                    0
+Setup slack, ``func``                +0.363 ns slow, +0.813 ns typical,   +0.363 ns slow, +0.813 ns typical,
+                                     +1.029 ns fast                       +1.029 ns fast
+Hold slack, ``func``                 +0.303 ns slow, +0.188 ns typical,   +0.303 ns slow, +0.188 ns typical,
+                                     +0.114 ns fast                       +0.114 ns fast
+Setup and hold slack, ``shift``      +1.002 ns slow (setup), +0.114 ns    +1.002 ns slow (setup), +0.114 ns
+                                     fast (hold)                          fast (hold)
+``clk`` insertion, late, derated     2.353 ns slow, 1.504 ns typical,     2.353 ns slow, 1.504 ns typical,
+                                     1.029 ns fast                        1.029 ns fast
+Clock-pin slew, typical              119.7 ps at most                     119.7 ps at most
+Cell power, full load                61.49 mW (71.90 mW with the SRAMs)   61.49 mW (71.90 mW with the SRAMs)
+Cell power, idle                     2.00 mW, 3.3% of full load           2.00 mW, 3.3% of full load
+Cell power, quarter rate             19.55 mW, 31.8% of full load         19.55 mW, 31.8% of full load
+Static IR drop                       0.14%                                0.14%
+===================================  ===================================  ===================================
 
 Setup slack is the sign-off figure, the worst of the setup, output setup and
 recovery checks, and hold slack is the worst of the hold, output hold and
-removal checks. Section 7 of ``runs/signoff_excerpt.rst`` gives every check
-with its path.
+removal checks. Sections 7 and 9 of ``runs/signoff_excerpt.rst`` give every
+check with its path for the two releases.
 
 The largest insertion, 2.353 ns at the slow corner, is 0.347 ns below the
-2.7 ns limit. Full-load cell power misses the 56.6 mW target of release 1.2,
-which stays open. The power report (``doc/power.rst``) gives the three power
+2.7 ns limit in both releases. Full-load cell power misses the 56.6 mW
+target of release 1.2 in both, and it stays open. The power report (``doc/power.rst``) gives the three power
 runs by group and unit with their activity sources.

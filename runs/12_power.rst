@@ -211,7 +211,10 @@ sign-off's own timing reads 0.960 ns, 0.107 ns more, against a limit of
 0.010 ns. The model agrees with the project's own flat timing of the same
 netlist and SPEF to 0.1 ps at every clock slew and load, so the difference
 lies between that timing and sign-off's on ``dct_ready``'s hold path, and the
-model is the pessimistic one. It was not resolved and stays open. The release run of the
+model is the pessimistic one. It was not resolved here. Run record 13 found
+the cause in the check: sign-off's endpoint table lists the worst hold path
+from ``dct_ready`` (0.8547 ns, to ``u_dct_out.return_valid``) under an
+internal startpoint, and the check now takes each input's own worst path. The release run of the
 sign-off command on the same checkout passed 30 checks, the recorded figures
 among them (26 of 26), and failed only the power goal, since the release bars
 admit no open item: SIGNOFF FAIL. Both verdicts are in the excerpt, section 6.
@@ -262,6 +265,7 @@ Unchecked and open
   (``check-spares-fault``) were run on release 1.2's layout and reports after
   the run, and each failed as expected. ``check-views-fault``, with its
   clock-slew case, was run on release 1.1's models only.
-* ``check-views`` fails on the slow DCT link input hold figure (run above).
+* ``check-views`` fails on the slow DCT link input hold figure (run above);
+  the check's fault and its fix are in run record 13.
 * The estimate ranks trials on release 1.1's activity; only sign-off's own
   gate-level run gives release 1.2's figures.

@@ -42,6 +42,9 @@ Run  Lanes  Stage reached               Commit   WNS (ns)  TNS (ns)  Hold (ns)  
 24   7      detailed route, rel. 1.2    1873417  +0.109    0         +0.086     0         0    2,660,939
 25   7      make signoff, clean         3ef783d  +0.363     0         +0.114      0         0    2,660,939
 26   7      release run                 3ef783d  +0.363     0         +0.114      0         0    2,660,939
+27   7      ECO 2 stages, rel. 1.3      43e2818  +0.109    0         +0.086     0         0    2,660,939
+28   7      make signoff, 1.2 and 1.3   43e2818  +0.363    0         +0.114     0         0    2,660,939
+29   7      release run, ECO 2          43e2818  +0.363    0         +0.114     0         0    2,660,939
 ===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
 
 Notes on the table:
@@ -79,6 +82,8 @@ followed:
 * ``10_release.rst``: hand-off views, the clean sign-off and release 1.0
 * ``11_eco1.rst``: functional ECO 1, the FRAMING_ERROR clear, and release 1.1
 * ``12_power.rst``: the clock tree sized for power, spare cells and release 1.2
+* ``13_eco2.rst``: metal-only ECO 2 with two spare cells, the model check's
+  reference, and release 1.3
 * ``signoff_excerpt.rst``: verdict lines of the signed-off run and the
   release run, and the slack of every check with the worst paths of the
   release run (section 3, written by ``make excerpt``)
