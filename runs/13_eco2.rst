@@ -386,6 +386,15 @@ models against sign-off, and the LEF against release 1.1's.
 * A bench read of all 1,024 word offsets, which the review proposed (M5),
   was not added. The whole-design equivalence with the patched RTL covers
   the decode instead.
+* ``eco2-xor-fault`` ran once, on a build of the same ECO layout (DEF
+  byte-equal to the recorded run's) before the recorded run, and is not part
+  of ``make signoff``, since each XOR takes about 4.5 minutes. The spare check
+  was seen to fail on the ECO layout without the plan (group 145 not tied).
+  The stages' own guards (a route off Metal1 to Metal4 or out of the window,
+  a wire that reads back differently, a changed cell) were not seen to fail
+  on a bad input.
+* The route stage saves the routed wires as text (``eco_wires.txt``), not its
+  scratch database, in which every other net is special and wireless.
 * DRC runs with the PDK's main rules only, and no density check was run, as
   for release 1.2. The block has no metal fill.
 * Mutant proofs start from the zero state, and a status copy taken within two
