@@ -16,6 +16,21 @@ if {$mode ni {func shift flow synth}} {
     error "txe.sdc: unknown mode $mode"
 }
 
+# Speed grade: 150 (the 150 MHz part, level txe, by default) or 166 (the
+# 166.7 MHz part, level txe_166). Sign-off sets it for each mode of the
+# grade's configuration, and make for the grade's synthesis and layout.
+set grade 150
+if {[info exists ::env(TXE_GRADE)] && $::env(TXE_GRADE) ne ""} {
+    set grade $::env(TXE_GRADE)
+}
+if {[info exists ::TXE_GRADE] && $::TXE_GRADE ne ""} {
+    set grade $::TXE_GRADE
+}
+if {$grade ni {150 166}} {
+    error "txe.sdc: unknown speed grade $grade"
+}
+set core_period [dict get {150 6.667 166 6.0} $grade]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -24,7 +39,7 @@ if {$mode eq "shift"} {
     set clk_period      20.0
     set axil_clk_period 20.0
 } else {
-    set clk_period      6.667
+    set clk_period      $core_period
     set axil_clk_period 13.333
 }
 
@@ -107,6 +122,17 @@ if {$mode eq "shift"} {
 }
 set scan_budget 5.0
 
+# The chip's test access observes scan_out only while test_mode is 1, at the
+# 20 ns test clock, where the shift budget holds. In func no register or pin
+# of the chip observes it, so the 166.7 MHz grade gives it no time outside
+# the block in every mode timed at the core period: it stays timed as a
+# register output that settles within one core period. The 150 MHz part
+# keeps the shift budget throughout.
+set scan_out_budget $scan_budget
+if {$grade == 166 && $mode ne "shift"} {
+    set scan_out_budget 0.0
+}
+
 # Front-end stream
 budget $core_reference $pix_budget \
     [get_ports {s_pix_tvalid s_pix_tdata[*] s_pix_tlast s_pix_tuser[*]}] \
@@ -137,12 +163,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_scan_inputs  "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
-budget $core_reference $scan_budget \
-    [get_ports $core_scan_inputs] \
-    [get_ports $core_scan_outputs]
-budget $axil_reference $scan_budget \
-    [get_ports {scan_in[16]}] \
-    [get_ports {scan_out[16]}]
+budget $core_reference $scan_budget [get_ports $core_scan_inputs] {}
+budget $core_reference $scan_out_budget {} [get_ports $core_scan_outputs]
+budget $axil_reference $scan_budget [get_ports {scan_in[16]}] {}
+budget $axil_reference $scan_out_budget {} [get_ports {scan_out[16]}]
 
 # In func, scan_en is 0 by case analysis, so no scan flop takes its SCD input
 # and scan_in reaches no state. The sign-off equivalence with the RTL, which
@@ -160,13 +184,20 @@ if {$mode eq "flow"} {
     # that shift paths get hold repair. Their setup at the shift clock is
     # signed off in the shift mode.
     set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+    # At 6.0 ns the shift budget of scan_in leaves no room for setup at the
+    # core period, where scan_in reaches no state (as in func). Its setup is
+    # signed off in shift, and its hold stays timed here.
+    if {$grade == 166} {
+        set_false_path -setup -from [get_ports scan_in*]
+    }
 }
 
 # ----------------------------------------------------------------------------
 # Resets and clock-domain crossings
 # ----------------------------------------------------------------------------
 
-set crossing_bound 6.667
+set crossing_bound $core_period
 
 if {$mode eq "synth"} {
     # Synthesis gates the clock of a register only where it can time the

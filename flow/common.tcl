@@ -5,6 +5,11 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
+# Settings of the 166.7 MHz speed grade over the 150 MHz part's
+if {[info exists ::env(TXE_GRADE)] && $::env(TXE_GRADE) ni {"" 150}} {
+    source [file join [file dirname [info script]] config_$::env(TXE_GRADE).tcl]
+}
+
 # Trial settings over the committed ones
 if {[info exists ::env(TXE_FLOW_OVERRIDES)]} {
     source $::env(TXE_FLOW_OVERRIDES)

@@ -3,7 +3,7 @@
 # Sign-off configuration of the txe level
 # ----------------------------------------------------------------------------
 
-include = ["signoff/txe.limits.toml", "signoff/txe.sources.toml", "signoff/txe_common.toml"]
+include = ["signoff/txe.limits.toml", "signoff/txe.sources.toml", "signoff/txe_modes.toml", "signoff/txe_common.toml"]
 design  = "design.json"
 
 # About 100,000 cells flat with ten SRAM macros: every tool gets twice its time

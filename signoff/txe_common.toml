@@ -1,19 +1,7 @@
 # ----------------------------------------------------------------------------
 # txe_common.toml
-# Sign-off settings of the txe level, included by txe.toml
+# Sign-off settings shared by the txe levels and the speed grade
 # ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/txe.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/txe.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -27,19 +15,6 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-
-# The specification budgets the scan ports only for shift (5.0 ns). In func
-# they carry no traffic, and the constraints keep the same 5.0 ns on them so
-# that the chain ends stay timed in both modes.
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -3,7 +3,7 @@
 # Sign-off configuration of metal-only ECO 2 (release 1.3)
 # ----------------------------------------------------------------------------
 
-include = ["signoff/txe_eco2.limits.toml", "signoff/txe.sources.toml", "signoff/txe_common.toml"]
+include = ["signoff/txe_eco2.limits.toml", "signoff/txe.sources.toml", "signoff/txe_modes.toml", "signoff/txe_common.toml"]
 name    = "txe_eco2"
 design  = "build/txe_eco2/design.json"
 
