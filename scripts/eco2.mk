@@ -197,6 +197,9 @@ signoff-eco2: eco2-layout eco2-gds eco2-src eco2-synth
 	$(MAKE) --no-print-directory check-lef-release LEF_NEW=$(ECO2_VIEWS)/txe_top.lef CHECKS_DIR=$(ECO2_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory report-sram $(ECO2_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco2-report || status=1; \
+	$(MAKE) --no-print-directory eco2-guard-faults || status=1; \
+	$(MAKE) --no-print-directory eco2-ndr-spacing || status=1; \
+	$(MAKE) --no-print-directory eco2-ndr-spacing-fault || status=1; \
 	exit $$status
 
 power-runs-eco2: eco2-layout eco2-gds eco2-src
@@ -235,3 +238,36 @@ eco2-xor-fault: $(ECO2_DIR)/final.gds $(BUILD_DIR)/final.gds
 	    || { echo "eco2-xor-fault: the report does not name the frozen layer"; exit 1; }
 	rm -f $(ECO2_FAULT)/metal5.gds
 	@echo "eco2-xor-fault: the added Metal5 box failed as expected"
+
+# ----------------------------------------------------------------------------
+# Release 1.2 base
+# ----------------------------------------------------------------------------
+# ECO 2's plan names release 1.2's nets, so the rebuilt routed DEF must equal
+# release 1.2's byte for byte. The hash file is written once, from that
+# layout, by release-def-hash.
+RELEASE12_HASH = eco/release12_def.sha256
+
+.PHONY: release-def-hash check-release-def check-release-def-fault
+
+release-def-hash: $(BUILD_DIR)/final.def
+	printf '# sha256 of the routed DEF of release 1.2 (build/txe/final.def, make layout at commit %s),\n# written by make release-def-hash on that layout\n%s  final.def\n' \
+	    "$$(git rev-parse --short HEAD)" "$$($(SHA) $< | cut -d' ' -f1)" > $(RELEASE12_HASH)
+
+# Arguments: DEF
+define release_def_compare
+	want=$$(grep -v '^#' $(RELEASE12_HASH) | cut -d' ' -f1); have=$$($(SHA) $(1) | cut -d' ' -f1); \
+	if [ -n "$$want" ] && [ "$$want" = "$$have" ]; then echo "PASS  release 1.2 DEF: $(1) is byte-equal ($$have)"; \
+	else echo "FAIL  release 1.2 DEF: $(1) has $$have, release 1.2 ${want:-no hash}"; exit 1; fi
+endef
+
+check-release-def: $(BUILD_DIR)/final.def
+	@$(call release_def_compare,$<)
+
+# A copy with one coordinate moved by one database unit must fail.
+check-release-def-fault: $(BUILD_DIR)/final.def
+	@mkdir -p $(ECO2_DIR)/checks
+	sed '0,/^    - /s/( \([0-9]*\)0 /( \11 /' $< > $(ECO2_DIR)/checks/release_def_fault.def
+	@if ( $(call release_def_compare,$(ECO2_DIR)/checks/release_def_fault.def) ); then \
+	    echo "check-release-def-fault: the changed copy passed"; exit 1; fi
+	rm -f $(ECO2_DIR)/checks/release_def_fault.def
+	@echo "check-release-def-fault: the changed copy failed as expected"
