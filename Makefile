@@ -13,10 +13,16 @@ PYTHON    ?= python3
 OPENROAD  ?= openroad
 SHA       ?= sha256sum
 
+# Speed grade: 150 for the 150 MHz part, 166 for the 166.7 MHz grade, whose
+# settings in flow/config_166.tcl go over flow/config.tcl
+TXE_GRADE ?= 150
+export TXE_GRADE
+
 FLOW_DIR     = flow
 LAYOUT_HOOKS ?= tools/hooks
 FLOW_SETUP   = $(FLOW_DIR)/config.tcl $(FLOW_DIR)/common.tcl $(SDC_FILES) \
-               $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl))
+               $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl)) \
+               $(if $(filter-out 150,$(TXE_GRADE)),$(FLOW_DIR)/config_$(TXE_GRADE).tcl)
 LAYOUT_ENV   = TXE_BUILD=$(BUILD_DIR) TXE_NETLIST=$(SYNTH_NET) TXE_SDC=$(SDC_FILES) \
                TXE_HOOKS=$(LAYOUT_HOOKS) SIGNOFF_MODE=flow
 
@@ -165,6 +171,8 @@ include scripts/docs.mk
 include scripts/views.mk
 include tools/mutants.mk
 include scripts/eco2.mk
+include scripts/eco2_faults.mk
+include scripts/grade166.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -194,9 +202,11 @@ check-power-ratio:
 
 # Every check runs, and the target fails if sign-off or any own check failed.
 # The hand-off views are built first, since sign-off compares the committed
-# ones with them.
+# ones with them. The speed grade's sign-off runs beside the 150 MHz part's
+# and ECO 2's, with its output in its own log.
 signoff: layout gds
 	status=0; \
+	$(MAKE) --no-print-directory signoff-166 > build/signoff_166.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory -j2 views || status=1; \
 	$(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory power-runs || status=1; \
@@ -207,7 +217,11 @@ signoff: layout gds
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-lef-release || status=1; \
 	$(MAKE) --no-print-directory report-sram || status=1; \
+	$(MAKE) --no-print-directory check-release-def || status=1; \
+	$(MAKE) --no-print-directory check-release-def-fault || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	wait $$grade || { status=1; echo "FAIL  speed grade sign-off or own checks, see build/signoff_166.log"; }; \
+	grep -E '^(PASS|FAIL)  |^SIGNOFF ' build/signoff_166.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -215,7 +229,7 @@ signoff: layout gds
 # ----------------------------------------------------------------------------
 CI_DIR = build/ci
 
-.PHONY: ci ci-signoff ci-early ci-gate
+.PHONY: ci ci-150 ci-signoff ci-early ci-gate
 
 ci-signoff:
 	$(SIGNOFF) run signoff/txe.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(SIGNOFF_JOBS)
@@ -226,5 +240,19 @@ ci-early: $(BUILD_DIR)/place.def
 ci-gate: layout
 	$(PYTHON) scripts/flow_gate.py $(BUILD_DIR)/final_timing.rpt
 
-ci: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout ci-eco2 eco2-layout eco2-compare equiv-eco2
+ci-150: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout ci-eco2 eco2-layout eco2-compare equiv-eco2
 	@echo "CI: model tests, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed, and for ECO 2 sign-off lock/design/bench, the metal-only ECO on this routed database, its comparison with it and its equivalence"
+
+# The speed grade's flow runs beside the 150 MHz part's, each at its own
+# pinned thread count, so that both layouts are those that make signoff builds.
+# The grade's early sign-off reads the 150 MHz part's routed DEF for its
+# footprint, so it runs once that flow has ended.
+ci:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory ci-166-flow > $(CI_DIR)/ci_166.log 2>&1 & grade=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-150 || status=1; \
+	wait $$grade || { status=1; echo "CI: the speed grade's flow failed"; }; \
+	tail -40 $(CI_DIR)/ci_166.log; \
+	$(MAKE) --no-print-directory ci-early-166 || status=1; \
+	exit $$status

@@ -19,14 +19,15 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, check):
-    return any(re.fullmatch(r"txe:" + check + r"(:.*)?", key) for key in keys)
+def listed(keys, level, check):
+    return any(re.fullmatch(re.escape(level) + ":" + check + r"(:.*)?", key) for key in keys)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--pending", default="tb/pending")
+    parser.add_argument("--level", default="txe", help="level whose rows of the pending list apply")
     args = parser.parse_args()
 
     try:
@@ -57,12 +58,12 @@ def main():
 
     failed = 0
     for item, value in slacks:
-        unlisted = value < 0 and not listed(keys, "slack")
+        unlisted = value < 0 and not listed(keys, args.level, "slack")
         failed += unlisted
         print(f"{'FAIL' if unlisted else 'PASS'}  {item:<20} {value:+.3f} ns{'  (listed)' if value < 0 and not unlisted else ''}")
     for name, check in (("router_violations", "routing"), ("antenna_nets", "antenna"),
                         ("loose_supply_pins", "grid"), ("unrouted_nets", "routing")):
-        unlisted = figures[name] > 0 and not listed(keys, check)
+        unlisted = figures[name] > 0 and not listed(keys, args.level, check)
         failed += unlisted
         print(f"{'FAIL' if unlisted else 'PASS'}  {name:<20} {figures[name]:.0f}")
     print(f"{'FAIL' if failed else 'PASS'}  flow gate: {failed} unlisted")

@@ -37,7 +37,9 @@ def main():
     parser.add_argument("--full", required=True)
     parser.add_argument("--idle", required=True)
     parser.add_argument("--quarter", required=True)
-    parser.add_argument("--ceiling", type=float, default=CEILING_MW, help="mW, full-load cell power")
+    parser.add_argument("--ceiling", type=float, default=CEILING_MW, help="mW, full-load power")
+    parser.add_argument("--ceiling-of", choices=["cells", "block"], default="cells",
+                        help="the ceiling holds the cell power or the whole block's, SRAMs included")
     args = parser.parse_args()
 
     try:
@@ -50,10 +52,16 @@ def main():
         print(f"FAIL  power ratio: full-load cell power {full:.3f} mW")
         return 2
 
-    failed = full > args.ceiling
-    print(f"{'FAIL' if failed else 'PASS'}  full     cell power {full:8.3f} mW  limit {args.ceiling:.3f} mW "
-          f"(total {full_figures['power_mw']:.3f}, macros {full_figures['macro_power_mw']:.3f}; "
-          f"bench run test=workload)")
+    if args.ceiling_of == "cells":
+        failed = full > args.ceiling
+        print(f"{'FAIL' if failed else 'PASS'}  full     cell power {full:8.3f} mW  limit {args.ceiling:.3f} mW "
+              f"(total {full_figures['power_mw']:.3f}, macros {full_figures['macro_power_mw']:.3f}; "
+              f"bench run test=workload)")
+    else:
+        failed = full_figures["power_mw"] > args.ceiling
+        print(f"{'FAIL' if failed else 'PASS'}  full     block power {full_figures['power_mw']:8.3f} mW  "
+              f"limit {args.ceiling:.3f} mW (cells {full:.3f}, macros {full_figures['macro_power_mw']:.3f}; "
+              f"bench run test=workload)")
     for name, (power, figures) in runs.items():
         ratio = power / full
         bad = ratio > LIMITS[name]

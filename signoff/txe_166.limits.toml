@@ -1,0 +1,93 @@
+# Sitgeso-TXE text-block encoder, 166.7 MHz speed grade: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size about 100,000 cells; the ceiling is twice that estimate
+cells = 200000
+
+[limits]
+ir_drop_pct = 2.0
+
+# Metal1 to TopMetal1 only; TopMetal2 belongs to the chip
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# Crossings and asynchronous inputs: one core clock period at most
+[timing]
+max_delay_ns = 6.0
+
+# Clocks, functional mode: the core clock of the speed grade is 166.7 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 6.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = ["axil_clk"]
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.2]
+
+# Clocks, scan shift
+[[timing.clock]]
+name = ["clk", "axil_clk"]
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.2]
+
+# Port budgets, functional mode: the neighbours' delays in ns, as at 150 MHz
+[[timing.port]]
+name = ["s_pix_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["dct_*"]
+modes = ["func"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = ["m_dma_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["func"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
+# Port budgets, scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads, every port and mode
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Sustained throughput: 1920 x 1080 at 60 Hz
+[[goal]]
+figure = "bench_mpixels_per_s"
+min = 124.42
+
+# The outline and pins of the 150 MHz part: die 2770.56 x 1742.58 um, 4.83 mm2
+[[goal]]
+figure = "die_area_um2"
+min = 4827000
+max = 4829000
+
+# Block power at full load, typical corner: release 1.0's 77.00 mW scaled by
+# the clock, 77.00 x 6.667 / 6.000 = 85.6 mW
+[[goal]]
+figure = "power_mw"
+max = 85.5
