@@ -178,6 +178,7 @@ set place_density      0.70
 set place_seed         1
 set start_fanout       16
 set port_buffer        sg13g2_buf_4
+set hold_port_nets     0
 set scan_chains_core   16
 set scan_chains_axil   1
 set dont_use_cells {

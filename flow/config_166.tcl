@@ -20,3 +20,10 @@ set tree_latest_limit  2.30
 # one layout stopped at the global route's 0.1 ns guard (dct_ready to a
 # clock gate's enable), so the tree stage repairs with more in hand.
 set setup_margin       0.15
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Timing repair at 6.000 ns moved the synchronizer's reset pin onto rst_n
+# ahead of its port buffer, which sign-off's port buffer check fails.
+set hold_port_nets     1

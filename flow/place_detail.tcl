@@ -18,6 +18,26 @@ foreach {layer adjustment} $layer_adjustments {
 # ----------------------------------------------------------------------------
 # Every switching port gets a buffer of its own next to its pin.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Timing repair can move a load onto an input's own net, ahead of its
+# buffer. Where the settings ask for it, the nets of every input but the
+# clocks are held.
+if {$hold_port_nets} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}
+            || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        $net setDoNotTouch 1
+    }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
