@@ -124,13 +124,13 @@ set scan_budget 5.0
 
 # The chip's test access observes scan_out only while test_mode is 1, at the
 # 20 ns test clock, where the shift budget holds. In func no register or pin
-# of the chip observes it, so the 166.7 MHz grade gives it no time outside
-# the block in every mode timed at the core period: it stays timed as a
-# register output that settles within one core period. The 150 MHz part
-# keeps the shift budget throughout.
+# of the chip observes it, so the 166.7 MHz grade gives it, in every mode
+# timed at the core period, the least time outside the block that an output
+# budget may have, 0.1 ns: it stays timed as a register output that settles
+# within one core period. The 150 MHz part keeps the shift budget throughout.
 set scan_out_budget $scan_budget
 if {$grade == 166 && $mode ne "shift"} {
-    set scan_out_budget 0.0
+    set scan_out_budget 0.1
 }
 
 # Front-end stream
