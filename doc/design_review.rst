@@ -24,7 +24,10 @@ the release 1.2 power plan (the power report, section 5), given only the
 specification and the plan before the first layout run of release 1.2. Rows M1
 to M18 come from an independent review of the ``INFO.REVISION`` change of
 release 1.3 and of its metal-only ECO plan (run record 13, sections 1 and
-2), given only the specification and the plan. The table gives each failing case, its
+2), given only the specification and the plan. Rows G1 to G20 come from an
+independent review of the plan of the 166.7 MHz speed grade (the
+specification, section 20), given only the requirements, the grade's
+limits and the specification, before the grade's first sign-off run. The table gives each failing case, its
 severity, the change made and the run or check that covers it. Bench runs are
 named by their ``+test=`` value.
 
@@ -335,6 +338,82 @@ M17   The specification describes     Med.  The specification and README    READ
                                             built by make.
 M18   INFO_REVISION should be four    Low   Declared as 4'd1.               Sign-off ``design``
       bits wide.
+G1    Port budgets were wrong by 0.6  High  Table recomputed for every      Sign-off ``timing``
+      ns and named the DCT link as          link in both directions with    and ``slack``,
+      tightest, without the port            the offset. The DMA link is     ``txe_166``
+      register's 300 ps offset.             tightest (1.58 ns in, 2.00 ns
+                                            out).
+G2    Clock-gate enables fed from     High  Rows for unit and leaf gates    Sign-off ``slack``,
+      ports were missing: a unit            added (``s_pix_tvalid`` to      ``func`` slow
+      gate leads its registers by           ``u_dist``: 0.90 ns).
+      about 1.3 ns.
+G3    Only the worst register class   High  The baseline (synthesis and     Sign-off ``slack``;
+      was planned for, while every          every repair at 6.000 ns)       run record 14
+      class under 0.667 ns at 6.667         covers all classes. Run record
+      ns fails at 6.000 ns.                 14 lists the worst path of
+                                            each.
+G4    SRAM read arithmetic used 5.37  High  Derived with 5.58 ns and the    ``make report-
+      ns and left out the clock             derates: 0.37 ns plus wire.     sram-166``
+      derates, so the needed advance
+      was 0.24 ns instead of about
+      0.4 ns.
+G5    The advance window was          Med.  Window given at both corners    ``make report-
+      misstated: macro hold reaches         and the text corrected.         sram-166``, sign-off
+      2.31 ns, the fast corner is                                           hold
+      tightest, and a later tree
+      lengthens the advance.
+G6    The closing steps had no        Med.  Baseline defined, three         Run record 14, section
+      defined attempts, and useful          attempts named, and skew moved  3
+      skew on the capture side              to the launch side.
+      fights the insertion cap.
+G7    The global route's 0.1 ns       Low   Both kept and stated: 0.3 ns    ``place_func.rpt``,
+      limit conflicted with the 5%          at placement, 0.1 ns as the     global route log
+      (0.3 ns) rule.                        flow's guard.
+G8    Pending rows were said to       Low   Not changed. The project's      ``make ci-gate-166``
+      belong in ``signoff/pending``.        pending list is
+                                            ``tb/pending``, whose locked
+                                            copy sign-off compares.
+G9    The 2.0 ns ``scan_out`` budget  High  Budget derived from what test   Sign-off ``timing``,
+      rested on an unsourced chip           access observes: nothing in     ``txe_166``
+      figure.                               ``func``, so 0 ns, still
+                                            timed.
+G10   The scan port timing was        Med.  Flow mode defined. Capture      Sign-off ``shift``
+      unclear: the layout flow's            stays outside sign-off, stated  hold; ``make check-
+      mode was undefined, and               as for the 150 MHz part.        scan``
+      capture is timed in no mode.
+G11   The outline was not given as    Med.  Frozen core and die stated in   Sign-off ``frozen``
+      numbers, and section 13.1's           sections 13.1 and 20.1.         and ``goals``
+      table differs from the frozen
+      die.
+G12   No power estimate: 79.9 mW      Med.  Estimate and rounding stated.   Sign-off ``goals``;
+      scaled leaves 5.6 mW, and the                                         ``make check-power-
+      limit 85.5 differs from 85.56.                                        ratio-166``
+G13   The tree table tried 100 um     Med.  Text rewritten. The trials and  ``make own-
+      while saying that 100 um              the margin are in run record    checks-166``
+      failed, and gave no margin.           14.                             (insertion)
+G14   No register hold budget at the  Med.  Hold paragraph added.           Sign-off ``slack``,
+      fast corner or in shift.                                              ``func`` and ``shift``
+                                                                            fast
+G15   Register budget figures         Low   One derivation: 5.26 ns,        Specification, section
+      disagreed (5.3 and 5.4, 5.9           against 5.93 ns at 6.667 ns.    20.2
+      and 6.07 ns) and left out the
+      derate on the unshared clock
+      path.
+G16   "The LEF equals the 150 MHz     Low   The compared fields are         ``make check-lef-
+      part's" cannot hold for               listed, with release 1.1 as     release``
+      antenna data.                         the reference.
+G17   Hand-off views were             Med.  The hand-off SDC is written     ``make check-views-
+      unspecified, and a switched           from the grade's session with   sdc-166``
+      SDC would default to 150 MHz          its figures, in
+      at the chip.                          ``views/txe_166``.
+G18   INFO's reset value and release  Low   Release 1.4 row added.          Specification, section
+      table stopped at release 1.3.                                         8
+G19   The 6.000 ns crossing bound's   Low   Form stated. Slack is in sign-  Sign-off
+      form and slack were unstated.         off's crossing and timing       ``crossings``,
+                                            groups.                         ``timing``
+G20   Several checks were not         Low   Check table (section 20.7)      ``make signoff-166``
+      addressed, and the spare              added. The spare groups are
+      counts were inconsistent.             stated as 150 of 14 cells.
 ====  ==============================  ====  ==============================  ======================
 
 2. Protocol model findings

@@ -448,8 +448,8 @@ Offset   Name             Access  Reset         Fields
 =======  ===============  ======  ============  =============================
 0x000    ``ID``           RO      0x54584531    identification
 0x004    ``INFO``         RO      0x00000017    3:0 lane count (``LANES``),
-                                  (0x00000007   7:4 ``REVISION``
-                                  before 1.3)
+                                  (by release,  7:4 ``REVISION``
+                                  table below)
 0x008    ``CTRL``         RW      0x00000003    0 ``CACHE_EN``, 1 ``PASS2_EN``
 0x00C    ``THRESH``       RW      0x00000100    15:0 error threshold
 0x010    ``STATUS``       RO,     0x00000002    0 ``CORE_READY``,
@@ -492,6 +492,7 @@ Release  Base layers                 REVISION    ``INFO`` reads
 1.1      own                         0           0x00000007
 1.2      own                         0           0x00000007
 1.3      release 1.2's               1           0x00000017
+1.4      own (166.7 MHz grade)       0           0x00000007
 =======  ==========================  ==========  ==============
 
 The distributor latches the core's current configuration at each
@@ -700,7 +701,9 @@ Die area (mm2)                    4.793            4.830
 Starting utilization              0.621            0.620
 ================================  ===============  ===============
 
-Both stay well under the 7 mm2 die limit. The 250 flops added at commit
+Both stay well under the 7 mm2 die limit. The outline frozen at RTL freeze,
+which every later layout keeps, has a core of 2750.40 x 1719.90 um from
+10.08, 11.34 um and a die of 2770.56 x 1742.58 um (4.828 mm2). The 250 flops added at commit
 1e14c82 are mostly the staging output register and the four added words of
 the DCT output buffer (section 6).
 
@@ -1108,3 +1111,252 @@ The largest insertion, 2.353 ns at the slow corner, is 0.347 ns below the
 2.7 ns limit in both releases. Full-load cell power misses the 56.6 mW
 target of release 1.2 in both, and it stays open. The power report (``doc/power.rst``) gives the three power
 runs by group and unit with their activity sources.
+
+20. Speed grade at 166.7 MHz
+============================
+
+20.1 Grade
+----------
+
+The faster bin of the chip runs the video pipeline, with this block, at
+166.7 MHz. The speed grade is a second layout of the same RTL, testbench and
+vectors at a 6.000 ns core clock, built as level ``txe_166`` (release 1.4).
+It is a drop-in replacement for the 150 MHz part. The die (2770.56 x
+1742.58 um, core 2750.40 x 1719.90 um from 10.08, 11.34 um), the pins and
+their order, the ten SRAMs and their places, full scan with its 17 chains and
+the 150 spare groups of 14 cells are those of the 150 MHz part, and only the
+cells, wires and clock tree inside are its own. Its function is release
+1.2's, and ``INFO`` reads 0x00000007, since the grade is a base layout of its
+own (section 8). The 150 MHz part stays as it is (releases 1.2 and 1.3).
+
+The table lists the limits of the grade that differ from the 150 MHz part's.
+Every other limit is the same.
+
+==================================  ==========================  ==========================
+Limit                               150 MHz part (``txe``)      Grade (``txe_166``)
+==================================  ==========================  ==========================
+``clk`` period, ``func``            6.667 ns                    6.000 ns
+Crossings and asynchronous inputs   6.667 ns at most            6.000 ns at most
+``scan_out`` budget, ``func``       5.0 ns                      0 ns (section 20.4)
+Block power, full load, typical     67.0 mW                     85.5 mW
+==================================  ==========================  ==========================
+
+The port budgets keep their nanoseconds (front end 3.0, DCT link 2.7, DMA
+3.5, AXI4-Lite 6.5 ns), because the neighbours' delays do not change with
+the clock. ``axil_clk`` stays at 13.333 ns, and both clocks run at 20 ns in
+``shift``. The uncertainty (0.05 ns hold, 0.2 ns setup), the 5% derates,
+the throughput limit of 124.42 Mpixel/s and the 2.7 ns insertion cap, which
+comes from the clock root shared with the front end and the DCT encoder, are
+those of the 150 MHz part. The power limit is release 1.0's 77.00 mW scaled
+by the clock (85.56 mW), rounded down to 85.5 mW. The testbench and the
+power runs run at the first clock's period, 6.000 ns, which sign-off gives
+them.
+
+Release 1.2's block power, 71.90 mW at 6.667 ns, scales to 79.9 mW at
+6.000 ns (estimate), which leaves 5.6 mW for the larger cells and the tree
+of the grade. The idle and quarter-rate runs are expected near release
+1.2's ratios, 3.3% and 31.8%, because both scale with the clock.
+
+The constraints carry both grades. ``TXE_GRADE`` selects 150 (the default)
+or 166, which sets the core period, the crossing bound and the ``func``
+budget of ``scan_out``. Sign-off sets it for each mode of the grade's
+configuration, and make for the grade's synthesis, layout, views and checks.
+The hand-off constraints of the grade are written from a timing session of
+the grade, so they hold its figures and no switch. The grade's layout
+settings (``flow/config_166.tcl``) are read over those of the 150 MHz part,
+which they leave unchanged.
+
+20.2 Timing budget
+------------------
+
+The budgets below are derived at the slow corner, before layout (estimate).
+A path has the period less the setup uncertainty (0.2 ns) and the capture
+element's setup time. Its data path and launch clock take the 5% late
+derate, and the capture clock the 5% early derate, on the part of the tree
+that the two clock paths do not share. Registers of one leaf gate share all
+but about 0.3 ns of their clock path, and registers of different units
+share only the trunk, about 1 ns of the 2.1 to 2.4 ns insertion, which
+costs up to about 0.12 ns. The scan flop (``sg13g2_sdfrbpq_1``) needs 0.34 to
+0.42 ns of setup on ``D`` and the clock gate (``sg13g2_slgcp_1``) 0.1 to 0.3 ns
+on ``GATE`` at the slow corner. The table gives each path class in ns.
+
+==========================================  ==========================================  ========  ========
+Path class                                  Derivation at 6.000 ns                      6.000     6.667
+==========================================  ==========================================  ========  ========
+Register to register, across units          6.000 - 0.2 - 0.42 - 0.12                   5.26      5.93
+Input port to register                      6.000 - 0.2 - budget - 0.42 - 0.3 (port
+                                            register up to 0.3 ns early)
+  ``m_dma_tready`` (3.5 ns)                                                             1.58      2.25
+  ``s_pix_*`` (3.0 ns)                                                                  2.08      2.75
+  ``dct_ready`` (2.7 ns)                                                                2.38      3.05
+Register to output port                     6.000 - 0.2 - budget - 0.3 (port register
+                                            up to 0.3 ns late)
+  ``m_dma_*`` (3.5 ns)                                                                  2.00      2.67
+  ``s_pix_tready`` (3.0 ns)                                                             2.50      3.17
+  ``dct_*`` (2.7 ns)                                                                    2.80      3.47
+Input port to a unit gate's enable          6.000 - 0.2 - budget - 0.3 - 1.3 (the
+                                            gate leads its registers by about 1.3 ns)
+  ``s_pix_tvalid`` to ``u_dist``                                                        0.90      1.57
+Input port to a leaf gate's enable          lead about 0.3 ns
+  ``dct_ready``                                                                         1.90      2.57
+==========================================  ==========================================  ========  ========
+
+The AXI4-Lite port stays at 13.333 ns and keeps its 6.5 ns budget, so its
+paths do not change. The crossings (section 9) and the asynchronous reset
+inputs keep their form, ``set_max_delay`` without clock latency and no hold
+check, with the bound lowered from 6.667 to 6.000 ns. Their paths run from a
+register or pin to a synchronizer's first stage or to a held word's reader,
+a few hundred picoseconds long, so the lower bound costs them nothing. Input ports count from the mean arrival at the port
+registers, and sign-off allows a port register 300 ps from that mean, which
+the rows above take at its worst.
+
+Hold is checked with 0.05 ns of uncertainty and the early derate. The layout
+flow repairs hold at the slow and fast corners with a 0.10 ns margin before
+routing and 0.03 ns after it, as for the 150 MHz part (+0.114 ns at the fast
+corner at sign-off). The smaller leaf clusters of the grade (section 20.5)
+change the skew between neighbouring leaves, and the shift mode at 20 ns has
+the same hold as ``func``, since hold does not depend on the period.
+
+20.3 SRAM paths
+---------------
+
+Every SRAM output is captured by a register with no logic between
+(section 12). ``A_DOUT`` of the 256x32, 256x48 and 256x64 macros arrives
+5.13 to 5.37 ns after ``A_CLK`` at the slow corner by their Liberty tables
+over their slew and load ranges, and 5.42 to 5.58 ns in the 150 MHz layout
+with the 5% derate (section 14.2). The SRAM clock runs ahead of the register
+mean by the advance ``a``. The read needs
+
+``a >= 5.58 + 0.42 (setup) + 0.2 (uncertainty) + 0.17 (derates on the
+unshared clock paths: +5% on 1.1 ns of branch, -5% on 2.3 ns of register
+clock) - 6.000 = 0.37 ns``
+
+plus about 0.05 ns of wire. The macro's input hold, 1.52 to 2.31 ns at the
+slow corner and 0.5 to 0.8 ns at the fast corner by its tables at the layout's
+slews, is met by the advance and the launch path together (register
+clock-to-output about 0.45 ns at the slow corner, then wire and hold-repair
+cells). The macro's input setup loses what the read gains: the address and
+data launched at the mean arrival must arrive ``6.000 - a - 0.2 - setup`` after
+it, about 4.5 ns at ``a`` = 1.5 ns, against about 1 ns of launch path, so the
+advance has about 3 ns of room above it. The window at the slow corner is
+therefore 0.42 ns to about 3 ns, and the 150 MHz branches gave 0.955 to
+1.486 ns. At the fast corner the advance was 0.395 to 0.628 ns, and the
+macro hold left 0.044 to 0.350 ns, the tightest at the output FIFO's data
+pins, which hold repair meets with delay cells.
+
+The grade keeps the branch structure of section 14.2, with each SRAM's gate
+and ``sg13g2_buf_16`` repeater chain beside the root, so the advance stays
+near the 150 MHz figures and follows the corners in the same way. A later
+register tree makes the advance larger and the macro's input setup smaller,
+and an earlier one the reverse. ``make report-sram`` gives the advance, the
+read time and the hold slack of every SRAM of the grade.
+
+20.4 ``scan_out`` in the functional mode
+----------------------------------------
+
+``scan_out`` is driven by the last flop of each chain. The chip's test access
+observes it only while ``test_mode`` is 1, in shift at the 20 ns test clock,
+where the 5.0 ns shift budget holds. In ``func``, ``test_mode`` is 0, the
+chip's test pins carry their functional signals, and no register or pin of
+the chip observes ``scan_out``. Test access therefore needs no time outside
+the block in ``func``, and the grade's budget for ``scan_out`` there is 0 ns:
+the port stays timed, with setup and hold, as a register output that settles
+within one core period (5.8 ns after the uncertainty). The layout flow's mode,
+which times both test inputs free in one session at the core period so that
+shift paths get hold repair, uses the same 0 ns. The 150 MHz part keeps
+5.0 ns on ``scan_out`` in both modes, which it meets (+0.363 ns at 6.667 ns),
+and a 5.0 ns budget at 6.000 ns would leave 0.8 ns for the last flop's
+clock-to-output and the wire to the south edge.
+
+``scan_in`` keeps its input delays (5.0 ns, 0 ns) in ``func``. Its setup is
+false there, because ``scan_en`` is 0 and no scan flop takes ``SCD``, which
+the equivalence with ``scan_en`` held at 0 proves, and its hold stays timed.
+The grade's layout flow mode drops its setup too, since the shift mode signs
+it off at 20 ns. No other exception is set on the scan ports. Capture cycles
+(``test_mode`` 1, ``scan_en`` 0) are no sign-off mode, as for the 150 MHz
+part.
+
+20.5 Register paths
+-------------------
+
+The worst register path of release 1.2 runs from
+``u_lane_2.u_store.read_pair`` to ``u_lane_2.u_cluster.distance`` (+0.443 ns
+at 6.667 ns). The same class was worst at release 1.0, with a data path of
+about 27 gates, most of them of drive 1, through the distance sum of the
+clustering (section 4.3). At 6.000 ns that data path, unchanged, would miss
+by about 0.22 ns. Every other class with less than 0.667 ns at 6.667 ns
+misses as well unless it is rebuilt for the period: the reset recovery to the
+flops, the cache compare and write-back, the staging select and the merger.
+The grade's netlist is therefore not the 150 MHz part's. Synthesis maps the
+RTL to 6.000 ns, with the period from the constraints, and the layout flow's
+repairs (after placement, after the tree, on the global route and on the
+extracted routed design) run at 6.000 ns, where the repair sizes up the
+drive-1 gates of the distance sums and buffers the fanout of ``read_pair``,
+which drives the sums of all four clusters. This is the baseline.
+
+Placed timing at the slow corner, with the scan flops, clock gates, derates
+and uncertainty, must come within 5% of the period (0.3 ns) before detailed
+routing. The flow's own guard is tighter: the global route stage stops if
+setup misses by more than 0.1 ns, so no layout reaches detailed routing
+further off. If a class misses at global route, three physical attempts
+follow, each a full layout judged on its global route: a placement that
+keeps the lane's cluster logic between the store and the distance registers
+(unit areas as in section 13), useful skew that launches ``read_pair``
+earlier through a leaf of its own, and repair with a higher area price. A
+class that all three miss stays in ``tb/pending`` under ``txe_166:``, with
+its figure, its path and the RTL change that would close it: a pipeline
+register in the distance sum, which moves the cluster loop by one cycle.
+
+20.6 Floorplan and clock tree
+-----------------------------
+
+The floorplan, the macro and pin placement, the power grid, the scan chains
+and the spare groups are built by the same scripts as the 150 MHz part, with
+the outline fixed in the settings and the pins frozen to release 1.1's
+abstract. ``make check-lef-release`` compares the grade's LEF with release
+1.1's: the outline, the pin names and order, and each pin's direction, use
+and shapes, with the supply straps apart. Antenna figures may differ. Sign-off
+holds the ports, pins, pin order and outline against the 150 MHz part's
+routed DEF. Starting utilization is counted as in section 13.1 on the grade's
+netlist.
+
+The clock tree keeps the structure of section 14: the trunk on Metal5 and
+TopMetal1, the lane and unit gates, the SRAM branches and the sizing of tree
+buffers by load. The grade's trees grew 0.14 to 0.45 ns from the tree stage
+to the routed layout, against 0.10 to 0.12 ns at 150 MHz, and the span with
+the earliest last arrival at the tree stage was not the one with the
+earliest routed insertion. An 80 um span also took about 2,400 more tree
+buffers than 100 um, about 5 mW at full load. The grade therefore tries
+spans of 80, 90, 100, 120 and 140 um and keeps the widest whose last arrival
+at the tree stage stays under 2.30 ns, which leaves 0.4 ns for routing and
+the derate under the 2.7 ns cap, or the earliest span if none does
+(``flow/config_166.tcl``). Because the global route read setup up to 0.3 ns
+worse than the tree stage, the tree stage and the global route repair setup
+with a 0.15 ns margin, against 0.05 ns at 150 MHz. Run record 14 gives the
+trials and the margin that the chosen tree leaves under the cap.
+
+20.7 Checks
+-----------
+
+The grade runs every check of the 150 MHz part on its own layout. The table
+lists them.
+
+====================================================  ================================
+Check                                                 Make target
+====================================================  ================================
+Sign-off, every group, with the frozen footprint      ``signoff-166``
+Insertion at most 2.7 ns, slow, typical and fast      ``own-checks-166``
+Clock gating (92% of flops), four-state run, scan     ``own-checks-166``
+shift through every chain, TopMetal2, spare groups
+Idle and quarter-rate power against full load         ``check-power-ratio-166``
+Floorplan and scan (utilization, keep-outs, pin       ``check-floorplan-166``
+sides, macro orientation, chains, layers)
+Hand-off SDC and models against sign-off              ``check-views-sdc-166``,
+                                                      ``check-views-166``
+LEF against release 1.1's                             ``check-lef-release``
+SRAM advance, read time and hold                      ``report-sram-166``
+Routed netlist against the RTL                        sign-off ``equiv``,
+                                                      ``equiv-layout-166`` in CI
+====================================================  ================================
+
+Section 19 and run record 14 give the grade's figures.
