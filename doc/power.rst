@@ -257,3 +257,36 @@ sign-off power runs (commit ``43e2818``) gave the same figures as release
 (71.90 mW with the SRAMs), 2.00 mW idle (3.3%) and 19.55 mW at quarter rate
 (31.8%). The tables of section 3 are release 1.2's and hold for release 1.3.
 The 56.6 mW target stays missed.
+
+5.5 Release 1.4, speed grade at 166.7 MHz
+-----------------------------------------
+
+The grade runs the same three bench runs, with the core clock at 6.000 ns,
+and the same sign-off power analysis on its own routed netlist and
+extraction. Its limit is the whole block's power at full load, 85.5 mW,
+release 1.0's 77.00 mW scaled by the clock. The table gives the three runs
+of the recorded sign-off run of commit ``9a5673b``, with the activity source
+of each.
+
+=============  ==========================  ========  ========  ========  ==========
+Run            Activity source             Block     SRAMs     Cells     Cells
+                                           (mW)      (mW)      (mW)      against
+                                                                         full load
+=============  ==========================  ========  ========  ========  ==========
+Full load      bench ``test=workload``     81.77     11.56     70.21     reference
+               at 6.000 ns
+Quarter rate   bench ``test=quarter``      23.88     1.30      22.58     32.2%
+               at 6.000 ns
+Idle           bench ``test=idle``         2.87      0.00      2.87      4.1%
+               at 6.000 ns
+=============  ==========================  ========  ========  ========  ==========
+
+The block's 81.77 mW at full load is 3.7 mW under the grade's 85.5 mW limit.
+The cells draw 70.21 mW, against release 1.2's 61.49 mW at 150 MHz, which
+scale to 68.32 mW at 166.7 MHz. The 1.9 mW above that is the clock tree's:
+20.7 mW in the grade against 16.9 mW at release 1.2 (18.8 mW scaled), with
+127,063 routed cells against 126,825. In the idle run 2.19 mW of the 2.87 mW
+is clock power, mostly the tree above the lane and unit gates. Idle and quarter rate stay within
+their 15% and 40% of full load. The grade has no cell-power target of its
+own, so ``make check-power-ratio-166`` holds the whole block's power to
+85.5 mW.

@@ -1112,6 +1112,28 @@ The largest insertion, 2.353 ns at the slow corner, is 0.347 ns below the
 target of release 1.2 in both, and it stays open. The power report (``doc/power.rst``) gives the three power
 runs by group and unit with their activity sources.
 
+The 166.7 MHz grade, release 1.4 (section 20), has its own layout. The table
+gives its figures from the ``make signoff SIGNOFF_ARGS=--record`` run of a
+clean checkout of commit ``9a5673b``, in which the grade's own sign-off was
+run again on the same checkout (run record 14, section 8), with its own
+limits.
+
+===================================  ===================  ===================================
+Quantity                             Limit                Release 1.4, commit 9a5673b
+===================================  ===================  ===================================
+Cells, routed                                             127,063 (7,439 clock buffers,
+                                                          2,100 spare cells)
+Cell area, utilization                                    2,657,490 um2, 0.685
+Setup slack, ``func``                6.000 ns             +0.524 ns slow
+Hold slack, ``func``                 0 ns                 +0.103 ns fast
+Setup and hold slack, ``shift``      20 ns                +1.053 ns slow (setup), +0.110 ns
+                                                          fast (hold)
+``clk`` insertion, late, derated     2.7 ns               2.397 ns slow, 1.541 ns typical,
+                                                          1.037 ns fast
+Block power, full load               85.5 mW              81.77 mW (70.21 mW in cells)
+Cell power, idle and quarter rate    15%, 40%             4.1%, 32.2% of full load
+===================================  ===================  ===================================
+
 20. Speed grade at 166.7 MHz
 ============================
 

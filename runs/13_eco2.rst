@@ -392,7 +392,9 @@ models against sign-off, and the LEF against release 1.1's.
   was seen to fail on the ECO layout without the plan (group 145 not tied).
   The stages' own guards (a route off Metal1 to Metal4 or out of the window,
   a wire that reads back differently, a changed cell) were not seen to fail
-  on a bad input.
+  on a bad input in this run. Run record 14, section 7, shows all but the
+  changed-cell guard failing on doctored inputs, and measures the spacing
+  to the clock nets with a non-default rule on the result.
 * The route stage saves the routed wires as text (``eco_wires.txt``), not its
   scratch database, in which every other net is special and wireless.
 * DRC runs with the PDK's main rules only, and no density check was run, as

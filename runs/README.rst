@@ -7,7 +7,8 @@
 Runs
 ====
 
-The table lists the runs of the ``txe`` level in order. Slack figures are at
+The table lists the runs of the ``txe`` level in order, and from run 30 on
+those of the speed grade ``txe_166`` as well. Slack figures are at
 the slow corner in the func mode for setup and at the fast corner for hold,
 by the flow's own timing unless the stage says sign-off. Placement hold is
 before the clock tree and is not repaired there. Area is the standard-cell
@@ -45,6 +46,10 @@ Run  Lanes  Stage reached               Commit   WNS (ns)  TNS (ns)  Hold (ns)  
 27   7      ECO 2 stages, rel. 1.3      43e2818  +0.109    0         +0.086     0         0    2,660,939
 28   7      make signoff, 1.2 and 1.3   43e2818  +0.363    0         +0.114     0         0    2,660,939
 29   7      release run, ECO 2          43e2818  +0.363    0         +0.114     0         0    2,660,939
+30   7      trials of record 14, grade  trial    see 14    0         see 14     0         0    n/a
+31   7      detailed route, grade 1.4   85b2124  +0.367    0         +0.071     0         0    2,657,490
+32   7      make signoff, 1.2 and 1.3   9a5673b  +0.363    0         +0.114     0         0    2,660,939
+33   7      sign-off, grade 1.4         9a5673b  +0.524    0         +0.103     0         0    2,657,490
 ===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
 
 Notes on the table:
@@ -63,6 +68,10 @@ Notes on the table:
   failed on the difference between the GDS and the database. Run 21 rebuilt
   everything from a clean checkout, and LVS passed on the same layout's fresh
   GDS in a run of its own as well.
+* Runs 30 are the grade's trials of record 14 (attempts a to p), each in a
+  build folder of its own and not kept. Run 31 is the kept layout, rebuilt
+  byte-equal by runs 32 and 33. Run 33 is the grade's chain run again on the
+  checkout of run 32, whose own grade sign-off was killed for memory.
 * Overflow is the number of global-route edges over the raw capacity. Every
   run had some edges over the adjusted capacity (for example 59 edges by 127
   tracks in run 04), all with free tracks.
@@ -84,6 +93,9 @@ followed:
 * ``12_power.rst``: the clock tree sized for power, spare cells and release 1.2
 * ``13_eco2.rst``: metal-only ECO 2 with two spare cells, the model check's
   reference, and release 1.3
+* ``14_grade166.rst``: the speed grade at 166.7 MHz (level ``txe_166``), its
+  plan and review, the tree and repair attempts, and release 1.4, with the
+  ECO 2 guard faults and spacing check
 * ``signoff_excerpt.rst``: verdict lines of the signed-off run and the
   release run, and the slack of every check with the worst paths of the
   release run (section 3, written by ``make excerpt``)
