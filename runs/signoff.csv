@@ -23,6 +23,30 @@ txe,setup_slack_ns,0.363038
 txe,synth_cells,97939
 txe,timed_endpoints,114849
 txe,wire_length_um,8.45928e+06
+txe_166,bench_cycles,7900
+txe_166,bench_idle_end_ns,53044
+txe_166,bench_idle_start_ns,5031
+txe_166,bench_idle_status_reads,848
+txe_166,bench_lane_gap_max,224
+txe_166,bench_mpixels_per_s,333.3
+txe_166,bench_quarter_end_ns,184005
+txe_166,bench_quarter_mpixels_per_s,83.6
+txe_166,bench_quarter_start_ns,459
+txe_166,bench_workload_end_ns,47871
+txe_166,bench_workload_start_ns,459
+txe_166,cell_area_um2,2.65749e+06
+txe_166,core_area_um2,4.73041e+06
+txe_166,die_area_um2,4.82792e+06
+txe_166,excepted_endpoints,10489
+txe_166,exceptions,11
+txe_166,hold_slack_ns,0.102736
+txe_166,max_delays_ns,6
+txe_166,period_ns,6
+txe_166,power_mw,81.774
+txe_166,setup_slack_ns,0.524337
+txe_166,synth_cells,99090
+txe_166,timed_endpoints,114849
+txe_166,wire_length_um,8.50472e+06
 txe_eco1,bench_cycles,7900
 txe_eco1,bench_idle_end_ns,58897
 txe_eco1,bench_idle_start_ns,5524
