@@ -349,8 +349,15 @@ Every other step of the grade's chain ran to its end (power runs, own checks,
 the floorplan and scan check, the hand-off SDC and models, the LEF, the SRAM
 report); ``check-power-ratio-166`` failed for want of the sign-off report.
 ``make signoff-166 SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` then ran the
-grade's chain again on the same checkout, alone beside ECO 2's, and its
-figures are those below.
+grade's chain again on the same checkout, beside ECO 2's, and its figures
+are those below (it ended with exit 0). The whole ``make signoff`` took
+170 minutes and ended with an error from the listed power ceiling of the
+150 MHz part (61.49 mW against 56.6 mW, on release 1.2 and 1.3) and from
+the grade's killed run. Every other own check of releases 1.2 and 1.3
+passed, ECO 2's new ones included: ``eco2-guard-faults`` (all five
+doctored inputs stopped their stage), ``eco2-ndr-spacing`` (388 pairs at or
+beyond their spacing) and its fault run, beside ``eco2-compare``, its fault
+run and the GDS XOR.
 
 The verdicts were::
 
