@@ -74,11 +74,33 @@ module txe_tb;
         forever #(clk_period_ns / 2.0) clk = ~clk;
     end
 
+    real axil_start_ns  = 4.321;
+    real axil_phase     = 0.6;
+    bit  axil_align     = 1'b0;
+
     // The control clock starts 4.321 ns late, so its edges drift across the
     // core clock's instead of lining up with every second one.
+    //
+    // A requested alignment stretches one low phase of axil_clk, so that its
+    // next rising edge comes axil_phase core periods after a rising edge of
+    // clk. The bench asks for it only while the control port and the
+    // configuration crossing are idle (CFG_BUSY 0). A longer control cycle is
+    // legal there, because the clocks are asynchronous and the design must
+    // take any phase between them.
     initial begin
-        #4.321;
-        forever #(AXIL_PERIOD_NS / 2.0) axil_clk = ~axil_clk;
+        void'($value$plusargs("axil_start_ns=%f", axil_start_ns));
+        void'($value$plusargs("axil_phase=%f", axil_phase));
+        #(axil_start_ns);
+        forever begin
+            #(AXIL_PERIOD_NS / 2.0) axil_clk = ~axil_clk;
+            if (!axil_clk && axil_align) begin
+                #(AXIL_PERIOD_NS / 2.0);
+                @(posedge clk);
+                #(axil_phase * clk_period_ns);
+                axil_clk   = 1'b1;
+                axil_align = 1'b0;
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -1894,6 +1916,100 @@ module txe_tb;
                                    what, span, low, high));
     endtask
 
+    // Aligned sequences
+    localparam int ALIGN_LEAD = 1;
+
+    int align_edge = 0;
+
+    task automatic align_clocks();
+        axil_acquire();
+        axil_align = 1'b1;
+        while (axil_align)
+            @(posedge axil_clk);
+        #(AXIL_PERIOD_NS * 0.25);
+        align_edge = axil_cycle;
+        axil_lock  = 1'b0;
+    endtask
+
+    task automatic aligned_write(input int code, input string what, output int start);
+        align_clocks();
+        write_code(code);
+        start = aw_taken_cycle;
+        if (start - align_edge != ALIGN_LEAD) begin
+            report_error($sformatf("%s: first write taken %0d control cycles after the aligned edge, expected %0d",
+                                   what, start - align_edge, ALIGN_LEAD));
+            stop_run();
+        end
+    endtask
+
+    // A transfer queued behind an open one loads on the first edge at which
+    // a STATUS read would return CFG_BUSY = 0 had nothing been queued. That
+    // edge is found with a lone CTRL write and one read per aligned
+    // sequence, so the read before it must return 1 and the read on it 0.
+    task automatic measure_load_edge(output int load_edge);
+        logic [31:0] status;
+        int          start;
+        int          offset;
+        bit          busy_before;
+
+        load_edge   = -1;
+        busy_before = 1'b0;
+        for (offset = 1; offset < SWEEP_LIMIT && load_edge < 0; offset++) begin
+            aligned_write(WRITE_CTRL, "load edge", start);
+            while (axil_cycle < start + offset - 1)
+                axil_step();
+            axil_read(REG_STATUS, status);
+            if (ar_taken_cycle != start + offset) begin
+                busy_before = 1'b0;
+            end else if (status[STATUS_CFG_BUSY] === 1'b1) begin
+                busy_before = 1'b1;
+            end else if (busy_before) begin
+                load_edge = offset;
+            end else begin
+                report_error($sformatf("STATUS reads %08h %0d control cycles after a CTRL write, no read before it saw CFG_BUSY = 1",
+                                       status, offset));
+                stop_run();
+            end
+            poll_idle(-1, "load edge", status);
+        end
+        if (load_edge < 0) begin
+            report_error("CFG_BUSY never read 0 after a lone CTRL write");
+            stop_run();
+        end
+        $display("queued transfer loads %0d control cycles after the first write", load_edge);
+    endtask
+
+    // CTRL, a clear in its transfer, then a third write at the given delay
+    // from the first
+    task automatic queued_write(input int third, input int delay, input int load_edge, input string what,
+                                output int offset, output int span);
+        logic [31:0] status;
+        int          start;
+        aligned_write(WRITE_CTRL, what, start);
+        write_code(WRITE_CLEAR);
+        if (aw_taken_cycle - start >= load_edge)
+            report_error($sformatf("%s: clear taken %0d control cycles after CTRL, on or after the load at %0d",
+                                   what, aw_taken_cycle - start, load_edge));
+        while (axil_cycle < start + delay - 1)
+            axil_step();
+        write_code(third);
+        offset = aw_taken_cycle - start;
+        poll_idle(1'b1, what, status);
+        span = idle_edge - start;
+        $display("%s: third write taken %0d control cycles after the first, load at %0d, CFG_BUSY for %0d control cycles",
+                 what, offset, load_edge, span);
+    endtask
+
+    // Third write placed on the last edge before the queued transfer loads
+    task automatic queued_before_load(input int third, input int load_edge, input string what,
+                                      output int span);
+        int offset;
+        queued_write(third, load_edge - 1, load_edge, what, offset, span);
+        if (offset >= load_edge)
+            report_error($sformatf("%s: third write taken %0d control cycles after the first, not before the load at %0d, so the case went unchecked",
+                                   what, offset, load_edge));
+    endtask
+
     // The malformed beat of one block is held until the given core cycle
     // after the edge that takes the first write of the sequence.
     task automatic malformed_point(input int kind, input int offset, output int actual, output bit outcome);
@@ -1916,6 +2032,9 @@ module txe_tb;
             stop_run();
         end
 
+        // The capture follows the write edge by a fixed number of core
+        // cycles only if every point starts at the same clock phase.
+        align_clocks();
         release_offset = offset;
         release_armed  = 1'b1;
         if (kind == SWEEP_CLEAR_OPEN) begin
@@ -1989,6 +2108,12 @@ module txe_tb;
         int switch_clear;
         int switch_open;
         int switch_after;
+        int triple_low;
+        int triple_high;
+        int load_edge;
+        int offset;
+        int twos;
+        int threes;
         int start;
         bit write_done;
         bit read_done;
@@ -2032,6 +2157,11 @@ module txe_tb;
                                    single_low, single_high, double_low, double_high));
             stop_run();
         end
+        // Three transfers take one step more than two, and their range starts
+        // past the range of two with its polling margin.
+        triple_low  = 2 * double_low - single_high;
+        triple_low  = triple_low > double_high + 5 ? triple_low : double_high + 5;
+        triple_high = 2 * double_high - single_low;
         expect_framing(1'b1, "CTRL writes");
 
         // STATUS write without a clear while a transfer is open
@@ -2052,17 +2182,40 @@ module txe_tb;
         expect_span(span, double_low - 2, double_high + 2, "clear in an open transfer");
         expect_framing(1'b0, "clear in an open transfer");
 
+        // A write on the edge that loads the queued transfer goes by a third
+        // one, so the cases below place their last write before that edge.
+        measure_load_edge(load_edge);
+
         // Two clears before a transfer opens merge into one
         raise_framing_error();
-        busy_span(WRITE_CTRL, WRITE_CLEAR, WRITE_CLEAR, "two clears in an open transfer", span);
+        queued_before_load(WRITE_CLEAR, load_edge, "two clears in an open transfer", span);
         expect_span(span, double_low - 2, double_high + 2, "two clears in an open transfer");
         expect_framing(1'b0, "two clears in an open transfer");
 
         // Clear and CTRL before the transfer opens go together
         raise_framing_error();
-        busy_span(WRITE_CTRL, WRITE_CLEAR, WRITE_CTRL, "clear and CTRL in an open transfer", span);
+        queued_before_load(WRITE_CTRL, load_edge, "clear and CTRL in an open transfer", span);
         expect_span(span, double_low - 2, double_high + 2, "clear and CTRL in an open transfer");
         expect_framing(1'b0, "clear and CTRL in an open transfer");
+
+        // CTRL moved over the edge that loads the queued transfer
+        twos   = 0;
+        threes = 0;
+        for (int delay = load_edge - 4; delay <= load_edge + 3; delay++) begin
+            raise_framing_error();
+            queued_write(WRITE_CTRL, delay, load_edge, "CTRL near a load", offset, span);
+            if (offset < load_edge) begin
+                expect_span(span, double_low - 2, double_high + 2, "CTRL before the load of a queued transfer");
+                twos = twos + 1;
+            end else begin
+                expect_span(span, triple_low - 2, triple_high + 2, "CTRL on or after the load of a queued transfer");
+                threes = threes + 1;
+            end
+            expect_framing(1'b0, "CTRL near the load of a queued transfer");
+        end
+        if (twos == 0 || threes == 0)
+            report_error($sformatf("CTRL sweep over the load: %0d points before it and %0d on or after it",
+                                   twos, threes));
 
         // Clear moved over the edge that loads a queued transfer. On that
         // edge it waits for the next transfer, and it must never be lost.
