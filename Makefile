@@ -173,6 +173,7 @@ include tools/mutants.mk
 include scripts/eco2.mk
 include scripts/eco2_faults.mk
 include scripts/grade166.mk
+include scripts/bench.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -181,18 +182,17 @@ SIGNOFF_ARGS ?=
 SIGNOFF_DIR   = build/signoff/txe
 POWER_DIR     = build/power
 
-.PHONY: signoff power-runs check-power-ratio
+.PHONY: signoff signoff-checks release-runs power-runs check-power-ratio
 
 # The idle and quarter-rate runs repeat the sign-off power analysis with the
-# activity of their own bench runs and windows.
+# activity of their own bench runs and windows, one after the other to keep
+# the memory low beside a sign-off run.
 power-runs: layout gds
-	status=0; pids=""; \
+	status=0; \
 	for run in idle quarter; do \
 	    $(SIGNOFF) run signoff/txe.toml --only power -D activity=test=$$run -D window=$$run \
-	        --out $(POWER_DIR)/$$run -j $(SIGNOFF_JOBS) > $(POWER_DIR)_$$run.log 2>&1 & \
-	    pids="$$pids $$!"; \
+	        --out $(POWER_DIR)/$$run -j $(SIGNOFF_JOBS) > $(POWER_DIR)_$$run.log 2>&1 || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(POWER_DIR)_idle.log $(POWER_DIR)_quarter.log; exit $$status
 
 # Full-load cell power against its ceiling, and the idle and quarter-rate ratios
@@ -200,15 +200,9 @@ check-power-ratio:
 	$(PYTHON) scripts/checks/power_ratio.py --full $(POWER_FULL_REPORT) \
 	    --idle $(POWER_IDLE_REPORT) --quarter $(POWER_QUARTER_REPORT)
 
-# Every check runs, and the target fails if sign-off or any own check failed.
-# The hand-off views are built first, since sign-off compares the committed
-# ones with them. The speed grade's sign-off runs beside the 150 MHz part's
-# and ECO 2's, with its output in its own log.
-signoff: layout gds
+# The 150 MHz part's own checks, after its sign-off run
+signoff-checks: layout gds
 	status=0; \
-	$(MAKE) --no-print-directory signoff-166 > build/signoff_166.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory -j2 views || status=1; \
-	$(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory power-runs || status=1; \
 	$(MAKE) --no-print-directory check-power-ratio || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -219,9 +213,68 @@ signoff: layout gds
 	$(MAKE) --no-print-directory report-sram || status=1; \
 	$(MAKE) --no-print-directory check-release-def || status=1; \
 	$(MAKE) --no-print-directory check-release-def-fault || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	wait $$grade || { status=1; echo "FAIL  speed grade sign-off or own checks, see build/signoff_166.log"; }; \
-	grep -E '^(PASS|FAIL)  |^SIGNOFF ' build/signoff_166.log; \
+	exit $$status
+
+# Release runs of the levels that are signed off, after make signoff has
+# written their figures. Each takes a folder of its own, since a run empties
+# its folder.
+RELEASE_LEVELS = txe_166 txe_eco2
+RELEASE_DIR    = build/release
+
+release-runs:
+	status=0; \
+	for level in $(RELEASE_LEVELS); do \
+	    $(PYTHON) scripts/mem_watch.py --label "release run of $$level" --log $(MEMORY_LOG) -- \
+	        $(SIGNOFF) run signoff/$$level.toml --release \
+	        --out $(RELEASE_DIR)/$$level -j $(SIGNOFF_JOBS) > $(RELEASE_DIR)_$$level.log 2>&1 || status=1; \
+	    grep '^SIGNOFF ' $(RELEASE_DIR)_$$level.log || echo "FAIL  release run of $$level: no verdict, see $(RELEASE_DIR)_$$level.log"; \
+	done; \
+	exit $$status
+
+# A full sign-off run peaks at about 23 GB, so only one runs at a time, and
+# the other levels' layouts, views and own checks run beside it (run record
+# 15). Every step's peak goes to MEMORY_LOG. A step that fails, is killed or
+# times out fails the target, and every later step still runs.
+MEMORY_LOG = build/signoff_memory.log
+watch      = $(PYTHON) scripts/mem_watch.py --label '$(1)' --log $(MEMORY_LOG) --
+SIDE_LOG   = build/signoff_side
+
+# side_wait: process, log, what
+define side_wait
+wait $(1) || { status=1; echo "FAIL  $(3), see $(2)"; }; grep -E '^(PASS|FAIL)  |^SIGNOFF ' $(2) || true
+endef
+
+signoff: layout gds
+	@mkdir -p build $(dir $(RELEASE_DIR))
+	@rm -f $(MEMORY_LOG)
+	status=0; \
+	$(call watch,layout of the grade) $(MAKE) --no-print-directory gds-166 > $(SIDE_LOG)_1a.log 2>&1 & first=$$!; \
+	$(call watch,layout of ECO 2) $(MAKE) --no-print-directory eco2-layout eco2-gds eco2-src eco2-synth \
+	    > $(SIDE_LOG)_1b.log 2>&1 & second=$$!; \
+	$(call watch,views of txe) $(MAKE) --no-print-directory -j2 views || status=1; \
+	$(call side_wait,$$first,$(SIDE_LOG)_1a.log,layout of the grade); \
+	$(call side_wait,$$second,$(SIDE_LOG)_1b.log,layout of ECO 2); \
+	\
+	( views=0; \
+	  $(call watch,views of txe_166) $(MAKE) --no-print-directory views-166 || views=1; \
+	  $(call watch,views of txe_eco2) $(MAKE) --no-print-directory views-eco2 || views=1; \
+	  exit $$views ) > $(SIDE_LOG)_2.log 2>&1 & side=$$!; \
+	$(call watch,sign-off of txe) $(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(call side_wait,$$side,$(SIDE_LOG)_2.log,views of the grade and ECO 2); \
+	\
+	$(call watch,own checks of txe) $(MAKE) --no-print-directory signoff-checks > $(SIDE_LOG)_3.log 2>&1 & side=$$!; \
+	$(call watch,sign-off of txe_166) $(MAKE) --no-print-directory signoff-166-run || status=1; \
+	$(call side_wait,$$side,$(SIDE_LOG)_3.log,own checks of txe); \
+	\
+	$(call watch,own checks of txe_166) $(MAKE) --no-print-directory signoff-166-checks > $(SIDE_LOG)_4.log 2>&1 & side=$$!; \
+	$(call watch,sign-off of txe_eco2) $(MAKE) --no-print-directory signoff-eco2-run || status=1; \
+	$(call side_wait,$$side,$(SIDE_LOG)_4.log,own checks of txe_166); \
+	\
+	$(call watch,own checks of txe_eco2) $(MAKE) --no-print-directory signoff-eco2-checks > $(SIDE_LOG)_5.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory release-runs || status=1; \
+	$(call side_wait,$$side,$(SIDE_LOG)_5.log,own checks of txe_eco2); \
+	\
+	cat $(MEMORY_LOG); \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -240,8 +293,8 @@ ci-early: $(BUILD_DIR)/place.def
 ci-gate: layout
 	$(PYTHON) scripts/flow_gate.py $(BUILD_DIR)/final_timing.rpt
 
-ci-150: test-model ci-signoff layout ci-gate check-floorplan ci-early equiv-layout ci-eco2 eco2-layout eco2-compare equiv-eco2
-	@echo "CI: model tests, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed, and for ECO 2 sign-off lock/design/bench, the metal-only ECO on this routed database, its comparison with it and its equivalence"
+ci-150: test-model bench-ratios bench-faults ci-signoff layout ci-gate check-floorplan ci-early equiv-layout ci-eco2 eco2-layout eco2-compare equiv-eco2
+	@echo "CI: model tests, clear runs at three clock ratios and two phases, bench faults, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed, and for ECO 2 sign-off lock/design/bench, the metal-only ECO on this routed database, its comparison with it and its equivalence"
 
 # The speed grade's flow runs beside the 150 MHz part's, each at its own
 # pinned thread count, so that both layouts are those that make signoff builds.

@@ -15,7 +15,7 @@ ECO2_SOURCES   = $(ECO2_PATCH) design.json $(sort $(RTL_FILES) $(shell find tb t
 ECO2_WIRES     = $(FLOW_DIR)/eco_wires.tcl $(FLOW_DIR)/eco_config.tcl
 
 .PHONY: eco2-src eco2-synth eco2-layout eco2-gds eco2-picture eco2-report eco2-compare equiv-eco2 \
-        signoff-eco2 ci-eco2
+        signoff-eco2 signoff-eco2-run signoff-eco2-checks ci-eco2
 
 # A step runs again when the content of one of its inputs changes
 define eco2_stamp
@@ -181,7 +181,15 @@ ECO2_CHECKS    = CHECKS_DIR=$(ECO2_DIR)/checks CHECK_SYNTH_NET=$(ECO2_DIR)/synth
 signoff-eco2: eco2-layout eco2-gds eco2-src eco2-synth
 	status=0; \
 	$(MAKE) --no-print-directory views-eco2 || status=1; \
-	$(SIGNOFF) run signoff/txe_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2-run || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2-checks || status=1; \
+	exit $$status
+
+signoff-eco2-run: eco2-layout eco2-gds eco2-src eco2-synth
+	$(SIGNOFF) run signoff/txe_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-eco2-checks: eco2-layout eco2-gds eco2-src eco2-synth
+	status=0; \
 	$(MAKE) --no-print-directory power-runs-eco2 || status=1; \
 	$(MAKE) --no-print-directory check-power-ratio POWER_FULL_REPORT=$(ECO2_SIGNOFF_DIR)/report.json \
 	    POWER_IDLE_REPORT=$(ECO2_POWER_DIR)/idle/report.json \
@@ -203,13 +211,11 @@ signoff-eco2: eco2-layout eco2-gds eco2-src eco2-synth
 	exit $$status
 
 power-runs-eco2: eco2-layout eco2-gds eco2-src
-	status=0; pids=""; \
+	status=0; \
 	for run in idle quarter; do \
 	    $(SIGNOFF) run signoff/txe_eco2.toml --only power -D activity=test=$$run -D window=$$run \
-	        --out $(ECO2_POWER_DIR)/$$run -j $(SIGNOFF_JOBS) > $(ECO2_POWER_DIR)_$$run.log 2>&1 & \
-	    pids="$$pids $$!"; \
+	        --out $(ECO2_POWER_DIR)/$$run -j $(SIGNOFF_JOBS) > $(ECO2_POWER_DIR)_$$run.log 2>&1 || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(ECO2_POWER_DIR)_idle.log $(ECO2_POWER_DIR)_quarter.log; exit $$status
 
 # CI: the ECO configuration's lock, design, bench and mutants on the patched

@@ -19,7 +19,8 @@ G166_POWER_MW    = 85.5
 G166_PERIOD      = 6.0
 
 .PHONY: layout-166 gds-166 picture-166 equiv-layout-166 check-floorplan-166 ci-early-166 ci-gate-166 \
-        power-runs-166 check-power-ratio-166 own-checks-166 report-sram-166 signoff-166 ci-166 ci-166-flow
+        power-runs-166 check-power-ratio-166 own-checks-166 report-sram-166 signoff-166 signoff-166-run \
+        signoff-166-checks ci-166 ci-166-flow
 
 layout-166: $(G166_DIR)/design.json
 	$(G166_MAKE) layout
@@ -53,13 +54,11 @@ ci-early-166: layout-166
 # Power
 # ----------------------------------------------------------------------------
 power-runs-166: gds-166
-	status=0; pids=""; \
+	status=0; \
 	for run in idle quarter; do \
 	    $(SIGNOFF) run $(G166_CONFIG) --only power -D activity=test=$$run -D window=$$run \
-	        --out $(G166_POWER_DIR)/$$run -j $(SIGNOFF_JOBS) > $(G166_POWER_DIR)_$$run.log 2>&1 & \
-	    pids="$$pids $$!"; \
+	        --out $(G166_POWER_DIR)/$$run -j $(SIGNOFF_JOBS) > $(G166_POWER_DIR)_$$run.log 2>&1 || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(G166_POWER_DIR)_idle.log $(G166_POWER_DIR)_quarter.log; exit $$status
 
 # The grade's ceiling is its block power limit, on the total with the SRAMs
@@ -90,10 +89,19 @@ $(VIEWS_166_TARGETS):
 # Sign-off of the grade
 # ----------------------------------------------------------------------------
 # Every check runs, and the target fails if sign-off or any own check failed.
+# make signoff runs the three parts apart, each beside another level's work.
 signoff-166: gds-166
 	status=0; \
 	$(MAKE) --no-print-directory views-166 || status=1; \
-	$(SIGNOFF) run $(G166_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-166-run || status=1; \
+	$(MAKE) --no-print-directory signoff-166-checks || status=1; \
+	exit $$status
+
+signoff-166-run: gds-166
+	$(SIGNOFF) run $(G166_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-166-checks: gds-166
+	status=0; \
 	$(MAKE) --no-print-directory power-runs-166 || status=1; \
 	$(MAKE) --no-print-directory check-power-ratio-166 || status=1; \
 	$(MAKE) --no-print-directory own-checks-166 || status=1; \
