@@ -34,7 +34,7 @@ KIT_GDS     = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
               $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 
 .DEFAULT_GOAL := layout
-.PHONY: floorplan place cts route layout gds check-floorplan picture
+.PHONY: floorplan place cts route layout gds check-floorplan picture figures
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -136,13 +136,22 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place_picture.inputs
 	    || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
+# The routed picture is wide enough to read the macro pins, the clock trunk
+# and the supply straps.
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final_picture.inputs
-	TXE_DEF=$(BUILD_DIR)/final.def TXE_PNG=$(abspath $@) TXE_CLOCK=true QT_QPA_PLATFORM=offscreen \
+	TXE_DEF=$(BUILD_DIR)/final.def TXE_PNG=$(abspath $@) TXE_CLOCK=true TXE_GRID=true TXE_WIDTH=2400 \
+	    QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/final_picture.log; exit 1; }
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
 picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png
+
+# Layout pictures of the README, copied from both routed layouts
+figures: $(BUILD_DIR)/final.png
+	$(MAKE) --no-print-directory picture-166
+	cp $(BUILD_DIR)/final.png doc/figures/txe_routed.png
+	cp build/txe_166/final.png doc/figures/txe_166_routed.png
 
 # ----------------------------------------------------------------------------
 # Vectors, model tests and protocol models
