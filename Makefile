@@ -240,9 +240,11 @@ release-runs:
 	done; \
 	exit $$status
 
-# A full sign-off run peaks at about 23 GB, so only one runs at a time, and
+# A full sign-off run peaks at about 28 GB, so only one runs at a time, and
 # the other levels' layouts, views and own checks run beside it (run record
-# 15). Every step's peak goes to MEMORY_LOG. A step that fails, is killed or
+# 15). Two steps that both reach the 150 MHz part's stage stamps (its views,
+# ECO 2's layout, its own checks) never run at once, since each make rewrites
+# them. Every step's peak goes to MEMORY_LOG. A step that fails, is killed or
 # times out fails the target, and every later step still runs.
 MEMORY_LOG = build/signoff_memory.log
 watch      = $(PYTHON) scripts/mem_watch.py --label '$(1)' --log $(MEMORY_LOG) --
@@ -257,19 +259,17 @@ signoff: layout gds
 	@mkdir -p build $(dir $(RELEASE_DIR))
 	@rm -f $(MEMORY_LOG)
 	status=0; \
-	$(call watch,layout of the grade) $(MAKE) --no-print-directory gds-166 > $(SIDE_LOG)_1a.log 2>&1 & first=$$!; \
-	$(call watch,layout of ECO 2) $(MAKE) --no-print-directory eco2-layout eco2-gds eco2-src eco2-synth \
-	    > $(SIDE_LOG)_1b.log 2>&1 & second=$$!; \
+	( grade=0; \
+	  $(call watch,layout of txe_166) $(MAKE) --no-print-directory gds-166 || grade=1; \
+	  $(call watch,views of txe_166) $(MAKE) --no-print-directory views-166 || grade=1; \
+	  exit $$grade ) > $(SIDE_LOG)_1.log 2>&1 & side=$$!; \
 	$(call watch,views of txe) $(MAKE) --no-print-directory -j2 views || status=1; \
-	$(call side_wait,$$first,$(SIDE_LOG)_1a.log,layout of the grade); \
-	$(call side_wait,$$second,$(SIDE_LOG)_1b.log,layout of ECO 2); \
+	$(call watch,layout of txe_eco2) $(MAKE) --no-print-directory eco2-layout eco2-gds eco2-src eco2-synth || status=1; \
+	$(call side_wait,$$side,$(SIDE_LOG)_1.log,layout and views of txe_166); \
 	\
-	( views=0; \
-	  $(call watch,views of txe_166) $(MAKE) --no-print-directory views-166 || views=1; \
-	  $(call watch,views of txe_eco2) $(MAKE) --no-print-directory views-eco2 || views=1; \
-	  exit $$views ) > $(SIDE_LOG)_2.log 2>&1 & side=$$!; \
+	$(call watch,views of txe_eco2) $(MAKE) --no-print-directory views-eco2 > $(SIDE_LOG)_2.log 2>&1 & side=$$!; \
 	$(call watch,sign-off of txe) $(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(call side_wait,$$side,$(SIDE_LOG)_2.log,views of the grade and ECO 2); \
+	$(call side_wait,$$side,$(SIDE_LOG)_2.log,views of txe_eco2); \
 	\
 	$(call watch,own checks of txe) $(MAKE) --no-print-directory signoff-checks > $(SIDE_LOG)_3.log 2>&1 & side=$$!; \
 	$(call watch,sign-off of txe_166) $(MAKE) --no-print-directory signoff-166-run || status=1; \
