@@ -332,7 +332,7 @@ M16   Register table wording:         Low   Unlisted bits of INFO read 0.   Spec
       history in the Reset column,          History moved to the release    8
       INFO missing from the                 table.
       unlisted-bits sentence.
-M17   The specification describes     Med.  The specification and README    README, section 1.2
+M17   The specification describes     Med.  The specification and README    README, section 1.3
       release 1.3 while HEAD's RTL          say that release 1.3 is HEAD's
       is release 1.2's.                     sources with eco/eco2.patch,
                                             built by make.

@@ -493,6 +493,7 @@ Release  Base layers                 REVISION    ``INFO`` reads
 1.2      own                         0           0x00000007
 1.3      release 1.2's               1           0x00000017
 1.4      own (166.7 MHz grade)       0           0x00000007
+1.5      release 1.4's (166.7 MHz)   0           0x00000007
 =======  ==========================  ==========  ==============
 
 The distributor latches the core's current configuration at each
@@ -1116,7 +1117,9 @@ The 166.7 MHz grade, release 1.4 (section 20), has its own layout. The table
 gives its figures from the ``make signoff SIGNOFF_ARGS=--record`` run of a
 clean checkout of commit ``9a5673b``, in which the grade's own sign-off was
 run again on the same checkout (run record 14, section 8), with its own
-limits.
+limits. Release 1.5 (commit ``65b9cf5``) is the same layout signed off with
+the corrected testbench, and its recorded run wrote the same figures to
+``runs/signoff.csv`` (run record 15).
 
 ===================================  ===================  ===================================
 Quantity                             Limit                Release 1.4, commit 9a5673b
@@ -1142,7 +1145,8 @@ Cell power, idle and quarter rate    15%, 40%             4.1%, 32.2% of full lo
 
 The faster bin of the chip runs the video pipeline, with this block, at
 166.7 MHz. The speed grade is a second layout of the same RTL, testbench and
-vectors at a 6.000 ns core clock, built as level ``txe_166`` (release 1.4).
+vectors at a 6.000 ns core clock, built as level ``txe_166`` (release 1.4,
+signed off as release 1.5 with the testbench of run record 15).
 It is a drop-in replacement for the 150 MHz part. The die (2770.56 x
 1742.58 um, core 2750.40 x 1719.90 um from 10.08, 11.34 um), the pins and
 their order, the ten SRAMs and their places, full scan with its 17 chains and
@@ -1159,7 +1163,7 @@ Limit                               150 MHz part (``txe``)      Grade (``txe_166
 ==================================  ==========================  ==========================
 ``clk`` period, ``func``            6.667 ns                    6.000 ns
 Crossings and asynchronous inputs   6.667 ns at most            6.000 ns at most
-``scan_out`` budget, ``func``       5.0 ns                      0 ns (section 20.4)
+``scan_out`` budget, ``func``       5.0 ns                      0.1 ns (section 20.4)
 Block power, full load, typical     67.0 mW                     85.5 mW
 ==================================  ==========================  ==========================
 
@@ -1281,11 +1285,12 @@ observes it only while ``test_mode`` is 1, in shift at the 20 ns test clock,
 where the 5.0 ns shift budget holds. In ``func``, ``test_mode`` is 0, the
 chip's test pins carry their functional signals, and no register or pin of
 the chip observes ``scan_out``. Test access therefore needs no time outside
-the block in ``func``, and the grade's budget for ``scan_out`` there is 0 ns:
-the port stays timed, with setup and hold, as a register output that settles
-within one core period (5.8 ns after the uncertainty). The layout flow's mode,
-which times both test inputs free in one session at the core period so that
-shift paths get hold repair, uses the same 0 ns. The 150 MHz part keeps
+the block in ``func``, and the grade gives ``scan_out`` there the least
+output budget that sign-off takes, 0.1 ns (it rejects 0 ns): the port stays
+timed, with setup and hold, as a register output that settles within one
+core period (5.7 ns after the uncertainty). The layout flow's mode, which
+times both test inputs free in one session at the core period so that shift
+paths get hold repair, uses the same 0.1 ns. The 150 MHz part keeps
 5.0 ns on ``scan_out`` in both modes, which it meets (+0.363 ns at 6.667 ns),
 and a 5.0 ns budget at 6.000 ns would leave 0.8 ns for the last flop's
 clock-to-output and the wire to the south edge.

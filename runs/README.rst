@@ -50,6 +50,10 @@ Run  Lanes  Stage reached               Commit   WNS (ns)  TNS (ns)  Hold (ns)  
 31   7      detailed route, grade 1.4   85b2124  +0.367    0         +0.071     0         0    2,657,490
 32   7      make signoff, 1.2 and 1.3   9a5673b  +0.363    0         +0.114     0         0    2,660,939
 33   7      sign-off, grade 1.4         9a5673b  +0.524    0         +0.103     0         0    2,657,490
+34   7      make signoff, 1.2 and 1.3   65b9cf5  +0.363    0         +0.114     0         0    2,660,939
+35   7      sign-off, grade 1.5         65b9cf5  +0.524    0         +0.103     0         0    2,657,490
+36   7      release run, grade 1.5      65b9cf5  +0.524    0         +0.103     0         0    2,657,490
+37   7      release run, ECO 2          65b9cf5  +0.363    0         +0.114     0         0    2,660,939
 ===  =====  ==========================  =======  ========  ========  =========  ========  ===  ==========
 
 Notes on the table:
@@ -96,6 +100,9 @@ followed:
 * ``14_grade166.rst``: the speed grade at 166.7 MHz (level ``txe_166``), its
   plan and review, the tree and repair attempts, and release 1.4, with the
   ECO 2 guard faults and spacing check
+* ``15_release15.rst``: the testbench's ``clear`` run made independent of the
+  clock ratio, its bench faults and ratio runs, make signoff within the
+  machine's memory, and release 1.5 (the grade signed off)
 * ``signoff_excerpt.rst``: verdict lines of the signed-off run and the
   release run, and the slack of every check with the worst paths of the
   release run (section 3, written by ``make excerpt``)
