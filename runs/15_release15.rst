@@ -301,7 +301,8 @@ took 170 minutes with the sign-off runs side by side, and was killed.
 
 CI (``.ci/run`` with an empty home folder) on a clean clone of commit
 ``2c9d08a`` passed in 17 minutes, run beside the first step of the recorded
-run. It now includes the clear runs across ratios and the bench faults,
+run, and on a clean clone of the records' commit ``f7ed43a`` in 22 minutes,
+alone on the machine. It now includes the clear runs across ratios and the bench faults,
 which take about 5 seconds.
 
 7. What failed or went unchecked
