@@ -3,7 +3,16 @@
 // Text-block encoder top level
 // ----------------------------------------------------------------------------
 
+// The lane count is a parameter of the build: by default the block has seven
+// lanes and is the cell txe_top; with TXE_SIX_LANES defined it has six lanes,
+// the seventh lane is not built, and the cell is txe_6lane_top, so that both
+// parts can stand in one library (specification, section 21). Every other
+// unit takes the count as its LANES parameter.
+`ifdef TXE_SIX_LANES
+module txe_6lane_top (
+`else
 module txe_top (
+`endif
     input  logic        clk,
     input  logic        rst_n,
     input  logic        axil_clk,
@@ -50,7 +59,11 @@ module txe_top (
     output logic [16:0] scan_out
 );
 
+`ifdef TXE_SIX_LANES
+    localparam int LANES = 6;
+`else
     localparam int LANES = 7;
+`endif
 
     // Scan chains are stitched in the layout flow
     assign scan_out = 17'd0;
@@ -394,6 +407,7 @@ module txe_top (
         .wr_data     (wr_data[287:240])
     );
 
+`ifndef TXE_SIX_LANES
     txe_lane u_lane_6 (
         .clk         (clk),
         .rst_n       (core_rst_n),
@@ -424,6 +438,7 @@ module txe_top (
         .wr_word     (wr_word[34:30]),
         .wr_data     (wr_data[335:288])
     );
+`endif
 
     // ------------------------------------------------------------------------
     // Staging and DCT link
