@@ -5,7 +5,10 @@
 
 set out_dir   [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
-set top       txe_top
+# The cell and the build's defines: txe_top by default; the six-lane
+# derivative is txe_6lane_top with TXE_SIX_LANES defined.
+set top       [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "txe_top"}]
+set defines   [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 set sdc_file  constraints/txe.sdc
 
 set threads 8
@@ -74,6 +77,9 @@ set_design_rules -same_polarity
 # Inferred clock gates use the gate with a test enable
 set_clock_gating -cells sg13g2_slgcp_1
 
+foreach define $defines {
+    read_rtl -define $define
+}
 read_rtl -top $top $rtl_files
 link_design $top
 

@@ -25,8 +25,9 @@ PNR_CONGESTION_MESSAGE = GRT-9010
 # The router's warning that lists the nets it holds as they are, left out of excerpts
 PNR_HELD_NETS_MESSAGE = DRT-9828
 
-# Synthesis run: output folder, sources
-synth_command = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl $(1) $(2)
+# Synthesis run: output folder, sources. The cell and defines come from
+# TOP_CELL and SYNTH_DEFINES.
+synth_command = $(if $(filter-out txe_top,$(TOP_CELL)),SYNTH_TOP=$(TOP_CELL) )$(if $(SYNTH_DEFINES),SYNTH_DEFINES='$(SYNTH_DEFINES)' )SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl $(1) $(2)
 
 # Simulation runs: file list, top, seed
 sim_rtl   = $(SIM) -f $(1) --top $(2) --seed $(3)
@@ -45,6 +46,10 @@ RTL_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('de
 SDC_FILES   = constraints/txe.sdc
 
 BUILD_DIR   = build/txe
+
+# The cell and the defines of the build: the six-lane derivative sets them
+TOP_CELL      ?= txe_top
+SYNTH_DEFINES ?=
 SYNTH_NET   = $(BUILD_DIR)/synth.v
 SYNTH_LOG   = $(BUILD_DIR)/synth.log
 
@@ -90,11 +95,11 @@ EQUIV_RTL    ?= $(RTL_FILES)
 define equiv_run
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	$(SYNTH) ref --top txe_top --lib $(CELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) $(3) \
+	$(SYNTH) ref --top $(TOP_CELL) $(addprefix -D ,$(SYNTH_DEFINES)) --lib $(CELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) $(3) \
 	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(EQUIV_RTL)
 	@grep -h '^warning .*can pass the end' $(1)/in/findings.txt || true
 	cp -r $(EQUIV_STAGES) $(1)/in/stages
-	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|^threads: .*|threads: $(EQUIV_THREADS)|' \
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|^threads: .*|threads: $(EQUIV_THREADS)|' -e "s|'txe_top'|'$(TOP_CELL)'|" \
 	    tools/eqcheck/job.yaml > $(1)/job.yaml
 endef
 
@@ -108,7 +113,7 @@ equiv-synth: $(SYNTH_NET)
 # it is taken off the reference and off a copy of the netlist.
 equiv-layout: $(LAYOUT_NET)
 	$(call equiv_run,$(EQUIV_ROOT)/equiv_layout,$(LAYOUT_NET),--remove-port scan_out)
-	python3 tools/eqcheck/drop_port.py $(LAYOUT_NET) txe_top scan_out \
+	python3 tools/eqcheck/drop_port.py $(LAYOUT_NET) $(TOP_CELL) scan_out \
 	    $(EQUIV_ROOT)/equiv_layout/in/netlist.v
 	cd $(EQUIV_ROOT)/equiv_layout && $(EQUIV) --config job.yaml
 
