@@ -18,11 +18,19 @@ SHA       ?= sha256sum
 TXE_GRADE ?= 150
 export TXE_GRADE
 
+# Part: empty for the seven-lane parts, 6lane for the six-lane derivative,
+# whose settings in flow/config_6lane.tcl go over flow/config.tcl. The cell
+# name reaches the flow as TXE_TOP.
+TXE_PART ?=
+export TXE_PART
+export TXE_TOP = $(TOP_CELL)
+
 FLOW_DIR     = flow
 LAYOUT_HOOKS ?= tools/hooks
 FLOW_SETUP   = $(FLOW_DIR)/config.tcl $(FLOW_DIR)/common.tcl $(SDC_FILES) \
                $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl)) \
-               $(if $(filter-out 150,$(TXE_GRADE)),$(FLOW_DIR)/config_$(TXE_GRADE).tcl)
+               $(if $(filter-out 150,$(TXE_GRADE)),$(FLOW_DIR)/config_$(TXE_GRADE).tcl) \
+               $(if $(TXE_PART),$(FLOW_DIR)/config_$(TXE_PART).tcl)
 LAYOUT_ENV   = TXE_BUILD=$(BUILD_DIR) TXE_NETLIST=$(SYNTH_NET) TXE_SDC=$(SDC_FILES) \
                TXE_HOOKS=$(LAYOUT_HOOKS) SIGNOFF_MODE=flow
 
@@ -127,7 +135,7 @@ gds: $(BUILD_DIR)/final.gds
 # Checks and pictures
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD_DIR)/place.def $(BUILD_DIR)/2_scan_swap.def $(BUILD_DIR)/final.def
-	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/config.tcl \
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/config.tcl$(if $(TXE_PART), --settings $(FLOW_DIR)/config_$(TXE_PART).tcl)$(if $(FLOORPLAN_OPTIONS), $(FLOORPLAN_OPTIONS)) \
 	    --start $(BUILD_DIR)/2_scan_swap.def --routed $(BUILD_DIR)/final.def $(BUILD_DIR)/place.def
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place_picture.inputs
@@ -150,8 +158,10 @@ picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png
 # Layout pictures of the README, copied from both routed layouts
 figures: $(BUILD_DIR)/final.png
 	$(MAKE) --no-print-directory picture-166
+	$(MAKE) --no-print-directory picture-6lane
 	cp $(BUILD_DIR)/final.png doc/figures/txe_routed.png
 	cp build/txe_166/final.png doc/figures/txe_166_routed.png
+	cp build/txe_6lane/final.png doc/figures/txe_6lane_routed.png
 
 # ----------------------------------------------------------------------------
 # Vectors, model tests and protocol models
@@ -183,6 +193,8 @@ include scripts/eco2.mk
 include scripts/eco2_faults.mk
 include scripts/grade166.mk
 include scripts/bench.mk
+include scripts/bench6.mk
+include scripts/lane6.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -227,7 +239,7 @@ signoff-checks: layout gds
 # Release runs of the levels that are signed off, after make signoff has
 # written their figures. Each takes a folder of its own, since a run empties
 # its folder.
-RELEASE_LEVELS = txe_166 txe_eco2
+RELEASE_LEVELS = txe_166 txe_eco2 txe_6lane
 RELEASE_DIR    = build/release
 
 release-runs:
@@ -240,12 +252,13 @@ release-runs:
 	done; \
 	exit $$status
 
-# A full sign-off run peaks at about 28 GB, so only one runs at a time, and
-# the other levels' layouts, views and own checks run beside it (run record
-# 15). Two steps that both reach the 150 MHz part's stage stamps (its views,
-# ECO 2's layout, its own checks) never run at once, since each make rewrites
-# them. Every step's peak goes to MEMORY_LOG. A step that fails, is killed or
-# times out fails the target, and every later step still runs.
+# A full sign-off run peaks at about 28 to 33 GB, so only one runs at a
+# time, and the other levels' layouts, views and own checks run beside it
+# (run records 15 and 16). Two steps that both reach the 150 MHz part's stage
+# stamps (its views, ECO 2's layout, its own checks) never run at once, since
+# each make rewrites them. Every step's peak goes to MEMORY_LOG. A step that
+# fails, is killed or times out fails the target, and every later step still
+# runs.
 MEMORY_LOG = build/signoff_memory.log
 watch      = $(PYTHON) scripts/mem_watch.py --label '$(1)' --log $(MEMORY_LOG) --
 SIDE_LOG   = build/signoff_side
@@ -267,9 +280,13 @@ signoff: layout gds
 	$(call watch,layout of txe_eco2) $(MAKE) --no-print-directory eco2-layout eco2-gds eco2-src eco2-synth || status=1; \
 	$(call side_wait,$$side,$(SIDE_LOG)_1.log,layout and views of txe_166); \
 	\
-	$(call watch,views of txe_eco2) $(MAKE) --no-print-directory views-eco2 > $(SIDE_LOG)_2.log 2>&1 & side=$$!; \
+	( side=0; \
+	  $(call watch,views of txe_eco2) $(MAKE) --no-print-directory views-eco2 || side=1; \
+	  $(call watch,layout of txe_6lane) $(MAKE) --no-print-directory gds-6lane || side=1; \
+	  $(call watch,views of txe_6lane) $(MAKE) --no-print-directory views-6lane || side=1; \
+	  exit $$side ) > $(SIDE_LOG)_2.log 2>&1 & side=$$!; \
 	$(call watch,sign-off of txe) $(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(call side_wait,$$side,$(SIDE_LOG)_2.log,views of txe_eco2); \
+	$(call side_wait,$$side,$(SIDE_LOG)_2.log,views of txe_eco2 and layout and views of txe_6lane); \
 	\
 	$(call watch,own checks of txe) $(MAKE) --no-print-directory signoff-checks > $(SIDE_LOG)_3.log 2>&1 & side=$$!; \
 	$(call watch,sign-off of txe_166) $(MAKE) --no-print-directory signoff-166-run || status=1; \
@@ -280,8 +297,12 @@ signoff: layout gds
 	$(call side_wait,$$side,$(SIDE_LOG)_4.log,own checks of txe_166); \
 	\
 	$(call watch,own checks of txe_eco2) $(MAKE) --no-print-directory signoff-eco2-checks > $(SIDE_LOG)_5.log 2>&1 & side=$$!; \
-	$(MAKE) --no-print-directory release-runs || status=1; \
+	$(call watch,sign-off of txe_6lane) $(MAKE) --no-print-directory signoff-6lane-run || status=1; \
 	$(call side_wait,$$side,$(SIDE_LOG)_5.log,own checks of txe_eco2); \
+	\
+	$(call watch,own checks of txe_6lane) $(MAKE) --no-print-directory signoff-6lane-checks > $(SIDE_LOG)_6.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory release-runs || status=1; \
+	$(call side_wait,$$side,$(SIDE_LOG)_6.log,own checks of txe_6lane); \
 	\
 	cat $(MEMORY_LOG); \
 	exit $$status
@@ -302,19 +323,24 @@ ci-early: $(BUILD_DIR)/place.def
 ci-gate: layout
 	$(PYTHON) scripts/flow_gate.py $(BUILD_DIR)/final_timing.rpt
 
-ci-150: test-model bench-ratios bench-faults ci-signoff layout ci-gate check-floorplan ci-early equiv-layout ci-eco2 eco2-layout eco2-compare equiv-eco2
-	@echo "CI: model tests, clear runs at three clock ratios and two phases, bench faults, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed, and for ECO 2 sign-off lock/design/bench, the metal-only ECO on this routed database, its comparison with it and its equivalence"
+ci-150: test-model bench-ratios bench-faults bench-6lane bench-copy-fault check-pin-order-fault ci-signoff layout ci-gate check-floorplan ci-early equiv-layout ci-eco2 eco2-layout eco2-compare equiv-eco2
+	@echo "CI: model tests, clear runs at three clock ratios and two phases, bench faults, the six-lane runs and the bench copy's faults, sign-off lock/design/bench/coverage/mutants, layout to detailed route, flow gate, floorplan check, early sign-off and equivalence passed, and for ECO 2 sign-off lock/design/bench, the metal-only ECO on this routed database, its comparison with it and its equivalence"
 
-# The speed grade's flow runs beside the 150 MHz part's, each at its own
-# pinned thread count, so that both layouts are those that make signoff builds.
-# The grade's early sign-off reads the 150 MHz part's routed DEF for its
-# footprint, so it runs once that flow has ended.
+# The speed grade's and the six-lane derivative's flows run one after the
+# other beside the 150 MHz part's, each at its own pinned thread count, so
+# that every layout is the one that make signoff builds. The grade's early
+# sign-off reads the 150 MHz part's routed DEF for its footprint, so it runs
+# once that flow has ended.
 ci:
 	@mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory ci-166-flow > $(CI_DIR)/ci_166.log 2>&1 & grade=$$!; \
+	( side=0; \
+	  $(MAKE) --no-print-directory ci-166-flow > $(CI_DIR)/ci_166.log 2>&1 || side=1; \
+	  $(MAKE) --no-print-directory ci-6lane > $(CI_DIR)/ci_6lane.log 2>&1 || side=1; \
+	  exit $$side ) & others=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory ci-150 || status=1; \
-	wait $$grade || { status=1; echo "CI: the speed grade's flow failed"; }; \
+	wait $$others || { status=1; echo "CI: the speed grade's or the derivative's flow failed"; }; \
 	tail -40 $(CI_DIR)/ci_166.log; \
+	tail -40 $(CI_DIR)/ci_6lane.log; \
 	$(MAKE) --no-print-directory ci-early-166 || status=1; \
 	exit $$status

@@ -10,6 +10,11 @@ if {[info exists ::env(TXE_GRADE)] && $::env(TXE_GRADE) ni {"" 150}} {
     source [file join [file dirname [info script]] config_$::env(TXE_GRADE).tcl]
 }
 
+# Settings of the six-lane derivative over the seven-lane part's
+if {[info exists ::env(TXE_PART)] && $::env(TXE_PART) ne ""} {
+    source [file join [file dirname [info script]] config_$::env(TXE_PART).tcl]
+}
+
 # Trial settings over the committed ones
 if {[info exists ::env(TXE_FLOW_OVERRIDES)]} {
     source $::env(TXE_FLOW_OVERRIDES)

@@ -6,7 +6,7 @@
 # ----------------------------------------------------------------------------
 # Paths and libraries
 # ----------------------------------------------------------------------------
-set design_top   txe_top
+set design_top   [expr {[info exists ::env(TXE_TOP)] && $::env(TXE_TOP) ne "" ? $::env(TXE_TOP) : "txe_top"}]
 set build_dir    [expr {[info exists ::env(TXE_BUILD)] ? $::env(TXE_BUILD) : "build/txe"}]
 set netlist_file [expr {[info exists ::env(TXE_NETLIST)] ? $::env(TXE_NETLIST) : "$build_dir/synth.v"}]
 set sdc_file     [expr {[info exists ::env(TXE_SDC)] ? $::env(TXE_SDC) : "constraints/txe.sdc"}]
@@ -75,8 +75,10 @@ set pin_layers_hor     {Metal3 Metal5}
 set pin_layers_ver     {Metal2 Metal4}
 set clock_pin_layer    Metal4
 set clock_pin_size     {0.2 0.72}
-# Pins frozen at release 1.1: the shapes of its LEF abstract
+# Pins frozen at release 1.1: the shapes of its LEF abstract. A part of
+# another outline takes its pin order from pin_order_lef instead.
 set released_lef       views/eco1/txe_top.lef
+set pin_order_lef      ""
 
 # Tracks on the cell grid (0.48 by 0.42) on both axes of Metal1 to Metal5, since the LEF pitches miss it.
 set track_pitch_x      0.48

@@ -282,33 +282,100 @@ place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 
 # Pins of the released abstract
 # ----------------------------------------------------------------------------
-# The pins, their shapes and their layers are frozen at release 1.1. Each signal
-# pin takes its shape from that release's LEF abstract, over the placement above,
-# which stays only as the fallback for a port that the abstract lacks.
-set released 0
-set pin_name ""
-set pin_layer ""
-set pin_signal 0
-set channel [open $released_lef]
-while {[gets $channel line] >= 0} {
-    set words [string map {; ""} [string trim $line]]
-    switch -- [lindex $words 0] {
-        PIN   { set pin_name [lindex $words 1]; set pin_layer ""; set pin_signal 1 }
-        USE   { set pin_signal [expr {[lindex $words 1] eq "SIGNAL"}] }
-        LAYER { set pin_layer [lindex $words 1] }
-        RECT {
-            if {$pin_name ne "" && $pin_signal && $pin_layer ne ""} {
-                lassign [lrange $words 1 4] x1 y1 x2 y2
-                place_pin -pin_name $pin_name -layer $pin_layer \
-                    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-                    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
-                incr released
-                set pin_name ""
+proc read_lef_pins {path} {
+    set pins {}
+    set pin_name ""
+    set pin_layer ""
+    set pin_signal 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        set words [string map {; ""} [string trim $line]]
+        switch -- [lindex $words 0] {
+            SIZE  { set size [list [lindex $words 1] [lindex $words 3]] }
+            PIN   { set pin_name [lindex $words 1]; set pin_layer ""; set pin_signal 1 }
+            USE   { set pin_signal [expr {[lindex $words 1] eq "SIGNAL"}] }
+            LAYER { set pin_layer [lindex $words 1] }
+            RECT {
+                if {$pin_name ne "" && $pin_signal && $pin_layer ne ""} {
+                    lappend pins [list $pin_name $pin_layer {*}[lrange $words 1 4]]
+                    set pin_name ""
+                }
             }
         }
     }
+    close $channel
+    return [list $size $pins]
 }
-close $channel
+
+set released 0
+if {$released_lef ne ""} {
+    # The pins, their shapes and their layers are frozen at release 1.1. Each
+    # signal pin takes its shape from that release's LEF abstract, over the
+    # placement above, which stays only as the fallback for a port that the
+    # abstract lacks.
+    lassign [read_lef_pins $released_lef] - pins
+    foreach pin $pins {
+        lassign $pin pin_name pin_layer x1 y1 x2 y2
+        place_pin -pin_name $pin_name -layer $pin_layer \
+            -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+        incr released
+    }
+} elseif {$pin_order_lef ne ""} {
+    # A part of its own outline keeps the other part's pins, layers, shapes,
+    # edges and order. Each edge's group moves as a whole, on the track grid,
+    # to the centre that the rules above give it here; the clock pin stays
+    # where the strap gap puts it.
+    lassign [read_lef_pins $pin_order_lef] size pins
+    lassign $size old_width old_height
+    set centre [dict create \
+        north $north_x south $south_x west $middle east [expr {($channel_lly + $channel_ury) / 2.0}]]
+    set groups [dict create]
+    foreach pin $pins {
+        lassign $pin pin_name pin_layer x1 y1 x2 y2
+        if {$pin_name eq "clk"} {
+            continue
+        }
+        if {$y2 > $old_height - 0.01} {
+            set edge north
+        } elseif {$y1 < 0.01} {
+            set edge south
+        } elseif {$x1 < 0.01} {
+            set edge west
+        } elseif {$x2 > $old_width - 0.01} {
+            set edge east
+        } else {
+            error "floorplan: pin $pin_name of $pin_order_lef is on no edge"
+        }
+        dict lappend groups $edge $pin
+    }
+    dict for {edge members} $groups {
+        set along {}
+        foreach pin $members {
+            lassign $pin - - x1 y1 x2 y2
+            lappend along [expr {$edge in {north south} ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
+        }
+        set along [lsort -real $along]
+        set old_centre [expr {([lindex $along 0] + [lindex $along end]) / 2.0}]
+        set pitch [expr {$edge in {north south} ? $track_pitch_x : $track_pitch_y}]
+        set shift [expr {$pitch * round(([dict get $centre $edge] - $old_centre) / $pitch)}]
+        foreach pin $members {
+            lassign $pin pin_name pin_layer x1 y1 x2 y2
+            set x [expr {($x1 + $x2) / 2.0}]
+            set y [expr {($y1 + $y2) / 2.0}]
+            switch $edge {
+                north { set x [expr {$x + $shift}]; set y [expr {$die_ury - ($old_height - $y)}] }
+                south { set x [expr {$x + $shift}] }
+                west  { set y [expr {$y + $shift}] }
+                east  { set y [expr {$y + $shift}]; set x [expr {$die_urx - ($old_width - $x)}] }
+            }
+            place_pin -pin_name $pin_name -layer $pin_layer -location [list $x $y] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+            incr released
+        }
+        puts [format "FLOORPLAN %-5s pins %4d moved %9.2f um" $edge [llength $members] $shift]
+    }
+}
 puts [format "FLOORPLAN released_pins    %10d" $released]
 
 # ----------------------------------------------------------------------------

@@ -65,7 +65,7 @@ proc port_timing {condition} {
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 report_worst_slack -max -digits 4
-write_timing_model -library_name txe_top_$corner -cell_name txe_top $::env(TXE_VIEWS_OUT).raw
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $::env(TXE_VIEWS_OUT).raw
 set lines [port_timing nominal]
 
 foreach line $derate_lines {

@@ -14,7 +14,7 @@ file mkdir $out_dir
 # Every routing layer that the block uses is covered by one obstruction, so
 # the chip routes over it on TopMetal2 only. The supply pins are the
 # TopMetal1 straps.
-write_abstract_lef -bloat_occupied_layers $out_dir/txe_top.lef
+write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
 
 # Netlists
 # Fill, tap and decoupling cells have no logic and are left out.
@@ -29,6 +29,6 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { $inst 
     }
 }
 puts "VIEWS physical cells left out: [lsort $physical]"
-write_verilog -remove_cells $physical $out_dir/txe_top.v
-write_verilog -include_pwr_gnd -remove_cells $physical $out_dir/txe_top.pg.v
+write_verilog -remove_cells $physical $out_dir/$design_top.v
+write_verilog -include_pwr_gnd -remove_cells $physical $out_dir/$design_top.pg.v
 puts "VIEWS abstract and netlists in $out_dir"

@@ -65,6 +65,14 @@ def read_settings(path):
     return settings
 
 
+def read_overlaid_settings(paths):
+    # Later files go over earlier ones, as the flow sources them
+    settings = {}
+    for path in paths:
+        settings.update(read_settings(path))
+    return settings
+
+
 def read_sizes(paths):
     sizes = {}
     for path in paths:
@@ -185,18 +193,18 @@ def area_of(design, sizes):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_settings(report, settings):
+def check_settings(report, settings, frozen_die, frozen_core, lanes):
     expected = {
-        "core_llx": f"{FROZEN_CORE[0]:.2f}",
-        "core_lly": f"{FROZEN_CORE[1]:.2f}",
-        "core_width": f"{FROZEN_CORE[2] - FROZEN_CORE[0]:.2f}",
-        "core_height": f"{FROZEN_CORE[3] - FROZEN_CORE[1]:.2f}",
-        "die_width": f"{FROZEN_DIE[2]:.2f}",
-        "die_height": f"{FROZEN_DIE[3]:.2f}",
+        "core_llx": f"{frozen_core[0]:.2f}",
+        "core_lly": f"{frozen_core[1]:.2f}",
+        "core_width": f"{frozen_core[2] - frozen_core[0]:.2f}",
+        "core_height": f"{frozen_core[3] - frozen_core[1]:.2f}",
+        "die_width": f"{frozen_die[2]:.2f}",
+        "die_height": f"{frozen_die[3]:.2f}",
         "signal_layers": "Metal2-Metal5",
         "scan_chains_core": "16",
         "scan_chains_axil": "1",
-        "lane_count": "7",
+        "lane_count": str(lanes),
     }
     for key, value in expected.items():
         report.check(settings.get(key) == value, f"setting {key}", f"{settings.get(key)} (want {value})")
@@ -206,7 +214,7 @@ def check_settings(report, settings):
     report.check(clock_top in ("Metal5", "TopMetal1"), "setting clock_layers", settings.get("clock_layers"))
 
 
-def check_outline(report, design, sizes, start, settings):
+def check_outline(report, design, sizes, start, settings, frozen_die, frozen_core):
     llx, lly, urx, ury = core_box(design, float(settings["row_height"]))
     width, height = urx - llx, ury - lly
     aspect = width / height
@@ -214,7 +222,7 @@ def check_outline(report, design, sizes, start, settings):
     die = design["die"]
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / design["dbu"] ** 2
     die_um = [value / design["dbu"] for value in die]
-    for label, found, frozen in (("frozen die", die_um, FROZEN_DIE), ("frozen core", (llx, lly, urx, ury), FROZEN_CORE)):
+    for label, found, frozen in (("frozen die", die_um, frozen_die), ("frozen core", (llx, lly, urx, ury), frozen_core)):
         report.check(all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(found, frozen)), label,
                      f"{' '.join(f'{value:.2f}' for value in found)} (want {' '.join(f'{value:.2f}' for value in frozen)})")
     report.check(die_area < DIE_LIMIT_UM2, "die area", f"{die_area / 1e6:.3f} mm2 (limit 7)")
@@ -573,18 +581,25 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan targets.")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--start", help="DEF of the database that placement starts from")
-    parser.add_argument("--settings", default="flow/config.tcl", help="flow settings")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings, repeated for a file that goes over the ones before it "
+                             "(default flow/config.tcl)")
     parser.add_argument("--routed", help="routed DEF, for the clock trunk")
+    parser.add_argument("--lanes", type=int, default=7, help="lanes of the part")
+    parser.add_argument("--frozen-die", type=float, nargs=4, default=FROZEN_DIE, metavar=("LLX", "LLY", "URX", "URY"),
+                        help="die of the part's frozen outline, um")
+    parser.add_argument("--frozen-core", type=float, nargs=4, default=FROZEN_CORE,
+                        metavar=("LLX", "LLY", "URX", "URY"), help="core of the part's frozen outline, um")
     arguments = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(arguments.settings)
+        settings = read_overlaid_settings(arguments.settings or ["flow/config.tcl"])
         sizes = read_sizes(LEFS)
         design = read_def(arguments.def_file)
         start = read_def(arguments.start) if arguments.start else None
-        check_settings(report, settings)
-        core = check_outline(report, design, sizes, start, settings)
+        check_settings(report, settings, arguments.frozen_die, arguments.frozen_core, arguments.lanes)
+        core = check_outline(report, design, sizes, start, settings, arguments.frozen_die, arguments.frozen_core)
         check_macros(report, design, sizes, core, settings)
         check_pins(report, design, settings)
         check_scan(report, design, settings)

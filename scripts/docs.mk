@@ -14,7 +14,7 @@ DOC_LAYOUT_DIR  ?= build/txe
 DOC_VIEWS_DIR   ?= build/views
 
 # The pin tables read the LEF once the views are built, and the routed DEF before.
-DOC_LEF         ?= $(wildcard $(DOC_VIEWS_DIR)/txe_top.lef)
+DOC_LEF         ?= $(wildcard $(DOC_VIEWS_DIR)/$(TOP_CELL).lef)
 DOC_ABSTRACT     = $(if $(DOC_LEF),--lef $(DOC_LEF))
 
 # --draft writes the integration tables although hand-off views are missing.

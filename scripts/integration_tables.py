@@ -509,7 +509,7 @@ def main():
     parser.add_argument("--lef", help="abstract of the block; the routed DEF is read when none is given")
     parser.add_argument("--def", dest="def_file", default="build/txe/final.def",
                         help="routed DEF, read for the pins when no LEF is given and checked against the report")
-    parser.add_argument("--macro", default="txe_top")
+    parser.add_argument("--macro", default=os.environ.get("TXE_TOP") or "txe_top", help="cell of the abstract")
     parser.add_argument("--report", default="build/signoff/txe/report.json")
     parser.add_argument("--checks", default="build/txe/checks")
     parser.add_argument("--stitch-log", default="build/txe/5_scan_stitch.log")

@@ -8,14 +8,20 @@ OPENROAD        ?= openroad
 
 CHECKS_DIR      ?= $(BUILD_DIR)/checks
 CHECK_SYNTH_NET ?= $(SYNTH_NET)
-XCHECK_FILES    ?= tests/xcheck/files.f
+XCHECK_FILES    ?= tests/xcheck/files$(if $(TXE_PART),_$(TXE_PART)).f
 XCHECK_RTL      ?= $(RTL_FILES)
+SCAN_FILES      ?= tests/scan/files$(if $(TXE_PART),_$(TXE_PART)).f
 CHECK_SPEF_DIR  ?= build/signoff/txe/parasitics
 FINAL_DEF       ?= $(BUILD_DIR)/final.def
 FINAL_NET       ?= $(BUILD_DIR)/final.v
 FINAL_GDS       ?= $(BUILD_DIR)/final.gds
 LATENCY_CORNERS  = slow typ fast
 OWN_CHECKS       = check-clock-gating check-xcheck check-scan check-topmetal2 check-clock-latency check-spares
+
+# Cell name and settings of a part other than txe_top. The defaults add
+# nothing, so the seven-lane levels keep their command lines.
+check_top_option = $(if $(filter-out txe_top,$(TOP_CELL)), --top $(TOP_CELL))
+check_settings   = --settings $(FLOW_DIR)/config.tcl$(if $(TXE_PART), --settings $(FLOW_DIR)/config_$(TXE_PART).tcl)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -37,7 +43,7 @@ check-clock-gating: $(CHECK_SYNTH_NET) $(FINAL_NET)
 	@status=0; \
 	for netlist in $^; do \
 	    log=$(CHECKS_DIR)/clock_gating_$$(basename $$netlist .v).log; \
-	    $(PYTHON) scripts/checks/clock_gating.py $$netlist > $$log 2>&1 || status=1; \
+	    $(PYTHON) scripts/checks/clock_gating.py $$netlist$(check_top_option) > $$log 2>&1 || status=1; \
 	    echo "$$netlist: $$(tail -1 $$log)"; \
 	done; \
 	exit $$status
@@ -52,17 +58,17 @@ check-xcheck: $(XCHECK_RTL) $(XCHECK_FILES) tests/xcheck/txe_xcheck_tb.sv
 	$(PYTHON) scripts/checks/xcheck.py --log $(CHECKS_DIR)/xcheck.log -- \
 	    $(call sim_rtl,$(XCHECK_FILES),txe_xcheck_tb,1)
 
-check-scan: $(FINAL_NET) tests/scan/files.f tests/scan/txe_scan_tb.sv
+check-scan: $(FINAL_NET) $(SCAN_FILES) tests/scan/txe_scan_tb.sv
 	@mkdir -p $(CHECKS_DIR)
 	@test -n '$(value sim_gates)' || { echo "FAIL  scan shift: no sim_gates command in tools.mk"; exit 2; }
-	$(PYTHON) scripts/checks/scan_shift.py --netlist $(FINAL_NET) --log $(CHECKS_DIR)/scan_shift.log -- \
-	    $(call sim_gates,tests/scan/files.f,txe_scan_tb,1)
+	$(PYTHON) scripts/checks/scan_shift.py --netlist $(FINAL_NET)$(check_top_option) --log $(CHECKS_DIR)/scan_shift.log -- \
+	    $(call sim_gates,$(SCAN_FILES),txe_scan_tb,1)
 
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 check-topmetal2: $(FINAL_GDS)
-	$(PYTHON) scripts/checks/topmetal2.py $(FINAL_GDS)
+	$(PYTHON) scripts/checks/topmetal2.py $(FINAL_GDS)$(check_top_option)
 
 # One session for each corner, since a session with several corners mixes
 # their clock latencies.
@@ -132,14 +138,19 @@ check-power-ratio-fault: $(POWER_FAULT_FULL) $(POWER_FAULT_DIR)/idle.json $(POWE
 # ----------------------------------------------------------------------------
 # Outline, pin names and their order, each pin's direction, use and shapes,
 # with the supply straps reported apart. Antenna figures may change.
-LEF_NEW     ?= build/views/txe_top.lef
+LEF_NEW     ?= build/views/$(TOP_CELL).lef
 LEF_RELEASE ?= views/eco1/txe_top.lef
 LEF_FAULT    = $(CHECKS_DIR)/lef_fault
+
+# The released abstract's macro, where the new one has another name
+LEF_RELEASE_MACRO ?= txe_top
+lef_new_macro      = $(if $(filter-out txe_top,$(TOP_CELL)), --macro $(TOP_CELL))
+lef_release_macro  = $(if $(filter-out $(TOP_CELL),$(LEF_RELEASE_MACRO)), --release-macro $(LEF_RELEASE_MACRO))
 
 .PHONY: check-lef-release check-lef-release-fault
 
 check-lef-release: $(LEF_NEW) $(LEF_RELEASE)
-	$(PYTHON) scripts/checks/lef_compare.py $(LEF_NEW) $(LEF_RELEASE)
+	$(PYTHON) scripts/checks/lef_compare.py $(LEF_NEW) $(LEF_RELEASE)$(lef_new_macro)$(lef_release_macro)
 
 # The check must fail on four changed copies of the released abstract: one
 # signal pin moved, two pins swapped in the file, the outline wider and one
@@ -196,7 +207,7 @@ $(SPARE_FLAGS): $(FINAL_ODB) scripts/checks/spares_flags.tcl
 SPARE_PLAN ?=
 
 check-spares: $(FINAL_DEF) $(SPARE_FLAGS)
-	@$(PYTHON) scripts/checks/spares.py $(FINAL_DEF) --settings $(FLOW_DIR)/config.tcl --flags $(SPARE_FLAGS) \
+	@$(PYTHON) scripts/checks/spares.py $(FINAL_DEF) $(check_settings) --flags $(SPARE_FLAGS) \
 	    $(if $(SPARE_PLAN),--used $(SPARE_PLAN)) \
 	    > $(CHECKS_DIR)/spares.rpt 2>&1; status=$$?; cat $(CHECKS_DIR)/spares.rpt; exit $$status
 
@@ -211,7 +222,7 @@ check-spares-fault: $(FINAL_DEF) $(SPARE_FLAGS)
 
 # Arguments: expected line, name of the changed copy
 define spare_failure
-	@$(PYTHON) scripts/checks/spares.py $(SPARE_FAULT)/$(2).def --settings $(FLOW_DIR)/config.tcl \
+	@$(PYTHON) scripts/checks/spares.py $(SPARE_FAULT)/$(2).def $(check_settings) \
 	    --flags $(SPARE_FLAGS) > $(SPARE_FAULT)/$(2).rpt 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)  |not tied|missing' $(SPARE_FAULT)/$(2).rpt; \
 	if [ $$status -ne 1 ]; then echo "check-spares-fault: $(2) ended with status $$status, not 1"; exit 1; fi; \

@@ -137,28 +137,40 @@ def compare_pins(new, old, names, label):
     return faults
 
 
+def own_name(foreign, macro):
+    words = foreign.split()
+    return ["(macro)"] + words[1:] if words[:1] == [macro] else words
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("new", help="abstract of the new layout")
     parser.add_argument("release", help="abstract of the released layout")
     parser.add_argument("--macro", default="txe_top")
+    parser.add_argument("--release-macro", help="macro of the released abstract, by default --macro")
     parser.add_argument("--show", type=int, default=20, help="faults listed for each class")
     args = parser.parse_args()
+    release_macro = args.release_macro or args.macro
 
     try:
         new = read_abstract(args.new, args.macro)
-        old = read_abstract(args.release, args.macro)
+        old = read_abstract(args.release, release_macro)
     except (ValueError, ArithmeticError) as error:
         print(f"FAIL  LEF: {error}")
         return 2
-    print(f"LEF {args.new} against {args.release}, macro {args.macro}")
+    print(f"LEF {args.new} against {args.release}, macro {args.macro}"
+          + (f", released as {release_macro}" if release_macro != args.macro else ""))
 
-    # Outline. A missing ORIGIN is 0 0.
+    # Outline. A missing ORIGIN is 0 0. FOREIGN names the macro itself, which
+    # may differ from the release's.
     outline = []
     for field, default in (("class", None), ("foreign", None), ("size", None), ("origin", (0, 0))):
         ours = new[field] if new[field] is not None else default
         theirs = old[field] if old[field] is not None else default
-        if ours != theirs:
+        same = ours == theirs
+        if field == "foreign" and ours is not None and theirs is not None:
+            same = own_name(ours, args.macro) == own_name(theirs, release_macro)
+        if not same:
             outline.append(f"{field.upper()} {value_text(ours)}, release {value_text(theirs)}")
     size = " x ".join(str(value) for value in new["size"])
     print(f"{'FAIL' if outline else 'PASS'}  LEF outline       SIZE {size} um, ORIGIN "

@@ -38,8 +38,8 @@ def main():
     parser.add_argument("--idle", required=True)
     parser.add_argument("--quarter", required=True)
     parser.add_argument("--ceiling", type=float, default=CEILING_MW, help="mW, full-load power")
-    parser.add_argument("--ceiling-of", choices=["cells", "block"], default="cells",
-                        help="the ceiling holds the cell power or the whole block's, SRAMs included")
+    parser.add_argument("--ceiling-of", choices=["cells", "block", "none"], default="cells",
+                        help="the ceiling holds the cell power or the whole block's, SRAMs included, or nothing")
     args = parser.parse_args()
 
     try:
@@ -57,6 +57,10 @@ def main():
         print(f"{'FAIL' if failed else 'PASS'}  full     cell power {full:8.3f} mW  limit {args.ceiling:.3f} mW "
               f"(total {full_figures['power_mw']:.3f}, macros {full_figures['macro_power_mw']:.3f}; "
               f"bench run test=workload)")
+    elif args.ceiling_of == "none":
+        failed = False
+        print(f"INFO  full     cell power {full:8.3f} mW  no ceiling (total {full_figures['power_mw']:.3f}, "
+              f"macros {full_figures['macro_power_mw']:.3f}; bench run test=workload)")
     else:
         failed = full_figures["power_mw"] > args.ceiling
         print(f"{'FAIL' if failed else 'PASS'}  full     block power {full_figures['power_mw']:8.3f} mW  "

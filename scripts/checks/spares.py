@@ -12,7 +12,7 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-from check_floorplan import LEFS, read_def, read_settings, read_sizes  # noqa: E402
+from check_floorplan import LEFS, read_def, read_overlaid_settings, read_sizes  # noqa: E402
 
 SPARE = re.compile(r"^(spare_\d+)_(\w+)$")
 TIE_OUTPUT = {"low": "L_LO", "high": "L_HI"}
@@ -32,13 +32,18 @@ class Report:
 # ----------------------------------------------------------------------------
 # Settings and cells
 # ----------------------------------------------------------------------------
-def read_braced(path, name):
-    with open(path) as handle:
-        text = handle.read()
-    match = re.search(rf"^set\s+{name}\s+\{{([^}}]*)\}}", text, re.M)
-    if not match:
-        raise ValueError(f"no setting {name} in {path}")
-    return match.group(1).split()
+def read_braced(paths, name):
+    # The last file that sets the list wins, as the flow sources them
+    found = None
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        match = re.search(rf"^set\s+{name}\s+\{{([^}}]*)\}}", text, re.M)
+        if match:
+            found = match.group(1).split()
+    if found is None:
+        raise ValueError(f"no setting {name} in {' '.join(paths)}")
+    return found
 
 
 def read_inputs(paths, masters):
@@ -67,13 +72,13 @@ def read_inputs(paths, masters):
     return inputs
 
 
-def expected_group(settings, config):
+def expected_group(settings, configs):
     """Roles of a group with their master, and the level of each tied pin."""
-    fields = read_braced(config, "spare_cells")
+    fields = read_braced(configs, "spare_cells")
     if len(fields) % 4:
         raise ValueError("spare_cells does not hold name, cell, count and level for each entry")
     flop = settings["spare_flop"]
-    flop_pins = read_braced(config, "spare_flop_pins")
+    flop_pins = read_braced(configs, "spare_flop_pins")
     masters = {flop, settings["spare_tie_low"], settings["spare_tie_high"]}
     masters.update(fields[1::4])
     inputs = read_inputs(LEFS[:1], masters)
@@ -280,7 +285,9 @@ def read_used(path):
 def main():
     parser = argparse.ArgumentParser(description="Count and check the spare cell groups of a routed DEF.")
     parser.add_argument("def_file", nargs="?", default="build/txe/final.def", help="routed DEF")
-    parser.add_argument("--settings", default="flow/config.tcl", help="flow settings")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings, repeated for a file that goes over the ones before it "
+                             "(default flow/config.tcl)")
     parser.add_argument("--flags", help="dont_touch flags of the spare cells, one 'DONT_TOUCH name 0|1' a line")
     parser.add_argument("--step", type=float, default=5.0, help="sample step along the rows, um")
     parser.add_argument("--used", help="plan of a metal-only change, whose spare cells are in use")
@@ -288,8 +295,9 @@ def main():
 
     report = Report()
     try:
-        settings = read_settings(arguments.settings)
-        roles, levels, fanout = expected_group(settings, arguments.settings)
+        configs = arguments.settings or ["flow/config.tcl"]
+        settings = read_overlaid_settings(configs)
+        roles, levels, fanout = expected_group(settings, configs)
         columns, rows = grid_groups(settings)
         reach = float(settings["spare_reach"])
         sizes = read_sizes(LEFS)

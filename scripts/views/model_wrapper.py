@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # model_wrapper.py
-# One-instance wrapper of txe_top and its constraints
+# One-instance wrapper of the block and its constraints
 # ----------------------------------------------------------------------------
 import argparse
 import re
@@ -11,19 +11,21 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="routed netlist, for the port list")
 parser.add_argument("--sdc", required=True, help="func hand-off SDC of the corner")
 parser.add_argument("--model", required=True, help="Liberty model, whose header gives the reference arrivals")
-parser.add_argument("--model-cell", default="txe_top")
+parser.add_argument("--cell", default="txe_top", help="module of the netlist")
+parser.add_argument("--model-cell", help="cell of the Liberty model, by default the module's name")
 parser.add_argument("--verilog", required=True)
 parser.add_argument("--out-sdc", required=True)
 parser.add_argument("--clock-slew", type=float, help="ns, slew at both clock ports in place of the SDC's")
 parser.add_argument("--flat-sdc", help="the same budgets, counted from the clock ports, for the routed netlist")
 args = parser.parse_args()
+model_cell = args.model_cell or args.cell
 
-# Ports of txe_top
+# Ports of the block
 ports = []
 with open(args.netlist) as netlist:
     in_top = False
     for line in netlist:
-        if line.startswith("module txe_top "):
+        if line.startswith(f"module {args.cell} "):
             in_top = True
         elif in_top and line.startswith("endmodule"):
             break
@@ -32,13 +34,13 @@ with open(args.netlist) as netlist:
             if match:
                 ports.append((match.group(1), (match.group(2) or "").strip(), match.group(3)))
 if not ports:
-    sys.exit(f"model_wrapper: no ports of txe_top in {args.netlist}")
+    sys.exit(f"model_wrapper: no ports of {args.cell} in {args.netlist}")
 
 with open(args.verilog, "w") as out:
     out.write("module txe_wrapper (\n    " + ",\n    ".join(name for _, _, name in ports) + ");\n")
     for direction, width, name in ports:
         out.write(f"  {direction} {width + ' ' if width else ''}{name};\n")
-    out.write(f"  {args.model_cell} u_txe (\n    ")
+    out.write(f"  {model_cell} u_txe (\n    ")
     out.write(",\n    ".join(f".{name}({name})" for _, _, name in ports))
     out.write(");\nendmodule\n")
 
@@ -109,8 +111,8 @@ if args.flat_sdc:
         out.write("\n".join(flat) + "\n")
 
 # The model's arcs already carry the derates, so only the port drivers get them
-kept.append(f"set_timing_derate -early 1.0 -cell_delay [get_lib_cells {{*/{args.model_cell}}}]")
-kept.append(f"set_timing_derate -late 1.0 -cell_delay [get_lib_cells {{*/{args.model_cell}}}]")
+kept.append(f"set_timing_derate -early 1.0 -cell_delay [get_lib_cells {{*/{model_cell}}}]")
+kept.append(f"set_timing_derate -late 1.0 -cell_delay [get_lib_cells {{*/{model_cell}}}]")
 
 with open(args.out_sdc, "w") as out:
     out.write("\n".join(kept) + "\n")

@@ -56,7 +56,11 @@ module txe_scan_tb;
     logic [CHAINS-1:0] scan_in = '0;
     logic [CHAINS-1:0] scan_out;
 
+`ifdef TXE_SIX_LANES
+    txe_6lane_top dut (.*);
+`else
     txe_top dut (.*);
+`endif
 
     // ------------------------------------------------------------------------
     // Chain lengths and streams

@@ -58,7 +58,11 @@ module txe_xcheck_tb;
     logic [16:0] scan_in = '0;
     logic [16:0] scan_out;
 
+`ifdef TXE_SIX_LANES
+    txe_6lane_top dut (.*);
+`else
     txe_top dut (.*);
+`endif
 
     always #(CLK_PERIOD / 2.0) clk = ~clk;
     always #(AXIL_PERIOD / 2.0) axil_clk = ~axil_clk;
@@ -73,8 +77,13 @@ module txe_xcheck_tb;
     string       case_name;
 
     initial begin
+        // The stripes, and so the output counts, follow the lane count
         if (!$value$plusargs("case=%s", case_name)) begin
+`ifdef TXE_SIX_LANES
+            case_name = "tests/cases/six_lanes/restart";
+`else
             case_name = "tests/cases/restart";
+`endif
         end
         meta = '{default: 'x};
         $readmemh({case_name, ".meta.hex"}, meta);

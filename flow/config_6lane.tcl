@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# config_6lane.tcl
+# Layout settings of the six-lane derivative over config.tcl
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Six lanes: caches of lanes 0 to 2 on the north edge, 3 to 5 on the south edge
+set lane_count         6
+set north_lanes        3
+
+# Outline from 62% starting utilization at an aspect of 1.6 on the derivative's
+# own netlist (specification, section 21.2)
+set core_llx           10.08
+set core_lly           11.34
+set core_width         2580.48
+set core_height        1614.06
+set die_width          2600.64
+set die_height         1636.74
+
+# The pins keep the 150 MHz part's layers, shapes, edges and order
+set released_lef       ""
+set pin_order_lef      views/eco1/txe_top.lef
