@@ -371,6 +371,33 @@ def case_config(lanes):
         # the last block repeats colors in one lane, so hits follow CACHE_EN
         blocks = place(sets, row) + [Block(4 + 2 * lanes, row, natural[1])]
         frames.append(Frame(Config.from_registers(ctrl, thresh), blocks))
+
+    # The seven-lane vectors must stay as they are, so the handover frames
+    # are added at the other lane counts only.
+    if lanes != 7:
+        frames += handover_frames(lanes, 229, HANDOVER_PAIRS)
+    return frames
+
+
+# PASS2_EN is toggled in every frame. The one-pass DCT blocks that open a
+# frame then ask for staging slots while the two-pass blocks that closed the
+# previous frame still write, so a lane at times waits for a staging SRAM
+# that another lane owns. The upper lanes take the two-pass blocks and the
+# lower lanes the one-pass blocks, so that no block waits for a busy lane.
+HANDOVER_PAIRS = 16
+
+
+def handover_frames(lanes, thresh, pairs):
+    rng = random.Random(515)
+    upper = range(lanes // 2, lanes)
+    lower = range(lanes // 2)
+    frames = []
+    for index in range(pairs):
+        row = 10 + 2 * index
+        frames.append(Frame(Config.from_registers(3, thresh),
+                            [Block(lane, row, noise_block(rng)) for lane in upper]))
+        frames.append(Frame(Config.from_registers(1, thresh),
+                            [Block(lane, row + 1, noise_block(rng)) for lane in lower]))
     return frames
 
 
@@ -608,6 +635,14 @@ def check_config(encoder, lanes):
     hits = [any(result.hits) for result in encoder.results if result.col > 9]
     cache = [result.config.cache_en for result in encoder.results if result.col > 9]
     require(hits == cache, f"config: repeated block hits {hits}")
+
+    # handover frames: two-pass and one-pass DCT blocks in turn
+    handover = [result for result in encoder.results if result.frame >= 9]
+    require(all(result.decision.type == TYPE_DCT
+                and result.decision.passes == (2 if result.config.pass2_en else 1)
+                for result in handover), "config: handover block not DCT")
+    require(len(handover) == (0 if lanes == 7 else lanes * HANDOVER_PAIRS),
+            f"config: {len(handover)} handover blocks")
 
 
 def check_mixed(name):
