@@ -22,3 +22,14 @@ set die_height         1636.74
 # The pins keep the 150 MHz part's layers, shapes, edges and order
 set released_lef       ""
 set pin_order_lef      views/eco1/txe_top.lef
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Of the 150 MHz part's spans, 140 um gave the earliest last arrival (2.12 ns
+# at the tree stage) but a root that drives three leaf buffers, each feeding
+# lane gates up to 1.9 mm apart. The root's net then ran along the south edge
+# instead of north in the clock pin's gap, and the router's antenna repair
+# took a leaf net off Metal5 and TopMetal1. At 120 um the root drives
+# buffers alone, as at seven lanes, and the trunk keeps its layers.
+set tree_cluster_spans {120.0}
