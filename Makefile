@@ -239,7 +239,7 @@ signoff-checks: layout gds
 # Release runs of the levels that are signed off, after make signoff has
 # written their figures. Each takes a folder of its own, since a run empties
 # its folder.
-RELEASE_LEVELS = txe_166 txe_eco2 txe_6lane
+RELEASE_LEVELS = txe_6lane txe_166 txe_eco2
 RELEASE_DIR    = build/release
 
 release-runs:
@@ -252,9 +252,10 @@ release-runs:
 	done; \
 	exit $$status
 
-# A full sign-off run peaks at about 28 to 33 GB, so only one runs at a
+# A full sign-off run peaks at about 25 to 33 GB, so only one runs at a
 # time, and the other levels' layouts, views and own checks run beside it
-# (run records 15 and 16). Two steps that both reach the 150 MHz part's stage
+# (run records 15 and 16). The derivative goes first among the sign-off and
+# release runs. Two steps that both reach the 150 MHz part's stage
 # stamps (its views, ECO 2's layout, its own checks) never run at once, since
 # each make rewrites them. Every step's peak goes to MEMORY_LOG. A step that
 # fails, is killed or times out fails the target, and every later step still
@@ -276,33 +277,34 @@ signoff: layout gds
 	  $(call watch,layout of txe_166) $(MAKE) --no-print-directory gds-166 || grade=1; \
 	  $(call watch,views of txe_166) $(MAKE) --no-print-directory views-166 || grade=1; \
 	  exit $$grade ) > $(SIDE_LOG)_1.log 2>&1 & side=$$!; \
+	( part=0; \
+	  $(call watch,layout of txe_6lane) $(MAKE) --no-print-directory gds-6lane || part=1; \
+	  $(call watch,views of txe_6lane) $(MAKE) --no-print-directory views-6lane || part=1; \
+	  exit $$part ) > $(SIDE_LOG)_1b.log 2>&1 & part=$$!; \
 	$(call watch,views of txe) $(MAKE) --no-print-directory -j2 views || status=1; \
 	$(call watch,layout of txe_eco2) $(MAKE) --no-print-directory eco2-layout eco2-gds eco2-src eco2-synth || status=1; \
 	$(call side_wait,$$side,$(SIDE_LOG)_1.log,layout and views of txe_166); \
+	$(call side_wait,$$part,$(SIDE_LOG)_1b.log,layout and views of txe_6lane); \
 	\
-	( side=0; \
-	  $(call watch,views of txe_eco2) $(MAKE) --no-print-directory views-eco2 || side=1; \
-	  $(call watch,layout of txe_6lane) $(MAKE) --no-print-directory gds-6lane || side=1; \
-	  $(call watch,views of txe_6lane) $(MAKE) --no-print-directory views-6lane || side=1; \
-	  exit $$side ) > $(SIDE_LOG)_2.log 2>&1 & side=$$!; \
-	$(call watch,sign-off of txe) $(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(call side_wait,$$side,$(SIDE_LOG)_2.log,views of txe_eco2 and layout and views of txe_6lane); \
-	\
-	$(call watch,own checks of txe) $(MAKE) --no-print-directory signoff-checks > $(SIDE_LOG)_3.log 2>&1 & side=$$!; \
-	$(call watch,sign-off of txe_166) $(MAKE) --no-print-directory signoff-166-run || status=1; \
-	$(call side_wait,$$side,$(SIDE_LOG)_3.log,own checks of txe); \
-	\
-	$(call watch,own checks of txe_166) $(MAKE) --no-print-directory signoff-166-checks > $(SIDE_LOG)_4.log 2>&1 & side=$$!; \
-	$(call watch,sign-off of txe_eco2) $(MAKE) --no-print-directory signoff-eco2-run || status=1; \
-	$(call side_wait,$$side,$(SIDE_LOG)_4.log,own checks of txe_166); \
-	\
-	$(call watch,own checks of txe_eco2) $(MAKE) --no-print-directory signoff-eco2-checks > $(SIDE_LOG)_5.log 2>&1 & side=$$!; \
+	$(call watch,views of txe_eco2) $(MAKE) --no-print-directory views-eco2 > $(SIDE_LOG)_2.log 2>&1 & side=$$!; \
 	$(call watch,sign-off of txe_6lane) $(MAKE) --no-print-directory signoff-6lane-run || status=1; \
-	$(call side_wait,$$side,$(SIDE_LOG)_5.log,own checks of txe_eco2); \
+	$(call side_wait,$$side,$(SIDE_LOG)_2.log,views of txe_eco2); \
 	\
-	$(call watch,own checks of txe_6lane) $(MAKE) --no-print-directory signoff-6lane-checks > $(SIDE_LOG)_6.log 2>&1 & side=$$!; \
+	$(call watch,own checks of txe_6lane) $(MAKE) --no-print-directory signoff-6lane-checks > $(SIDE_LOG)_3.log 2>&1 & side=$$!; \
+	$(call watch,sign-off of txe) $(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(call side_wait,$$side,$(SIDE_LOG)_3.log,own checks of txe_6lane); \
+	\
+	$(call watch,own checks of txe) $(MAKE) --no-print-directory signoff-checks > $(SIDE_LOG)_4.log 2>&1 & side=$$!; \
+	$(call watch,sign-off of txe_166) $(MAKE) --no-print-directory signoff-166-run || status=1; \
+	$(call side_wait,$$side,$(SIDE_LOG)_4.log,own checks of txe); \
+	\
+	$(call watch,own checks of txe_166) $(MAKE) --no-print-directory signoff-166-checks > $(SIDE_LOG)_5.log 2>&1 & side=$$!; \
+	$(call watch,sign-off of txe_eco2) $(MAKE) --no-print-directory signoff-eco2-run || status=1; \
+	$(call side_wait,$$side,$(SIDE_LOG)_5.log,own checks of txe_166); \
+	\
+	$(call watch,own checks of txe_eco2) $(MAKE) --no-print-directory signoff-eco2-checks > $(SIDE_LOG)_6.log 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory release-runs || status=1; \
-	$(call side_wait,$$side,$(SIDE_LOG)_6.log,own checks of txe_6lane); \
+	$(call side_wait,$$side,$(SIDE_LOG)_6.log,own checks of txe_eco2); \
 	\
 	cat $(MEMORY_LOG); \
 	exit $$status
@@ -328,11 +330,14 @@ ci-150: test-model bench-ratios bench-faults bench-6lane bench-copy-fault check-
 
 # The speed grade's and the six-lane derivative's flows run one after the
 # other beside the 150 MHz part's, each at its own pinned thread count, so
-# that every layout is the one that make signoff builds. The grade's early
+# that every layout is the one that make signoff builds. The derivative's
+# design file and testbench copy are written first, since both sides read
+# them. The grade's early
 # sign-off reads the 150 MHz part's routed DEF for its footprint, so it runs
 # once that flow has ended.
 ci:
 	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory design-6lane
 	( side=0; \
 	  $(MAKE) --no-print-directory ci-166-flow > $(CI_DIR)/ci_166.log 2>&1 || side=1; \
 	  $(MAKE) --no-print-directory ci-6lane > $(CI_DIR)/ci_6lane.log 2>&1 || side=1; \

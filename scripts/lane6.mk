@@ -96,7 +96,7 @@ VIEWS_6LANE_TARGETS = views-6lane views-commit-6lane check-views-6lane check-vie
 .PHONY: power-runs-6lane check-power-ratio-6lane own-checks-6lane report-sram-6lane $(VIEWS_6LANE_TARGETS)
 
 $(VIEWS_6LANE_TARGETS):
-	$(MAKE) --no-print-directory $(patsubst %-6lane,%,$@) $(L6_VARS) VIEWS_LAYOUT=$(L6_DIR) \
+	$(MAKE) --no-print-directory $(patsubst %-6lane,%,$@) $(L6_VARS) BUILD_DIR=$(L6_DIR) VIEWS_LAYOUT=$(L6_DIR) \
 	    VIEWS_CONFIG=$(L6_CONFIG) VIEWS_SIGNOFF=build/signoff/views_6lane VIEWS_DIR=$(L6_VIEWS) \
 	    VIEWS_COMMITTED=$(L6_COMMITTED)
 
