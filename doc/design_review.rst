@@ -27,7 +27,10 @@ release 1.3 and of its metal-only ECO plan (run record 13, sections 1 and
 2), given only the specification and the plan. Rows G1 to G20 come from an
 independent review of the plan of the 166.7 MHz speed grade (the
 specification, section 20), given only the requirements, the grade's
-limits and the specification, before the grade's first sign-off run. The table gives each failing case, its
+limits and the specification, before the grade's first sign-off run. Rows D1
+to D18 come from an independent review of the plan of the six-lane derivative
+(the specification, section 21), given only the requirements, the plan and
+the specification, before the derivative's first sign-off run. The table gives each failing case, its
 severity, the change made and the run or check that covers it. Bench runs are
 named by their ``+test=`` value.
 
@@ -414,6 +417,85 @@ G19   The 6.000 ns crossing bound's   Low   Form stated. Slack is in sign-  Sign
 G20   Several checks were not         Low   Check table (section 20.7)      ``make signoff-166``
       addressed, and the spare              added. The spare groups are
       counts were inconsistent.             stated as 150 of 14 cells.
+D1    The full-load rate at six       Low   Rate stated from the lane       ``workload`` run:
+      lanes was taken from the 224-         occupancy. The testbench        ``FIGURE
+      cycle gap of seven lanes; a           measures 267.4 Mpixel/s, the    mpixels_per_s``
+      lane's 213-cycle occupancy            largest lane gap 216 cycles.    267.4,
+      sets it (267 to 270 Mpixel/s).                                        ``lane_gap_max`` 216
+D2    The quarter-rate estimate       Med.  Estimate restated in mW as a    ``make
+      treated a fixed floor as a            range, the unexplained share    check-power-ratio-6lane``
+      share of a lower full load;           named; the run decides.
+      the margin is 3 to 6 points,
+      not 4.4.
+D3    Section 11 gives seven-lane     Med.  Section 21.5 gives the six-     Specification, sections
+      figures (a block every 32             lane figures. The quarter run   11 and 21.5
+      cycles, 238 blocks, ten               stays at one block every 128
+      macros) and does not say              cycles, and macro power is
+      which rate "quarter" means.           taken from sign-off's macro
+                                            figure.
+D4    With three south caches the     Med.  No change to the macros. The    ``make
+      clock pins cannot sit at the          routed insertion decides, and   own-checks-6lane``
+      core's centre, and the trunk          the claim of a shorter trunk    (insertion),
+      arm grows by about 11%.               is withdrawn.                   run record 16
+D5    Pin placement and its check     Med.  Rule stated: one move per       ``make
+      were undefined for a new              edge on the track grid,         check-pin-order-6lane``
+      outline; the release 1.1 LEF          spacing kept, clock pin in      and its fault target
+      check fails by construction.          its strap gap. A check of
+                                            edges, layers, shapes and
+                                            order against release 1.1's
+                                            abstract replaces it.
+D6    The derivative's settings       Med.  Script changes listed (run      ``make
+      could not be only the lane            record 16); the seven-lane      check-release-def``,
+      count and outline, and the            routed DEF stays byte-equal.    ``make
+      spare count was not given.            Spares: 126 groups.             own-checks-6lane``
+D7    The testbench copy is not       Med.  The copy script fails unless    ``make
+      covered by the lock, and the          exactly one line differs, and   bench-copy-fault``,
+      project's own simulations             that line is the dut's cell.    ``check-xcheck``,
+      and the vector selection              Vectors by ``+cases=``. The     ``check-scan``
+      were not named.                       scan and four-state benches
+                                            select the cell by the define.
+D8    Per-lane cases built on         Med.  The generator places per-lane   ``make vectors-6lane``,
+      ``col mod 7`` would miss              stimulus by lane (column =      model tests
+      their lanes at six lanes.             lane + k x ``LANES``) and
+                                            checks each case's intended
+                                            decisions by lane before it
+                                            writes the files.
+D9    The testbench takes the lane    Low   No change. The frame record     Every six-lane run
+      count from ``INFO``, so a             carries ``LANES``, and the      (seven-lane vectors
+      wrong ``INFO`` is not seen.           seven-lane vectors fail on      fail on the six-lane
+                                            the six-lane cell.              cell)
+D10   How the define reaches every    Med.  Design file ``defines``,        Sign-off ``design``,
+      reader was unstated; the              synthesis and equivalence       ``equiv``, ``make
+      byte-equal claim named the            ``-D``, simulator file lists.   check-release-def``
+      grade's netlist.                      Claim corrected to release
+                                            1.2's netlist and DEF.
+D11   Both parts in one library:      High  The hand-off netlist is flat,   Run record 16, section
+      modules, Liberty libraries            the Liberty library and cell    on the library
+      and GDS structures could              are named by the cell, and the
+      collide.                              GDS structures besides the top
+                                            are kit cells and vias that
+                                            are equal in both files.
+D12   The integration notes'          Med.  Integration notes, section 12   Integration notes
+      content for the derivative
+      was undefined.
+D13   Section 21.1 drops the          Med.  Stated: the derivative's        Specification, section
+      67.0 mW power goal that               limits have no power goal;      21.1
+      section 20.1 lists.                   its power is reported.
+D14   No check table, configuration   Med.  Section 21.6 added.             ``make signoff``,
+      names or CI entry.                                                    ``make ci``
+D15   The cell cap is not twice       Low   The cap is the                  Sign-off ``size``
+      either synthesis figure, and          specification's limit file
+      the count it applies to was           (168,000); sign-off counts
+      unstated.                             the final netlist.
+D16   The 1.6:1 width was misquoted   Low   Corrected: nearest grid, as     Specification, sections
+      and the rounding described as         in section 13.1.                13.1 and 21.2
+      down and up.
+D17   205.7 Mpixel/s is the           Low   Called the guaranteed rate;     ``workload`` run
+      testbench's threshold, not            the measure is given.
+      its measure.
+D18   Several sections keep seven-    Low   Section 1 points to section     Specification
+      lane values; section 21.1             21; section 21.1 cites
+      cites section 8 for ports.            section 2.
 ====  ==============================  ====  ==============================  ======================
 
 2. Protocol model findings
