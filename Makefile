@@ -239,7 +239,7 @@ signoff-checks: layout gds
 # Release runs of the levels that are signed off, after make signoff has
 # written their figures. Each takes a folder of its own, since a run empties
 # its folder.
-RELEASE_LEVELS = txe_6lane txe_166 txe_eco2
+RELEASE_LEVELS ?= txe_6lane txe_166 txe_eco2
 RELEASE_DIR    = build/release
 
 release-runs:
@@ -254,8 +254,8 @@ release-runs:
 
 # A full sign-off run peaks at about 25 to 33 GB, so only one runs at a
 # time, and the other levels' layouts, views and own checks run beside it
-# (run records 15 and 16). The derivative goes first among the sign-off and
-# release runs. Two steps that both reach the 150 MHz part's stage
+# (run records 15 and 16). The derivative's sign-off and release run come
+# first, the other levels' release runs last. Two steps that both reach the 150 MHz part's stage
 # stamps (its views, ECO 2's layout, its own checks) never run at once, since
 # each make rewrites them. Every step's peak goes to MEMORY_LOG. A step that
 # fails, is killed or times out fails the target, and every later step still
@@ -291,8 +291,10 @@ signoff: layout gds
 	$(call side_wait,$$side,$(SIDE_LOG)_2.log,views of txe_eco2); \
 	\
 	$(call watch,own checks of txe_6lane) $(MAKE) --no-print-directory signoff-6lane-checks > $(SIDE_LOG)_3.log 2>&1 & side=$$!; \
-	$(call watch,sign-off of txe) $(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory release-runs RELEASE_LEVELS=txe_6lane || status=1; \
 	$(call side_wait,$$side,$(SIDE_LOG)_3.log,own checks of txe_6lane); \
+	\
+	$(call watch,sign-off of txe) $(SIGNOFF) run signoff/txe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	\
 	$(call watch,own checks of txe) $(MAKE) --no-print-directory signoff-checks > $(SIDE_LOG)_4.log 2>&1 & side=$$!; \
 	$(call watch,sign-off of txe_166) $(MAKE) --no-print-directory signoff-166-run || status=1; \
@@ -303,7 +305,7 @@ signoff: layout gds
 	$(call side_wait,$$side,$(SIDE_LOG)_5.log,own checks of txe_166); \
 	\
 	$(call watch,own checks of txe_eco2) $(MAKE) --no-print-directory signoff-eco2-checks > $(SIDE_LOG)_6.log 2>&1 & side=$$!; \
-	$(MAKE) --no-print-directory release-runs || status=1; \
+	$(MAKE) --no-print-directory release-runs RELEASE_LEVELS="txe_166 txe_eco2" || status=1; \
 	$(call side_wait,$$side,$(SIDE_LOG)_6.log,own checks of txe_eco2); \
 	\
 	cat $(MEMORY_LOG); \
