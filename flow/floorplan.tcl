@@ -324,8 +324,9 @@ if {$released_lef ne ""} {
 } elseif {$pin_order_lef ne ""} {
     # A part of its own outline keeps the other part's pins, layers, shapes,
     # edges and order. Each edge's group moves as a whole, on the track grid,
-    # to the centre that the rules above give it here; the clock pin stays
-    # where the strap gap puts it.
+    # to the centre that the rules above give it here. The south group moves
+    # with the clock pin, which the strap gap places, so that the clock keeps
+    # its place in the south edge's order.
     lassign [read_lef_pins $pin_order_lef] size pins
     lassign $size old_width old_height
     set centre [dict create \
@@ -334,6 +335,7 @@ if {$released_lef ne ""} {
     foreach pin $pins {
         lassign $pin pin_name pin_layer x1 y1 x2 y2
         if {$pin_name eq "clk"} {
+            set old_clock_x [expr {($x1 + $x2) / 2.0}]
             continue
         }
         if {$y2 > $old_height - 0.01} {
@@ -359,6 +361,9 @@ if {$released_lef ne ""} {
         set old_centre [expr {([lindex $along 0] + [lindex $along end]) / 2.0}]
         set pitch [expr {$edge in {north south} ? $track_pitch_x : $track_pitch_y}]
         set shift [expr {$pitch * round(([dict get $centre $edge] - $old_centre) / $pitch)}]
+        if {$edge eq "south"} {
+            set shift [expr {$pitch * round(($clock_x - $old_clock_x) / $pitch)}]
+        }
         foreach pin $members {
             lassign $pin pin_name pin_layer x1 y1 x2 y2
             set x [expr {($x1 + $x2) / 2.0}]
