@@ -382,9 +382,12 @@ def case_config(lanes):
 # PASS2_EN is toggled in every frame. The one-pass DCT blocks that open a
 # frame then ask for staging slots while the two-pass blocks that closed the
 # previous frame still write, so a lane at times waits for a staging SRAM
-# that another lane owns. The upper lanes take the two-pass blocks and the
-# lower lanes the one-pass blocks, so that no block waits for a busy lane.
-HANDOVER_PAIRS = 16
+# that another lane owns. Each frame takes half the lanes, so that no block
+# waits for a busy lane. The lanes are rotated by one in alternate pairs, so
+# that lane 0 is in turn the last two-pass lane and the second one-pass lane.
+# Those two places are the ones that most often meet an owned SRAM, and lane
+# 0 is the lane that wins every tie in the slot and write arbiters.
+HANDOVER_PAIRS = 24
 
 
 def handover_frames(lanes, thresh, pairs):
@@ -394,10 +397,11 @@ def handover_frames(lanes, thresh, pairs):
     frames = []
     for index in range(pairs):
         row = 10 + 2 * index
+        shift = 1 if index % 2 == 0 else lanes - 1
         frames.append(Frame(Config.from_registers(3, thresh),
-                            [Block(lane, row, noise_block(rng)) for lane in upper]))
+                            [Block(lane + shift, row, noise_block(rng)) for lane in upper]))
         frames.append(Frame(Config.from_registers(1, thresh),
-                            [Block(lane, row + 1, noise_block(rng)) for lane in lower]))
+                            [Block(lane + shift, row + 1, noise_block(rng)) for lane in lower]))
     return frames
 
 
@@ -632,8 +636,9 @@ def check_config(encoder, lanes):
     passes = [next(result.decision.passes for result in encoder.results
                    if result.frame == frame and result.col == 0) for frame in range(9)]
     require(passes == [1, 1, 2, 1, 2, 1, 2, 1, 1], f"config: passes {passes}")
-    hits = [any(result.hits) for result in encoder.results if result.col > 9]
-    cache = [result.config.cache_en for result in encoder.results if result.col > 9]
+    repeated = [result for result in encoder.results if result.frame < 9 and result.col > 9]
+    hits = [any(result.hits) for result in repeated]
+    cache = [result.config.cache_en for result in repeated]
     require(hits == cache, f"config: repeated block hits {hits}")
 
     # handover frames: two-pass and one-pass DCT blocks in turn
