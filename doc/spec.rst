@@ -1484,10 +1484,10 @@ edge, taken from release 1.1's abstract. Each edge's group moves as a whole,
 by one offset on the track grid and with its spacing kept, to the place that
 the rules of section 13.3 give in the smaller die: the north pins to the
 middle of the gap west of the FIFO, the DCT pins to the middle of the staging
-channel, the front-end pins to mid-height on the west edge, and the test pins
-to the south gap nearest the register centroid. The clock pin is placed on
-its own, in the TopMetal1 strap gap nearest those pins, as in section 14.1;
-it keeps its place in the south edge's order. The floorplan stage prints
+channel and the front-end pins to mid-height on the west edge. The clock pin
+stands in the TopMetal1 strap gap nearest the register centroid, as in
+section 14.1, and the south group moves with it, so that the clock keeps its
+place in the south edge's order. The floorplan stage prints
 each group's move, and ``make check-pin-order-6lane`` compares the
 derivative's LEF with release 1.1's: the same signal pins with the same
 direction, layer and shape, on the same edges, in the same order. The
@@ -1508,13 +1508,18 @@ layouts they build stay byte-equal. The spare grid follows from the same
 150 um reach on the smaller core, which gives 126 groups of 14 cells.
 
 The tree keeps the structure of section 14.1. Of the spans that section
-tries, 140 um gives the earliest last arrival at the derivative's tree
-stage (2.12 ns against 2.41 ns at 120 um), but its root drives three leaf
-buffers that feed lane gates up to 1.9 mm apart, so the root's wire runs
-along the south edge instead of north in the clock pin's gap, and the
-router's antenna repair takes one leaf net off Metal5 and TopMetal1. At
-120 um the root drives buffers alone, as at seven lanes, and the trunk keeps
-its layers, so the derivative is built at 120 um.
+tries, 140 um gives the earliest last arrival at the derivative's tree stage
+(2.12 ns against 2.41 ns at 120 um), but its leaf buffers feed lane gates up
+to 1.9 mm apart, and the router's antenna repair takes one such leaf net off
+Metal5 and TopMetal1, so the derivative is built at 120 um. In the smaller
+die the tree builder can also leave the root with no load that drives
+buffers alone (lane gates and one leaf buffer behind the root), so no load
+moves into the clock pin's strap gap and the root's wire would run along the
+south edge. The tree stage then puts one ``sg13g2_buf_16`` into the gap, in
+the row nearest the loads' mean height, and moves the root's loads behind
+it, so that the trunk leaves the root north in the gap as section 14.1
+requires. The seven-lane trees have buffer loads at the root and are built
+as before.
 
 21.5 Throughput and power
 -------------------------

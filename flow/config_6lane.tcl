@@ -27,9 +27,8 @@ set pin_order_lef      views/eco1/txe_top.lef
 # Clock tree
 # ----------------------------------------------------------------------------
 # Of the 150 MHz part's spans, 140 um gave the earliest last arrival (2.12 ns
-# at the tree stage) but a root that drives three leaf buffers, each feeding
-# lane gates up to 1.9 mm apart. The root's net then ran along the south edge
-# instead of north in the clock pin's gap, and the router's antenna repair
-# took a leaf net off Metal5 and TopMetal1. At 120 um the root drives
-# buffers alone, as at seven lanes, and the trunk keeps its layers.
+# at the tree stage), but its leaf buffers fed lane gates up to 1.9 mm apart,
+# and the router's antenna repair took one such leaf net (1,536 um, and
+# 1,880 um behind a spine buffer) off Metal5 and TopMetal1. At 120 um the
+# gate leaves are shorter and every trunk net keeps its layers.
 set tree_cluster_spans {120.0}

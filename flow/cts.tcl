@@ -346,7 +346,12 @@ puts [format "CTS tree_root %s at %.2f %.2f um" [$tree_root getName] [expr {$roo
 # registers itself stays beside them, since a long wire to a gate input breaks
 # the antenna rule and the router then takes it off the trunk layers.
 proc drives_buffers_only {inst} {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    # A clock gate among the root's loads has no X pin and stays where it is.
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
             return 0
         }
@@ -383,6 +388,46 @@ proc new_buffer {name master x y input} {
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells $name]
     return $net
+}
+
+# A root none of whose loads drives buffers alone would run from the pin
+# straight to gates and leaf buffers across the core, off the pin's gap. It
+# gets one buffer in the gap at its loads' mean height, and the loads move
+# behind it, so that the trunk still leaves the root north in the gap.
+if {$spine_loads == 0} {
+    set loads {}
+    set load_y 0
+    foreach iterm [$spine getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            incr load_y [lindex [[$iterm getInst] getLocation] 1]
+        }
+    }
+    # The buffer takes the row nearest that height that runs under the gap,
+    # and the legalizer gives it a free site there.
+    set mean_y [expr {$load_y / double([llength $loads])}]
+    set width [[$db findMaster $tree_root_buffer] getWidth]
+    set spine_row ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $root_x || [$box xMax] < $root_x + $width} {
+            continue
+        }
+        if {$spine_row eq "" || abs([$box yMin] - $mean_y) < abs([[$spine_row getBBox] yMin] - $mean_y)} {
+            set spine_row $row
+        }
+    }
+    set spine_y [[$spine_row getBBox] yMin]
+    set spine_net [new_buffer clkbuf_spine_clk $tree_root_buffer $root_x $spine_y $spine]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $spine_net
+    }
+    set spine_buffer [$block findInst clkbuf_spine_clk]
+    $spine_buffer setOrient [$spine_row getOrient]
+    $spine_buffer setLocation $root_x $spine_y
+    puts [format "CTS trunk_spine buffer at %.2f %.2f um for %d loads" [expr {$root_x / double($dbu)}] \
+        [expr {$spine_y / double($dbu)}] [llength $loads]]
 }
 
 set sram_roots [dict create]
