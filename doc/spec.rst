@@ -25,7 +25,9 @@ The block is hardened flat in IHP SG13G2 as one level named ``txe`` with top
 module ``txe_top``. It runs at 150 MHz on ``clk`` and contains ten SRAM
 macros. ``LANES`` is 7, chosen after trial synthesis (section 17). The units
 take ``LANES`` as a parameter from 4 to 8, and the top instantiates seven
-lanes.
+lanes. The six-lane derivative of release 1.6, level ``txe_6lane`` with top
+module ``txe_6lane_top`` and nine SRAM macros, is the same RTL built with six
+lanes (section 21). Sections 1 to 20 give the seven-lane values.
 
 The Python reference model (``model/txe_model.py``) defines the output. Every
 code record and every DCT beat must be bit-exact to it.
