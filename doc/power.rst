@@ -290,3 +290,36 @@ is clock power, mostly the tree above the lane and unit gates. Idle and quarter 
 their 15% and 40% of full load. The grade has no cell-power target of its
 own, so ``make check-power-ratio-166`` holds the whole block's power to
 85.5 mW.
+
+5.6 Release 1.6, six-lane derivative
+------------------------------------
+
+The six-lane derivative runs the same three bench runs at 6.667 ns with its
+own six-lane vectors, and the same sign-off power analysis on its own routed
+netlist and extraction (the specification, section 21.5). Its limits hold no
+power goal, and only the idle and quarter-rate ratios are judged (``make
+check-power-ratio-6lane``). The table gives the three runs of the recorded
+sign-off run of commit ``49bad25``, with the activity source of each.
+
+=============  =================================  ========  ========  ========  ==========
+Run            Activity source                    Block     SRAMs     Cells     Cells
+                                                  (mW)      (mW)      (mW)      against
+                                                                                full load
+=============  =================================  ========  ========  ========  ==========
+Full load      bench ``test=workload``, six-lane  64.07     9.26      54.81     reference
+               vectors, 6.667 ns
+Quarter rate   bench ``test=quarter``, six-lane   20.22     1.17      19.04     34.7%
+               vectors, 6.667 ns
+Idle           bench ``test=idle``, six-lane      1.67      0.00      1.67      3.0%
+               vectors, 6.667 ns
+=============  =================================  ========  ========  ========  ==========
+
+The cells draw 54.81 mW at full load, against 61.49 mW at seven lanes, with
+one lane fewer. The clock power is 18.19 mW, against 16.9 mW at release 1.2:
+the derivative's tree, built at a 120 um span with a spine buffer (the
+specification, section 21.4), costs more than the missing lane's leaves
+save. The split between the tree and the registers' clock pins was not
+analysed further. The quarter-rate ratio, 34.7%, lies within the estimate
+of the specification, section 21.5 (34% to 37%), and above release 1.2's
+31.8%, because the quarter run's block rate is a larger share of a six-lane
+full load. Idle is 3.0%, 1.02 mW of it clock power.

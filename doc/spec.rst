@@ -1578,3 +1578,32 @@ beside the 150 MHz part's, with its slack and router-marker gate, the
 floorplan and scan check, the early sign-off of its placement and the
 equivalence of its routed netlist. ``make signoff`` builds it with the other
 levels and runs its sign-off first.
+
+21.7 Layout status
+------------------
+
+The table gives the derivative's figures from the sign-off run that ``make
+signoff SIGNOFF_ARGS=--record`` started from a clean checkout of commit
+``49bad25``, with the sign-off extraction and the 5% derates, and from the
+project's own checks of that run (run record 16).
+
+===================================  ==========================================
+Quantity                             Release 1.6, ``txe_6lane``
+===================================  ==========================================
+Cells, synthesized and routed        84,963 and 109,536 (1,764 spare cells)
+Router violations, DRC, LVS          0, passed, passed
+Setup slack, ``func``                +0.380 ns slow, +0.794 ns typical,
+                                     +1.019 ns fast
+Hold slack, ``func``                 +0.282 ns slow, +0.162 ns typical,
+                                     +0.076 ns fast
+Slack, ``shift``                     +1.657 ns slow (recovery), +0.110 ns
+                                     fast (hold)
+``clk`` insertion, late, derated     2.301 ns slow, 1.462 ns typical,
+                                     0.980 ns fast
+Port registers against mean arrival  163 ps
+Clock-pin slew, typical              115.7 ps at most
+Cell power, full load                54.81 mW (64.07 mW with the SRAMs)
+Idle and quarter rate, cells         3.0% and 34.7% of full load
+Static IR drop                       0.16%
+Throughput, workload run             267.4 Mpixel/s
+===================================  ==========================================
