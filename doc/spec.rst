@@ -1596,7 +1596,7 @@ Setup slack, ``func``                +0.380 ns slow, +0.794 ns typical,
                                      +1.019 ns fast
 Hold slack, ``func``                 +0.282 ns slow, +0.162 ns typical,
                                      +0.076 ns fast
-Slack, ``shift``                     +1.657 ns slow (recovery), +0.110 ns
+Slack, ``shift``                     +1.657 ns slow (recovery), +0.109 ns
                                      fast (hold)
 ``clk`` insertion, late, derated     2.301 ns slow, 1.462 ns typical,
                                      0.980 ns fast

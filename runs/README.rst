@@ -103,6 +103,9 @@ followed:
 * ``15_release15.rst``: the testbench's ``clear`` run made independent of the
   clock ratio, its bench faults and ratio runs, make signoff within the
   machine's memory, and release 1.5 (the grade signed off)
+* ``16_six_lanes.rst``: the six-lane derivative (level ``txe_6lane``), its
+  outline, plan and review, the clock trunk attempts, the six-lane vectors
+  that catch the staging arbiter's mutant, and release 1.6
 * ``signoff_excerpt.rst``: verdict lines of the signed-off run and the
   release run, and the slack of every check with the worst paths of the
   release run (section 3, written by ``make excerpt``)

@@ -47,6 +47,30 @@ txe_166,setup_slack_ns,0.524337
 txe_166,synth_cells,99090
 txe_166,timed_endpoints,114849
 txe_166,wire_length_um,8.50472e+06
+txe_6lane,bench_cycles,8900
+txe_6lane,bench_idle_end_ns,58897
+txe_6lane,bench_idle_start_ns,5524
+txe_6lane,bench_idle_status_reads,941
+txe_6lane,bench_lane_gap_max,216
+txe_6lane,bench_mpixels_per_s,267.4
+txe_6lane,bench_quarter_end_ns,206145
+txe_6lane,bench_quarter_mpixels_per_s,75.2
+txe_6lane,bench_quarter_start_ns,457
+txe_6lane,bench_workload_end_ns,59815
+txe_6lane,bench_workload_start_ns,457
+txe_6lane,cell_area_um2,2.31006e+06
+txe_6lane,core_area_um2,4.16505e+06
+txe_6lane,die_area_um2,4.25657e+06
+txe_6lane,excepted_endpoints,9467
+txe_6lane,exceptions,11
+txe_6lane,hold_slack_ns,0.075826
+txe_6lane,max_delays_ns,6.667
+txe_6lane,period_ns,6.667
+txe_6lane,power_mw,64.0729
+txe_6lane,setup_slack_ns,0.37985
+txe_6lane,synth_cells,84963
+txe_6lane,timed_endpoints,100676
+txe_6lane,wire_length_um,7.22051e+06
 txe_eco1,bench_cycles,7900
 txe_eco1,bench_idle_end_ns,58897
 txe_eco1,bench_idle_start_ns,5524
