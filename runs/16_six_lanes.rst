@@ -182,7 +182,7 @@ and so on). The hand-off netlists are flat. Of the derivative's 765 GDS
 structures, 763 carry names that the 150 MHz part's GDS also holds, and each
 of them has the same bounding box and the same number of shapes on every
 layer in both files (compared with KLayout on the two recorded builds, a
-check of this session, not a make target). The derivative adds one kit cell
+check made once by hand, not a make target). The derivative adds one kit cell
 (``sg13g2_nor4_2``) besides its top, and the 150 MHz part holds two kit
 cells and one via structure that the derivative lacks.
 
