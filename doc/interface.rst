@@ -97,6 +97,8 @@ Bits       Field
 18:11      Block row, 0 to 255
 =========  ========================================
 
+After a block with EOF set, the next block must have SOF set.
+
 ``s_pix_tlast`` is expected on beat 31. The block counts beats itself. A
 ``tlast`` on another beat, or none on beat 31, sets the sticky
 ``FRAMING_ERROR`` status bit, and the block is still taken as 32 beats.
@@ -109,8 +111,9 @@ Bits       Field
 * while ``rst_n`` is asserted and in the first cycle after its release,
 * after a core reset, until the first configuration transfer after that
   reset has completed,
-* while the block at the head of the stream needs a lane that is still busy
-  with an earlier block (lane ``col mod LANES``),
+* once the distributor holds the first three beats of a block whose lane
+  (``col mod LANES``) is still busy with an earlier block, so ready can fall
+  inside a block,
 * while the order queue is full, which cannot happen at 8 lanes or fewer.
 
 Blocks are never reordered. A block whose lane is busy holds up the blocks
@@ -136,7 +139,9 @@ at the word with ``m_dma_tlast`` = 1. A packet is closed after the record of a
 block with EOF set, and also before a frame record if the current packet holds
 bytes. ``m_dma_tkeep`` is 0xFF on every word except the last of a packet,
 which has its low ``N`` bits set (``N`` = 1 to 8). Bytes above ``N`` in that
-word are 0. A packet never ends with an empty word.
+word are 0. A packet never ends with an empty word. The last full word of an
+open packet and the bytes after it, up to 15 bytes, are held until more bytes
+follow or the packet closes.
 
 3.2 Order
 ---------
@@ -169,10 +174,14 @@ The control port is AXI4-Lite with 12-bit byte addresses and 32-bit data.
 Register offsets and fields are given in the specification, section 8.
 Addresses are word aligned. The rules are the following.
 
-* At most one write and one read are in progress at a time.
+* The port takes one write and one read at a time. ``awready`` and
+  ``wready`` stay 0 from the acceptance of a write's address or data until
+  its response is taken, and ``arready`` from the acceptance of a read
+  address until its data is taken.
 * ``AW`` and ``W`` are accepted independently and in either order. A write
-  takes effect on the first ``axil_clk`` edge at which both are held, the
-  register holds the new value after that edge, and ``B`` follows.
+  takes effect on the ``axil_clk`` edge after the one at which the later of
+  ``AW`` and ``W`` is accepted, the register holds the new value after that
+  edge, and ``B`` follows.
 * A read takes effect on the edge one cycle after its address is accepted,
   when the register value is sampled into ``rdata``.
 * ``wstrb`` selects the bytes written.
@@ -199,10 +208,13 @@ Core captures the new value             40.0 to 46.7 ns (3 to 3.5 cycles of
 ``CFG_BUSY`` reads 0 again              about 120 ns
 ======================================  ======================================
 
-A frame is coded with the configuration that the core held when the frame's
-SOF block was accepted, and its frame record carries that configuration. To apply a configuration to a given frame, the controller must
-see ``CFG_BUSY`` = 0 before that frame's SOF block is offered. The testbench
-does this for every frame, the first frame after a reset included.
+A frame is coded with the configuration that the core holds when the
+distributor passes the frame's SOF block to its lane, which is after the
+block's first beat is accepted and before its fourth beat is accepted, and its
+frame record carries that configuration. To apply a configuration to a given
+frame, the controller must see ``CFG_BUSY`` = 0 before that frame's SOF block
+is offered. The testbench does this for every frame, the first frame after a
+reset included.
 
 The counters and ``STATUS.FRAMING_ERROR`` are copies of the core's values,
 refreshed continuously by the status transfer, so they lag the core by one
@@ -211,15 +223,19 @@ transfer. All four values of one copy are taken in the same core cycle.
 A clear is a write to ``STATUS`` with ``wstrb[0]`` = 1 and ``wdata[2]`` = 1.
 The core clears its ``FRAMING_ERROR`` in the cycle in which it captures the
 transfer that carries the clear, which removes every error detected before
-that cycle. An error detected in that cycle or later stays set. ``CFG_BUSY``
-then falls as for ``CTRL``, but ``STATUS`` may still show the flag from a
-copy taken before the capture. Count from the first read after the clear that
-returns ``CFG_BUSY`` = 0, with no reset in between: a read of ``STATUS`` made
-32 cycles of ``axil_clk`` (427 ns) or more later shows the cleared flag, unless
-the core has detected a new framing error. A status copy taken after the
-capture reaches the control side within two status round trips, each at most
-9 cycles of ``clk`` and 8 of ``axil_clk`` (167 ns), so 334 ns after the
-capture, and ``CFG_BUSY`` falls only after the capture.
+that cycle. An error detected in that cycle or later stays set. The core
+detects a framing error three cycles of ``clk`` after the cycle in which it
+accepts the beat that shows it (a misplaced ``tlast``, or beat 31 without
+one), or later for the first three beats of a block that waits for a busy
+lane. After the capture, ``CFG_BUSY`` falls as for ``CTRL``, but ``STATUS``
+may still show the flag from a copy taken before the capture. Count from the
+first read after the clear that returns ``CFG_BUSY`` = 0, with no reset in
+between: a read of ``STATUS`` made 32 cycles of ``axil_clk`` (427 ns) or more
+later shows the cleared flag, unless the core has detected a new framing
+error. A status copy taken after the capture reaches the control side within
+two status round trips, each at most 9 cycles of ``clk`` and 8 of ``axil_clk``
+(167 ns), so 334 ns after the capture, and ``CFG_BUSY`` falls only after the
+capture.
 
 The bit therefore reads back with the status lag and is not a plain RW1C
 bit. Software must not clear it again on a 1 read before the 32-cycle point,
@@ -268,9 +284,9 @@ while a transfer is open             is set again, and a second transfer
                                      follows.
 Write while the core is in reset     Taken into the register. The first
                                      transfer after the core reset carries it.
-Transfer completing in the cycle     Order free. The frame uses the new
-of an SOF block's first beat         configuration or the previous one, never
-                                     a mix. Waiting for ``CFG_BUSY`` = 0
+Transfer completing between an SOF   Order free. The frame uses the new
+block's first beat and the           configuration or the previous one, never
+acceptance of its fourth beat        a mix. Waiting for ``CFG_BUSY`` = 0
                                      before the SOF block avoids the case.
 Two counters read one after the      They may come from different copies.
 other                                No pair of registers is read atomically.

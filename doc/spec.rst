@@ -109,7 +109,8 @@ Reset sync        ``u_rst_sync_core``,    Two-stage release of each reset
 A block goes to lane ``col mod LANES``, where ``col`` is its block column
 (``s_pix_tuser[10:2]``). The decoder reads ``LANES`` from the frame record, so
 it can mirror each lane's cache. When the lane of the block at the head of the
-stream is busy, ``s_pix_tready`` falls and the stream waits.
+stream is busy, ``s_pix_tready`` falls after the block's first three beats and
+the stream waits.
 
 The stripe is one block column wide and is not programmable. With a stripe of
 two columns, blocks 0 and 1 of a fully changed row both go to lane 0, so
@@ -228,8 +229,9 @@ A type 2 palette always has four entries, which may repeat a color.
 4.5 Cycle budget
 ----------------
 
-A lane must finish any block within 280 cycles, counted from its first beat
-accepted to the lane being free again with the DCT link and DMA stream ready.
+A lane must finish any block within 280 cycles, counted from the cycle in
+which the lane takes the block's first beat to the lane being free again with
+the DCT link and DMA stream ready.
 The worst case is a DCT-bound block that takes both passes. The table gives
 its steps as counted from the RTL. The totals, a decision at cycle 178 and an
 occupancy of 213 cycles, were measured in the lane's unit simulations of the
@@ -457,17 +459,21 @@ Offset   Name             Access  Reset         Fields
 0x010    ``STATUS``       RO,     0x00000002    0 ``CORE_READY``,
                           bit 2                 1 ``CFG_BUSY``,
                           RW1C                  2 ``FRAMING_ERROR``
-0x014    ``FRAME_COUNT``  RO      0             start-of-frame blocks accepted
-0x018    ``BLOCK_COUNT``  RO      0             blocks dispatched to lanes
+0x014    ``FRAME_COUNT``  RO      0             start-of-frame blocks passed
+                                                to lanes
+0x018    ``BLOCK_COUNT``  RO      0             blocks passed to lanes
 0x01C    ``DCT_COUNT``    RO      0             DCT records merged
 =======  ===============  ======  ============  =============================
 
 Unlisted bits of ``INFO``, ``CTRL``, ``THRESH`` and ``STATUS`` read 0. The counters are
 32 bits wide and wrap. They count in the core, are cleared there by a core
 reset, and reach the registers as snapshots (section 9), whose control-side
-copy a control reset clears. ``CORE_READY`` is 1 when the control side sees
-the core out of reset, which is two cycles of ``axil_clk`` after a control
-reset ends if the core is running. ``CFG_BUSY`` is 1 from a write to ``CTRL``
+copy a control reset clears. A block is counted when the distributor passes it
+to its lane, after its first beat is accepted and before its fourth, and a DCT
+record when the merger passes it to the packer. ``CORE_READY`` is 1 when the
+control side sees the core out of reset, which is four cycles of ``axil_clk``
+after ``axil_rst_n`` is released if the core is running, so the first read
+after a control reset returns 1. ``CFG_BUSY`` is 1 from a write to ``CTRL``
 or ``THRESH``, and from the end of a control reset, until the configuration
 transfer that follows has completed its handshake, whatever the write's
 strobes. After a core reset it is 1 from the cycle after ``CORE_READY`` first
@@ -499,10 +505,10 @@ Release  Base layers                 REVISION    ``INFO`` reads
 1.6      own (six-lane derivative)   0           0x00000006
 =======  ==========================  ==========  ==============
 
-The distributor latches the core's current configuration at each
-start-of-frame block and attaches it to every block of that frame and to the
-frame record, so a block is always coded with the configuration in force at
-its frame's start.
+The distributor latches the core's current configuration when it passes
+each start-of-frame block to its lane and attaches it to every block of that
+frame and to the frame record, so a block is always coded with the
+configuration in force at its frame's start.
 
 9. Clock-domain crossings
 =========================
@@ -796,7 +802,7 @@ root buffers behind gates included, takes the smallest of ``sg13g2_buf_4``,
 ``sg13g2_buf_8`` and ``sg13g2_buf_16`` that drives its load (up to 50 fF,
 100 fF and above), and the tree is evened out again within the 0.15 ns skew
 bound. The builder's sizes then come back on the clock path of every
-register that arrives more than 50 ps after the register mean at the slow
+register that arrives more than 20 ps after the register mean at the slow
 corner, which keeps the insertion under its cap. The SRAM branches are built
 afterwards and keep their ``sg13g2_buf_16`` repeaters.
 
@@ -854,7 +860,7 @@ Unit (gate)                 Enable, besides the core reset                     F
                             ``captured``, ``m_dma_tvalid``, ``buffer_count``
                             not 0, ``word_ready`` low
 ``u_csr.u_status_cdc``      ``inc_frame``, ``inc_block``, ``inc_dct``,         handshake and
-(``u_count_gate``)          ``set_framing_error``                              synchronizers
+(``u_count_gate``)          ``set_framing_error``, ``clear_framing_error``     synchronizers
 ==========================  =================================================  =================
 
 Each enable is complete for the following reasons.
@@ -882,10 +888,12 @@ Each enable is complete for the following reasons.
   register reloads the captured word, which it already holds, and
   ``word_ready``, low only in reset and while the ring or the end queue is
   full, reloads 1.
-* Status counters. They change only on the four event pulses, which come
-  from registers of the distributor and the merger. Synthesis builds a
-  counter's enable into its increment and leaves such a counter on the free
-  clock, so the counters have a gate of their own.
+* Status counters. The counters and the core's ``FRAMING_ERROR`` change only
+  on the four event pulses, which come from registers of the distributor and
+  the merger, and on the clear (``clear_framing_error``), which the
+  configuration crossing raises when it captures a transfer that carries a
+  clear. Synthesis builds a counter's enable into its increment and leaves
+  such a counter on the free clock, so the counters have a gate of their own.
 
 The rest of the core side of ``u_csr`` has no unit gate. The status snapshot
 handshake runs continuously (section 9), so its request and acknowledge
